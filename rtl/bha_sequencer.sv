@@ -40,12 +40,14 @@ module bha_sequencer (
 );
 
   logic        synced;
+  logic        locked;
   logic [6:0]  slot;
   logic [15:0] sequence_previous;
 
   logic        fetch_start;
   logic        read_pending;
   logic [6:0]  fetch_slot;
+  logic        fetch_first;
   logic        fetch_copy;
   logic        swap_fetched;
   logic        last_slot;
@@ -58,6 +60,8 @@ module bha_sequencer (
   logic [3:0]  next_enable;
   logic [8:0]  next_offset [4];
 
+  logic        reference_seen;
+  logic [15:0] reference_seen_sequence;
   logic        reference_valid;
   logic [15:0] reference_sequence;
   logic [15:0] reference_distance;
@@ -67,10 +71,13 @@ module bha_sequencer (
   logic [15:0] late_candidate;
   logic [15:0] blocks_step;
   logic [15:0] slot_sequence;
+  logic        slot_late;
 
   logic        mismatch;
+  logic        tod_mismatch;
   logic        idle;
   logic [6:0]  new_slot;
+  logic        frame_start;
   logic [15:0] frame_count_next;
   logic [3:0]  now_pairs;
   logic [3:0]  next_pairs;
@@ -85,32 +92,50 @@ module bha_sequencer (
 
   // reference beam slot starts
   always_ff @(posedge clock) begin
+    reference_seen <= beam_slot_seen[reference_beam];
+    reference_seen_sequence <= beam_slot_seq[16*reference_beam +: 16];
+  end
+
+  always_ff @(posedge clock) begin
     if (reset) begin
       reference_valid <= 1'b0;
-    end else if (beam_slot_seen[reference_beam]) begin
+    end else if (reference_seen) begin
       reference_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (beam_slot_seen[reference_beam]) begin
-      reference_sequence <= beam_slot_seq[16*reference_beam +: 16];
+    if (reference_seen) begin
+      reference_sequence <= reference_seen_sequence;
     end
   end
 
-  // slot sequence candidates
-  // Both are registered every cycle, so the boundary only selects and adds offsets.
+  // slot sequence
+  // Chosen every cycle in a short pipeline, so the boundary only adds the offsets.
+  // Until a boundary has taken the reference after reset, any reference slot start
+  // is taken as it is, because the count it is compared with is still arbitrary.
   assign blocks_step = (blocks_per_slot == 12'd0) ? 16'd1 : {4'd0, blocks_per_slot};
   assign reference_distance = reference_sequence - sequence_previous;
   assign reference_ahead = (reference_distance != 16'd0) & ~reference_distance[15];
 
   always_ff @(posedge clock) begin
-    take_reference <= reference_valid & (~synced | reference_ahead);
+    take_reference <= reference_valid & (~locked | reference_ahead);
     reference_candidate <= reference_sequence;
     late_candidate <= sequence_previous + blocks_step;
   end
 
-  assign slot_sequence = take_reference ? reference_candidate : late_candidate;
+  always_ff @(posedge clock) begin
+    slot_late <= ~take_reference;
+    slot_sequence <= take_reference ? reference_candidate : late_candidate;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      locked <= 1'b0;
+    end else if (slot_event & ~slot_late) begin
+      locked <= 1'b1;
+    end
+  end
 
   // offsets of the next slot's beams
   for (genvar p = 0; p < 4; p++) begin : offset_select
@@ -120,10 +145,11 @@ module bha_sequencer (
   end
 
   // tod check
-  assign mismatch = (slot_event_slot != {1'b0, fetch_slot}) | (slot_event_frame != (fetch_slot == 7'd0));
+  assign mismatch = (slot_event_slot != {1'b0, fetch_slot}) | (slot_event_frame != fetch_first);
   assign idle = ~synced | mismatch;
   assign new_slot = idle ? slot_event_slot[6:0] : fetch_slot;
-  assign frame_count_next = (new_slot == 7'd0) ? frame_count + 16'd1 : frame_count;
+  assign frame_start = idle ? (slot_event_slot[6:0] == 7'd0) : fetch_first;
+  assign frame_count_next = frame_start ? frame_count + 16'd1 : frame_count;
 
   // boundary
   always_ff @(posedge clock) begin
@@ -167,10 +193,19 @@ module bha_sequencer (
   assign current_slot = {1'b0, slot};
 
   // error counters
+  // The tod mismatch is registered first to keep the compare off the counter's carry.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      tod_mismatch <= 1'b0;
+    end else begin
+      tod_mismatch <= slot_event & synced & mismatch;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       tod_errors <= 16'd0;
-    end else if (slot_event & synced & mismatch & (tod_errors != 16'hFFFF)) begin
+    end else if (tod_mismatch & (tod_errors != 16'hFFFF)) begin
       tod_errors <= tod_errors + 16'd1;
     end
   end
@@ -178,7 +213,7 @@ module bha_sequencer (
   always_ff @(posedge clock) begin
     if (reset) begin
       late_reference <= 16'd0;
-    end else if (slot_event & ~take_reference & (late_reference != 16'hFFFF)) begin
+    end else if (slot_event & slot_late & (late_reference != 16'hFFFF)) begin
       late_reference <= late_reference + 16'd1;
     end
   end
@@ -228,6 +263,7 @@ module bha_sequencer (
     if (fetch_start) begin
       plan_read_address <= following_slot;
       fetch_slot <= following_slot;
+      fetch_first <= last_slot;
       fetch_copy <= swap_fetch ^ active_copy;
     end
   end
