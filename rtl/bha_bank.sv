@@ -1,0 +1,179 @@
+// Beam bank: the buffer SRAM of two beams with their block tags and write positions.
+// Each beam has eight block slots (sequence number mod 8) of sixteen words. A slot
+// keeps the upper bits of its block's sequence number, whether the block is still
+// good, and whether the block it replaced was the one eight earlier and good, so a
+// word of that older block stays readable until the writer reaches it. Every read
+// is answered one edge after the SRAM access with the word and its status.
+module bha_bank (
+  input  logic         clock,
+  input  logic         reset,
+  input  logic         sram_enable,
+  input  logic         sram_write,
+  input  logic [7:0]   sram_address,
+  input  logic         write_select,
+  input  logic [255:0] write_data,
+  input  logic [31:0]  write_block,
+  input  logic [7:0]   write_word,
+  input  logic [1:0]   write_restart,
+  input  logic [1:0]   cut_valid,
+  input  logic [31:0]  cut_block,
+  input  logic [1:0]   stalled,
+  input  logic         query_beam,
+  input  logic [15:0]  query_block,
+  input  logic [3:0]   query_word,
+  output logic [127:0] read_data,
+  output logic [1:0]   read_status
+);
+
+  localparam logic [1:0] PRESENT = 2'd1;
+  localparam logic [1:0] NOT_YET = 2'd2;
+  localparam logic [1:0] MISSING = 2'd3;
+
+  logic [12:0]  tag [2][8];
+  logic [7:0]   tag_valid [2];
+  logic [7:0]   tag_good [2];
+  logic [7:0]   kept_good [2];
+  logic [15:0]  writer_block [2];
+  logic [3:0]   writer_word [2];
+  logic [1:0]   writer_valid;
+
+  logic [127:0] sram_read_data;
+
+  // SRAM
+  bha_sram_256x128 memory (
+    .clock      (clock),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (write_select ? write_data[255:128] : write_data[127:0]),
+    .read_data  (sram_read_data)
+  );
+
+  // tags and write position per beam
+  for (genvar c = 0; c < 2; c++) begin : beam
+    logic        written;
+    logic [15:0] block;
+    logic [3:0]  word;
+    logic [15:0] after_block;
+    logic [3:0]  after_word;
+    logic [15:0] cut;
+
+    assign written = sram_write & (write_select == c[0]);
+    assign block = write_block[16*c +: 16];
+    assign word = write_word[4*c +: 4];
+    assign cut = cut_block[16*c +: 16];
+    assign after_block = written ? block + {15'd0, word == 4'd15} : writer_block[c];
+    assign after_word = written ? word + 4'd1 : writer_word[c];
+
+    for (genvar k = 0; k < 8; k++) begin : slot
+      logic        take;
+      logic [12:0] tag_after;
+      logic        valid_after;
+
+      assign take = written & (block[2:0] == k[2:0]) & (word == 4'd0);
+      assign tag_after = take ? block[15:3] : tag[c][k];
+      assign valid_after = take | (tag_valid[c][k] & ~(written & write_restart[c]));
+
+      always_ff @(posedge clock) begin
+        if (reset) begin
+          tag_valid[c][k] <= 1'b0;
+        end else begin
+          tag_valid[c][k] <= valid_after;
+        end
+      end
+
+      // A cut in the same edge as a write applies after it.
+      always_ff @(posedge clock) begin
+        if (take) begin
+          tag[c][k] <= block[15:3];
+          kept_good[c][k] <= ~write_restart[c] & tag_valid[c][k] & tag_good[c][k]
+                             & (tag[c][k] == block[15:3] - 13'd1);
+        end
+        if (cut_valid[c] & valid_after & (cut[2:0] == k[2:0]) & (tag_after == cut[15:3])) begin
+          tag_good[c][k] <= 1'b0;
+        end else if (take) begin
+          tag_good[c][k] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        writer_valid[c] <= 1'b0;
+      end else if (written & write_restart[c]) begin
+        writer_valid[c] <= 1'b1;
+      end else if (stalled[c]) begin
+        writer_valid[c] <= 1'b0;
+      end
+    end
+
+    // The writer leaves a cut block at once, so its other words read missing.
+    always_ff @(posedge clock) begin
+      if (cut_valid[c] & (after_block == cut)) begin
+        writer_block[c] <= cut + 16'd1;
+        writer_word[c] <= 4'd0;
+      end else begin
+        writer_block[c] <= after_block;
+        writer_word[c] <= after_word;
+      end
+    end
+  end
+
+  // read status
+  logic [2:0]  query_slot;
+  logic [12:0] slot_tag;
+  logic        slot_valid;
+  logic        slot_good;
+  logic        slot_kept;
+  logic [15:0] query_writer_block;
+  logic [3:0]  query_writer_word;
+  logic [15:0] query_later;
+  logic [15:0] distance;
+  logic        tag_hit;
+  logic        tag_later;
+  logic        writer_here;
+  logic        word_ahead;
+  logic [1:0]  status;
+
+  assign query_slot = query_block[2:0];
+  assign slot_tag = tag[query_beam][query_slot];
+  assign slot_valid = tag_valid[query_beam][query_slot];
+  assign slot_good = tag_good[query_beam][query_slot];
+  assign slot_kept = kept_good[query_beam][query_slot];
+  assign query_writer_block = writer_block[query_beam];
+  assign query_writer_word = writer_word[query_beam];
+  assign query_later = query_block + 16'd8;
+
+  assign distance = query_block - query_writer_block;
+  assign tag_hit = slot_valid & (slot_tag == query_block[15:3]);
+  assign tag_later = slot_valid & (slot_tag == query_later[15:3]);
+  assign word_ahead = query_word >= query_writer_word;
+  assign writer_here = distance == 16'd0;
+
+  always_comb begin
+    if (stalled[query_beam] | ~writer_valid[query_beam]) begin
+      status = MISSING;
+    end else if (tag_hit) begin
+      if (~slot_good) begin
+        status = MISSING;
+      end else if (writer_here & word_ahead) begin
+        status = NOT_YET;
+      end else begin
+        status = PRESENT;
+      end
+    end else if (~distance[15]) begin
+      status = NOT_YET;
+    end else if (tag_later & slot_kept & (query_writer_block == query_later) & word_ahead) begin
+      status = PRESENT;
+    end else begin
+      status = MISSING;
+    end
+  end
+
+  // read register
+  always_ff @(posedge clock) begin
+    read_data <= sram_read_data;
+    read_status <= status;
+  end
+
+endmodule
