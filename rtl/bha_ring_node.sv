@@ -71,6 +71,9 @@ module bha_ring_node (
   logic [15:0] swap_frame;
   logic [3:0]  beam_index;
   logic [15:0] beam_errors;
+  logic [31:0] write_word;
+  logic        write_half;
+  logic [16*9-1:0] offset_snapshot;
 
   // pin registers
   always_ff @(posedge clock) begin
@@ -238,9 +241,6 @@ module bha_ring_node (
     end
   end
 
-  logic [31:0] write_word;
-  logic        write_half;
-
   always_ff @(posedge clock) begin
     if (plan_accept) begin
       plan_write_address <= in_addr[7:1];
@@ -270,8 +270,6 @@ module bha_ring_node (
       config_request <= 1'b0;
     end
   end
-
-  logic [16*9-1:0] offset_snapshot;
 
   for (genvar b = 0; b < 16; b++) begin : offset_pack
     assign offset_snapshot[9*b +: 9] = beam_offset[b];
