@@ -60,6 +60,7 @@ module bha_sequencer (
   logic [3:0]  next_enable;
   logic [8:0]  next_offset [4];
 
+  logic [15:0] reference_select;
   logic        reference_seen;
   logic [15:0] reference_seen_sequence;
   logic        reference_valid;
@@ -91,9 +92,19 @@ module bha_sequencer (
   assign next_enable = entry_enable & {4{entry[35:20] != 16'd0}};
 
   // reference beam slot starts
+  // The beam select is kept as a registered one-hot, so the slot start of the
+  // reference beam only passes an AND-OR on its way into L.
   always_ff @(posedge clock) begin
-    reference_seen <= beam_slot_seen[reference_beam];
-    reference_seen_sequence <= beam_slot_seq[16*reference_beam +: 16];
+    reference_select <= 16'd1 << reference_beam;
+  end
+
+  always_comb begin
+    reference_seen = 1'b0;
+    reference_seen_sequence = 16'd0;
+    for (int b = 0; b < 16; b++) begin
+      reference_seen |= beam_slot_seen[b] & reference_select[b];
+      reference_seen_sequence |= beam_slot_seq[16*b +: 16] & {16{reference_select[b]}};
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -110,8 +121,7 @@ module bha_sequencer (
     end
   end
 
-  // slot sequence
-  // Chosen every cycle in a short pipeline, so the boundary only adds the offsets.
+  // slot sequence candidates
   // Until a boundary has taken the reference after reset, any reference slot start
   // is taken as it is, because the count it is compared with is still arbitrary.
   assign blocks_step = (blocks_per_slot == 12'd0) ? 16'd1 : {4'd0, blocks_per_slot};
@@ -124,10 +134,8 @@ module bha_sequencer (
     late_candidate <= sequence_previous + blocks_step;
   end
 
-  always_ff @(posedge clock) begin
-    slot_late <= ~take_reference;
-    slot_sequence <= take_reference ? reference_candidate : late_candidate;
-  end
+  assign slot_late = ~take_reference;
+  assign slot_sequence = take_reference ? reference_candidate : late_candidate;
 
   always_ff @(posedge clock) begin
     if (reset) begin
