@@ -325,7 +325,7 @@ ring. An entry is 64 bits.
      - reserved
      - written as 0 and ignored
 
-For example, the entry 0x0000_0100_0400_0002 plays beam 2 on port 0 for 64
+For example, the entry 0x0000_0100_0400_0012 plays beam 2 on port 0 for 64
 samples followed by 16 guard cycles, with ports 1 to 3 idle.
 
 Hop boundary
@@ -361,12 +361,22 @@ block, from L (see slot starts) and the previous boundary's S.
 * If L is 1 to 32,767 blocks ahead of the previous S, S = L.
 * Otherwise S is the previous S plus ``blocks_per_slot`` (0 counts as 1), and
   ``LATE_REFERENCE`` counts the boundary.
-* At the first boundary after a core reset, S = L if any slot start of the
-  reference beam has been reported since the reset, else S = ``blocks_per_slot``
-  and ``LATE_REFERENCE`` counts it.
+* After a core reset the previous S means nothing, so until a boundary has taken
+  S from L, every boundary takes S = L as soon as any slot start of the reference
+  beam has been reported since the reset. Before that report, S is the previous S
+  (0 after the reset) plus ``blocks_per_slot``, and ``LATE_REFERENCE`` counts it.
 
 A reference beam that runs slightly late thus makes S advance by
 ``blocks_per_slot`` at every boundary instead of repeating the previous slot.
+
+The reference beam must deliver each slot start at least 4 cycles before its
+boundary. Two consequences of the rule need care. A reference beam that is late at
+every boundary from a core reset on gives an S one slot behind, and nothing counts
+it, because the sequencer cannot tell it from a beam on time. And once S is ahead
+of L (for example after a ``blocks_per_slot`` that is too large while the
+reference was missing, or after a change to a reference beam with lower numbers),
+L looks like the past at every boundary, so S no longer follows it and
+``LATE_REFERENCE`` rises at every boundary. A core reset clears this.
 
 Dwell commands
 ~~~~~~~~~~~~~~

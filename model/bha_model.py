@@ -362,6 +362,7 @@ class Port:
         self.retry_index = 0
         self.dwell = None
         self.trace = []
+        self.retries = 0
 
     def start(self, command, tag, dwell):
         enable, beam, position, length, guard = command
@@ -470,6 +471,7 @@ class Port:
         self.credit_return = int(pop) + int(drop)
         self.retry_index = expected_before
         self.retry = not_yet
+        self.retries += int(not_yet)
 
 
 # Register ring node
@@ -610,6 +612,7 @@ class Lemur:
 
     def reset_sequencer(self):
         self.synced = False
+        self.locked = False
         self.slot = 0
         self.frame_count = 0
         self.previous_sequence = 0
@@ -808,8 +811,9 @@ class Lemur:
         commands = None
         if edge in self.boundaries:
             slot, frame = self.boundaries[edge]
-            take = self.reference_valid and (not self.synced or sequence_ahead(self.reference_sequence,
+            take = self.reference_valid and (not self.locked or sequence_ahead(self.reference_sequence,
                                                                                    self.previous_sequence))
+            self.locked = self.locked or take
             if take:
                 sequence = self.reference_sequence
             else:
