@@ -1,0 +1,493 @@
+Lemur-BHA plan
+==============
+
+Lemur-BHA is the beam-hopping time-plan aligner of one user-link antenna panel. It
+takes 16 beam streams from the modem, keeps each in its own circular buffer, and
+plays the beams out on 4 hop ports to the beamformer in the order and for the
+lengths that the active time plan gives. Every dwell starts on a slot boundary,
+and every beam is read by its block sequence number, so the beamformer sees the
+same slot from every beam however late each beam arrived. The block is built flat
+in ASAP7 as the level ``lemur_bha`` and runs at 1.0625 GHz (941.176 ps) at SS,
+0.63 V, 100 C. What the ports and registers show is specified in the Lemur-BHA
+interface; this document gives the structure, the floorplan and clocking, and the
+sizes and margins behind them.
+
+Structure
+---------
+
+Data flows west to east. Each beam input checks sequence numbers and packs four
+samples into a 128-bit word. Eight single-port 256 x 128 SRAM banks hold two beams
+each, 512 samples (8 blocks) per beam. At every hop boundary the sequencer gives
+each of the 4 port readers a beam, a start position and a length; the readers ask
+the banks for words, the bank arbiters serve one request per cycle, and a read
+crossbar carries the words into each port's output FIFO. The output port unpacks
+the words, fills missing words and the guard with zeros, and drives one sample
+per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 10 30
+
+   * - unit
+     - module
+     - count
+     - clock
+   * - beam input
+     - ``bha_beam_in``
+     - 16
+     - pair gate (wake flop ungated)
+   * - beam bank (tags, write port, read register, SRAM)
+     - ``bha_bank``
+     - 8
+     - pair gate
+   * - bank arbiter
+     - ``bha_bank_arbiter``
+     - 8
+     - ungated
+   * - port reader
+     - ``bha_port_reader``
+     - 4
+     - ungated
+   * - read crossbar, 8 banks to 4 ports
+     - ``bha_crossbar``
+     - 1
+     - ungated
+   * - output port (FIFO, unpack, filler)
+     - ``bha_hop_port``
+     - 4
+     - port gate
+   * - time-plan sequencer
+     - ``bha_sequencer``
+     - 1
+     - ungated
+   * - tod receiver and its core side
+     - ``bha_tod_rx``, ``bha_event_rx``
+     - 1
+     - tod_clk, core_clk
+   * - register ring node, configuration and status crossings
+     - ``bha_ring_node``, ``bha_config_rx``, ``bha_status_tx``
+     - 1
+     - ring_clk, core_clk
+   * - wrappers
+     - ``bha_sram_256x128``, ``bha_plan_ram``, ``bha_clock_gate``, ``bha_sync``,
+       ``bha_reset_sync``
+     -
+     -
+
+Two published designs show the two ideas that we build on. The "Subband Select
+Reordering" design (sections Selection buffer and Address counter) keeps one selection word per clock cycle of a frame in a buffer
+that is written on the memory-mapped clock and read on the datapath clock by a
+frame counter. Our plan RAM is the same kind of buffer with one entry per slot,
+but we keep two copies and swap them at a frame end, so the copy that plays is
+never written, and our counter is checked against the tod slot number. The BSN
+aligner change "Support both g_use_mm_output = TRUE or FALSE" (sections p_read and
+Circular buffers) keeps one circular buffer per stream, aligned by block sequence
+number, adds a read offset to the read address and replaces a missing block with
+filler data. We use the same buffer, offset and filler, but judge presence per
+word, because our dwells read a buffer that is being overwritten at the same time.
+
+Rates
+-----
+
+A port plays one sample per cycle, which is one word every 4 cycles. A beam
+arrives at 491.52 Msps nominal, 491.52 / 1062.5 = 0.4626 samples per cycle, and its
+input takes at most one sample every two cycles (0.5 samples per cycle, 531 Msps),
+because ``beam_ready`` comes from a flop. A bank's two beams therefore write at
+most 2 x 0.5 / 4 = 0.25 words per cycle, 0.231 at the nominal rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports on one bank
+     - bank load at the nominal rate (words per cycle)
+     - outcome
+   * - 1
+     - 0.25 + 0.231 = 0.48
+     - full rate
+   * - 2
+     - 0.50 + 0.231 = 0.73
+     - full rate
+   * - 3
+     - 0.75 + 0.231 = 0.98
+     - full rate once started
+   * - 4
+     - 1.00 + 0.231 = 1.23
+     - gaps, correct data
+
+The plan must not put four ports on one bank. At 531 Msps on both beams three ports
+load the bank to exactly 1.0, which the write priority still absorbs because a
+write waits at most 4 cycles and the packer holds 8.
+
+Latency
+-------
+
+The hop latency is n when edge H + n launches the dwell's first sample, H being
+the boundary edge. Without bank conflict the stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - stage
+   * - H
+     - the sequencer takes the slot event; the slot's commands were fetched a slot
+       ahead
+   * - H + 1
+     - the port reader registers the request for word 0 (word 1 follows at H + 2)
+   * - H + 2
+     - the arbiter grants and the SRAM captures the address
+   * - H + 3
+     - the bank read register holds word 0 and its status
+   * - H + 4
+     - the crossbar writes word 0 into the port FIFO, with no register between
+   * - H + 5
+     - word 1 is in the FIFO
+   * - H + 6
+     - the output register launches the first sample
+
+So n = 6. Playing waits for two words because a write can take the grant of word 1
+and leave a gap after the first word; a one-word dwell starts at H + 5. A write
+that has waited 2 cycles takes the bank ahead of a read, and each of the bank's two
+beams can have one, so n = 8 at worst against the specification's limit of 9. The
+spare cycle cannot hold a crossbar register or a second arbitration stage, so the
+read path has to close as drawn. With N ports on one bank the last one starts by
+H + 2N + 6, because the ports share the grants of their first two words in
+round-robin order.
+
+Output FIFO depth
+-----------------
+
+The FIFO depth (``OUT_FIFO_DEPTH``) is the main area lever, about 1,400 cells per
+entry. It must cover the credit loop. When the port pops word k, its credit goes
+back at the next edge, the reader loads the request for word k + N one edge later,
+and grant, read register and FIFO write take three more, so word k + N can play 6
+cycles after the pop at the earliest. Meanwhile the N - 1 words between play for
+4 (N - 1) cycles, and the next one starts a cycle after that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - depth N
+     - slack 4 (N - 1) + 1 - 6 (cycles)
+     - outcome
+   * - 2
+     - -1
+     - gaps on every other word even without writes
+   * - 3
+     - 3
+     - absorbs one write grant and the round-robin wait of three ports
+   * - 4 (planned)
+     - 7
+     - margin for a retried word
+   * - 8
+     - 23
+     - largest depth that the 3-bit word index in flight allows
+
+The reference model agrees: at depth 2 a 128-sample dwell gaps 15 times, and at
+depths 3, 4 and 8 neither a single port nor three ports on one bank gap.
+
+Buffer depth and the delay window
+---------------------------------
+
+Each beam keeps 512 samples, 1.04 us at 491.52 Msps and 0.96 us at 531 Msps.
+A read of block S stays present until the writer, already in block S + 8,
+reaches that word, so the whole 512 samples are usable (review finding R3). The
+buffer has to hold the differential delay between the beams of one slot and the
+part of each dwell that the port plays faster than the beam arrives.
+
+Let the lead be the number of samples of the dwell's beam, from the start
+position P on, taken by the boundary H, and let r = 0.4626 be the beam rate.
+
+Late edge. The port plays sample i at H + 6 + i. Word k of the dwell (its last
+sample at P - lane + 4k + 3) must be at the SRAM when the reader asks for it,
+about H + 2 + 4k - lane, and a word reaches the SRAM 2 to 7 cycles after its
+fourth sample (pin register, packer, pending write, up to 4 cycles of arbitration).
+With the fourth sample taken at H + (4k - lane + 3 - lead) / r, the condition for
+the last word, 4k - lane at most D - 1, gives
+
+    lead >= (1 - r)(D - 1) + 3 + r (7 - 2) = 0.537 D + 4.8
+
+One more sample covers the jitter of a source that offers samples on a fixed rate
+grid, so the specification uses ceil(0.54 D) + 6.
+
+Early edge. The first word must still be in the buffer when it is read, at H + 2
+and at the latest H + 4 with two writes ahead. It is overwritten when the word
+holding position P - lane + 512 is written, which is at least 2 cycles after
+sample P - lane + 515 is taken. With lane 3 this gives lead < 515 - 3 - 2r, so
+lead at most 511, and the specification uses 510.
+
+The spread between the earliest and the latest beam of a slot is then at most
+
+    510 - (0.54 D + 6) = 504 - 0.54 D samples
+
+for example 495 samples (1.01 us) at D = 16 and 435 samples (0.89 us) at D = 128.
+The window closes at D = 933, so a dwell longer than about 930 samples always gaps
+at some point, because the port drains the buffer faster than the beam fills it.
+The reference model, scanning the lead one sample at a time, plays gap-free and
+complete from 0.535 D + 3 to 513 (lane 3) or 516 (lane 0) samples, a few samples
+outside the specified window on both sides.
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze from the utilization. The two SRAM rows set the
+height and the area sets the width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - size
+   * - ``fakeram_256x128``
+     - 16.72 x 84 um, pins on one long edge; 8 of them 11,236 um2
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6 um; 2 of them 562 um2
+   * - macros
+     - 11,800 um2
+   * - standard cells after synthesis (estimate at depth 4)
+     - 7,400 um2
+   * - core area at 56% utilization
+     - (7,400 + 11,800) / 0.56 = 34,290 um2
+   * - height
+     - 2 x 84 (rows) + 32 (central band) + 2 x 2 (halos on the band side of each
+       row) = 204 um
+   * - width
+     - 34,290 / 204 = 168 um
+   * - aspect
+     - 204 / 168 = 1.21, within 1.3
+
+A larger cell area makes the core wider, never taller, so the floorplan script
+checks the aspect and the utilization. Across the width, the west band takes about
+30 um, each bank pair 2 x 16.72 + 18 (channel) = 51.4 um, and the east band 18 um,
+which leaves 168 - 30 - 2 x 51.4 - 18 = 17 um for the gap between the pairs of a row
+(the clock trunk runs through the south one) and the halos.
+
+* West band: the 16 beam inputs in pin order, beam 0 at the north, with the
+  capture and ready flops within a few um of their pins.
+* Two rows of four banks along the north and south edges, each row two pairs.
+  North: pairs 0 and 1 (banks 0 to 3, beams 0 to 7); south: pairs 2 and 3. In a pair
+  the SRAMs face each other (R0 and MY) across an 18 um channel that holds the tags,
+  write muxes, read registers and SRAM hold buffers, about 500 um2 of cells in
+  about 18 x 80 um. The rows are flipped so that each SRAM's address pins face the
+  central band, where the arbiters sit at the channel mouths.
+* Central band, 32 um: arbiters, port readers and crossbar in the middle, the
+  sequencer and the two plan RAMs toward the east. The plan RAMs are 33.6 um tall
+  upright, so they lie turned (R90, which their LEF allows) along the band. The
+  1,024-bit crossbar converges here, so the band is kept below 50% cell density.
+* East band, 18 um: the 4 output ports in pin order, port 0 at the north.
+* South edge: clock, resets, tod, ring and scan pins; the ring node and the tod
+  receiver sit in the gap between the south pairs.
+
+Pins. The west edge carries 16 x (1 + 32 + 1 + 16 + 1) = 816 beam pins. At a
+0.26 um pitch on each of M4 and M6, staggered, they need 408 x 0.26 = 106 um of
+the 204 um edge. The east edge carries 4 x 34 = 136 pins and the south edge 154
+(core 2, tod 11, ring 104, scan 37), about 40 um at 0.26 um. Signals
+route on M1 to M7; the SRAMs block M1 to M4, so M5 to M7 cross them.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 20 30
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``core_clk``
+     - payload PLL, south edge middle
+     - 941.176 ps
+     - datapath, sequencer, plan read
+   * - ``tod_clk``
+     - frequency and time unit
+     - 8.138 ns, asynchronous
+     - tod receiver
+   * - ``ring_clk``
+     - register ring
+     - 10 ns, asynchronous
+     - ring node, registers, plan write
+
+In mode ``func`` the clocks run as above. In mode ``shift`` all three run at 10 ns
+with ``scan_en`` high, which holds every regional gate open through its test enable.
+Scan chains 0 to 15 hold the ``core_clk`` flops, about 770 each, chain 16 the
+``tod_clk`` flops and chain 17 the ``ring_clk`` flops, so no chain mixes clocks. A
+load of the longest chain takes about 770 shifts, 7.7 us at 100 MHz.
+
+The ``core_clk`` tree is a hand-built trunk. It enters at the middle of the south
+edge, runs north through the gap between the south pairs to the centre, and then
+east and west along the central band. Its taps feed 8 regional gates
+(``bha_clock_gate``, the kit's ICG): one per bank pair, which clocks the pair's four
+beam inputs, its two banks and their SRAMs, and one per output port. Ungated taps
+feed the sequencer, the arbiters, the port readers, the crossbar, the reset stages
+and a small branch in the west band for the 16 wake flops. The tool builds and
+balances the tree below each gate and each ungated tap.
+
+The trunk, the gates and all clock buffers are LVT, and the flops stay RVT. The
+trunk runs on M5 to M7 with double width and spacing. With RVT clock cells the
+farthest sink, a pair-1 beam input about 290 um of clock wire from the pin, counts
+to 345 to 390 ps against the 350 ps limit (review finding R5), which LVT cells and
+the wide trunk bring under it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - target
+     - limit
+     - estimate
+   * - insertion delay to every ``core_clk`` sink
+     - 350 ps
+     - under 350 ps with LVT
+   * - skew between any two ``core_clk`` sinks
+     - 80 ps
+     -
+   * - spread of the 8 gate output arrivals
+     - 25 ps
+     -
+   * - ``core_clk`` flops behind a regional gate
+     - at least 75%
+     - (12,300 - 1,000) / 12,300 = 92%
+
+The ungated flops are the sequencer, arbiters, port readers, crossbar steering,
+wake flops and reset stages, about 1,000 of the 12,300 ``core_clk`` flops.
+
+Gate enables come from the sequencer one slot ahead (a pair whose beams a port
+reads in this or the next slot, a port active in this or the next slot) and from
+beam activity: the pair gate is open while any of its wake flops, pending writes
+or reads is active, or while the region's reset is asserted. Each enable is
+registered again beside its gate, because the gate's clock arrives earlier than
+its flops' clock by the depth of the tree below it, and the enable path from the
+central sequencer is long. Two rules keep the gating invisible at the ports:
+``beam_ready`` is 0 on the last edge before a pair gate closes, and ``hop_valid`` is
+0 on the last edge before a port gate closes.
+
+Resets. Each domain has its own active-low reset, synchronized by two plain flops
+and used synchronously, so every flop can be a scan flop. The core reset then
+passes one register stage per region on the ungated taps, and it opens every
+regional gate, because a gated flop would otherwise miss a synchronous reset while
+its gate is closed. The flops that drive ``beam_ready`` must see the reset one
+stage earlier than the logic behind them, so that no sample is taken at the first
+edge of the reset. The interface gives what each reset alone does.
+
+Crossings. Slot events (tod to core), configuration (ring to core) and status
+(core to ring) each use a four-phase request and acknowledge with the data held
+until acknowledged. A one-sided reset then repeats or drops a whole transfer,
+which is harmless. Every crossing path carries ``set_max_delay
+-ignore_clock_latency`` of 0.94 ns and ``set_false_path -hold``. A boundary comes
+on the fourth ``core_clk`` edge after the tod request rises, 2.82 to 4.71 ns after
+it with one edge of synchronizer resolution.
+
+Timing budgets
+--------------
+
+With 28 ps of setup uncertainty a ``core_clk`` cycle leaves 913 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path
+     - budget
+     - left for the block
+   * - beam inputs, in and out
+     - 376 ps external
+     - 537 ps
+   * - hop ports, out
+     - 470 ps external
+     - 443 ps
+   * - tod inputs
+     - 3.3 ns of 8.138 ns
+     - 4.8 ns
+   * - ring inputs and outputs
+     - 4.5 ns of 10 ns
+     - 5.5 ns
+   * - crossings
+     - 0.94 ns maximum delay
+     -
+   * - scan shift ports
+     - 3 ns of 10 ns
+     - 7 ns
+
+Critical paths, all register-bounded on both sides:
+
+* the arbitration loop (request registers, round-robin grant, pointer update and
+  the address mux into the SRAM pins), about 560 ps at SS;
+* the SRAM read, 218 ps plus the 10% typical-only derate, into the read register
+  in the channel;
+* the crossbar from the read registers across the central band to the FIFOs in
+  the east band, about 130 um of wire, about 400 ps;
+* the gate enables, registered beside each gate but launched from the central
+  sequencer;
+* the 376 ps beam port budgets.
+
+Hold must close at FF as well; the SRAM inputs need one to five hold buffers each,
+which the channels hold.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - figure
+   * - 8 beam SRAMs at 3.0 mW
+     - 24.0 mW
+   * - 2 plan RAMs at 0.6 mW
+     - 1.2 mW
+   * - whole block (estimate)
+     - 50 to 70 mW, 80 to 111 mA at 0.63 V
+   * - static IR drop per rail
+     - 3% of 0.63 V = 18.9 mV
+
+The block is flat, so the whole 3% belongs to its own grid from the feed points
+down to the rails. The rails are on M1 and M2, straps on M5 and M6 as the platform
+sets them and over the SRAMs (whose supply pins are on M4), straps on M7, and a
+mesh on M8 and M9 that carries power only. The block is fed from bump sites above
+it on M9. A single feed point per bump gives about 3.5%; several feed points on the
+straps under each bump's pad keep the drop within 3% (review finding R14), and the
+sign-off configuration names them.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - estimate
+     - limit
+   * - flops
+     - about 12,900 (12,300 on ``core_clk``)
+     -
+   * - cells after synthesis
+     - about 40,000 at depth 4, 1,400 more per entry
+     - plan 48,000
+   * - SLVT cells
+     - only where repair needs them
+     - at most 35%
+
+The specification's locked cell count is 96,000, twice the plan, because synthesis
+settings alone move the count by half; the size check allows 1.5 times that.
+Figures that rest on the typical-only SRAM views (the SRAM read time and power) are
+estimates.
+
+Verification
+------------
+
+The reference model (``model/bha_model.py``) follows the interface cycle by cycle
+at the level of words: beam checks, buffer status, arbitration, port readers,
+FIFOs, the sequencer and the ring node. Its tests (``python3 -m pytest`` in
+``model/``) run every review case on small streams. The self-checking testbench is
+written from the interface by someone other than the RTL's author, and its runs
+(selected with ``+test=``) are workload, wrap, plan_swap, window, reset_core,
+reset_tod_ring, conflict, lanes, stall_late, overrun, errors and latency. The
+workload run prints ``FIGURE hop_samples_per_cycle``, ``FIGURE
+beam_samples_per_cycle`` and ``FIGURE hop_latency_cycles``.
