@@ -223,8 +223,9 @@ sample with ``beam_slot_start`` = 1, or a sample whose number differs from that 
 the sample taken before it. Samples before the block start are dropped, and the
 backward-step block itself is dropped. When the first word of the reference block
 is written, every block that the beam held before becomes missing, and the beam
-fills its buffer from the reference block on. A beam that returns after any time, even one that
-makes its new numbers look like the past, therefore loses at most one block.
+fills its buffer from the reference block on. A beam that returns after any time,
+even one that makes its new numbers look like the past, therefore loses at most
+one block.
 
 Stall
 ~~~~~
@@ -258,8 +259,11 @@ word w of block X of beam b is answered with one of three statuses.
 * Not yet: the word is in the future. The port asks again (see hop ports).
 * Missing: the word is gone or was never written. It plays as four zero samples.
 
-Let C be the block that beam b is writing and W the number of its words written so
-far. A read is answered as follows, the first matching row deciding.
+The writer of beam b stands at word W of block C, the next word it will write.
+After the last word of a block, and after a cut, it stands at word 0 of the
+following block; the first word written after a jump or a resynchronization moves
+it to that word's block. A read is answered as follows, the first matching row
+deciding.
 
 .. list-table::
    :header-rows: 1
