@@ -1,0 +1,1976 @@
+// Self-checking top-level testbench of lemur_bha
+module lemur_bha_tb;
+  import bha_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Figures of the interface specification
+  localparam int BOUNDARY_EDGES = 4;
+  localparam int SEEN_EDGES = 4;
+  localparam int WRITE_EARLY = 2;
+  localparam int WRITE_LATE = 7;
+  localparam int STALL_EARLY = 1024;
+  localparam int STALL_LATE = 1032;
+  localparam int LATENCY_UNCONTESTED = 6;
+  localparam int LATENCY_LIMIT = 9;
+  localparam int LEAD_LIMIT = 510;
+  localparam real CROSSING_NS = 160.0;
+  localparam real ARM_RETURN_NS = 480.0;
+  localparam real NOMINAL_RATE = 491.52 / 1062.5;
+  localparam real FULL_RATE = 0.5;
+
+  // A word plays at least 3 and at most this many edges after the read that fetched it
+  localparam int READ_TO_PLAY_MIN = 3;
+  localparam int READ_TO_PLAY_MAX = 40;
+  localparam int ERROR_PRINT_LIMIT = 60;
+
+  // Ports of the design
+  logic         core_clk;
+  logic         core_rst_n;
+  logic [15:0]  beam_valid;
+  logic [511:0] beam_iq;
+  logic [15:0]  beam_slot_start;
+  logic [255:0] beam_seq;
+  logic [15:0]  beam_ready;
+  logic [3:0]   hop_valid;
+  logic [127:0] hop_iq;
+  logic [3:0]   hop_slot_start;
+  logic         tod_clk;
+  logic         tod_rst_n;
+  logic         tod_frame;
+  logic [7:0]   tod_slot;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [1:0]   ring_in_kind;
+  logic [3:0]   ring_in_hops;
+  logic [11:0]  ring_in_addr;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [1:0]   ring_out_kind;
+  logic [3:0]   ring_out_hops;
+  logic [11:0]  ring_out_addr;
+  logic [31:0]  ring_out_data;
+  logic         scan_en;
+  logic [17:0]  scan_in;
+  logic [17:0]  scan_out;
+
+  lemur_bha dut (.*);
+
+  // ---------------------------------------------------------------------------
+  // Verdict
+
+  string  test_name = "";
+  int     errors = 0;
+  int     notes = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_PRINT_LIMIT)
+      $display("BENCH ERROR cycle %0d: %s", cycle, message);
+    else if (errors == ERROR_PRINT_LIMIT + 1)
+      $display("BENCH ERROR further errors not printed");
+  endfunction
+
+  function automatic void note(string message);
+    notes++;
+    if (notes <= 200)
+      $display("note cycle %0d: %s", cycle, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  //
+  // Every half period is an even number of picoseconds and the tod and ring clocks
+  // start on odd ones, so no edge of an asynchronous clock ever meets a core edge
+  // and the boundary edge that the bench predicts is exact.
+
+  real core_period_ns = 0.941176;
+  int  core_half_ps = 470;
+  int  tod_half_ps = 4068;
+  int  ring_half_ps = 5000;
+
+  initial begin
+    core_clk = 1'b0;
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      core_half_ps = 2 * int'(core_period_ns * 250.0);
+    forever begin
+      #(real'(core_half_ps) / 1000.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    tod_clk = 1'b0;
+    #1.001;
+    forever begin
+      #(real'(tod_half_ps) / 1000.0);
+      tod_clk = ~tod_clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.003;
+    forever begin
+      #(real'(ring_half_ps) / 1000.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Edge counters and the boundary prediction
+  //
+  // tod_slot changes after tod edge j, so T0 = j + 1 captures it and T1 = j + 2
+  // forms the event. H is the fourth core edge after T1.
+
+  longint tod_cycle = 0;
+  longint ring_cycle = 0;
+  realtime core_edge_time = 0;
+
+  typedef struct {
+    longint  t1_edge;
+    realtime t1_time;
+    int      slot;
+    bit      frame;
+  } tod_event_t;
+
+  typedef struct {
+    longint  at_edge;
+    realtime time_ns;
+    int      slot;
+    bit      frame;
+  } boundary_t;
+
+  tod_event_t tod_pending[$];
+  tod_event_t tod_formed[$];
+  boundary_t  boundary_due[$];
+
+  // A change captured at T0 gives an event when the receiver is out of reset at
+  // T0, that is when T0 is r1 + 1 or later.
+  bit tod_high_before = 1'b0;
+
+  always @(posedge tod_clk) begin
+    tod_cycle = tod_cycle + 1;
+    if (!tod_rst_n && !tod_in_reset) begin
+      tod_d1 = tod_cycle;
+      tod_in_reset = 1'b1;
+    end else if (tod_rst_n && tod_in_reset) begin
+      tod_r1 = tod_cycle;
+      tod_in_reset = 1'b0;
+    end
+    for (int i = 0; i < tod_pending.size(); i++)
+      if (tod_pending[i].t1_edge == tod_cycle + 1 && !(tod_rst_n && tod_high_before))
+        tod_pending[i].t1_edge = -1;
+    tod_high_before = tod_rst_n;
+    while (tod_pending.size() > 0 && tod_pending[0].t1_edge <= tod_cycle) begin
+      tod_event_t formed;
+      formed = tod_pending.pop_front();
+      if (formed.t1_edge == tod_cycle) begin
+        formed.t1_time = $realtime;
+        tod_formed.push_back(formed);
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    core_edge_time = $realtime;
+    if (!core_rst_n && !core_in_reset) begin
+      core_d1 = cycle;
+      core_in_reset = 1'b1;
+    end else if (core_rst_n && core_in_reset) begin
+      core_r1 = cycle;
+      core_r1_time = $realtime;
+      core_in_reset = 1'b0;
+    end
+    while (tod_formed.size() > 0 && tod_formed[0].t1_time < $realtime) begin
+      tod_event_t formed;
+      boundary_t due;
+      formed = tod_formed.pop_front();
+      due.at_edge = cycle + BOUNDARY_EDGES - 1;
+      due.time_ns = $realtime + real'(BOUNDARY_EDGES - 1) * real'(2 * core_half_ps) / 1000.0;
+      due.slot = formed.slot;
+      due.frame = formed.frame;
+      boundary_due.push_back(due);
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    if (!ring_rst_n && !ring_in_reset) begin
+      ring_d1 = ring_cycle;
+      ring_in_reset = 1'b1;
+      ring_model_reset();
+    end else if (ring_rst_n && ring_in_reset) begin
+      ring_r1 = ring_cycle;
+      ring_r1_time = $realtime;
+      ring_in_reset = 1'b0;
+      config_written = $realtime;
+    end
+  end
+
+  function automatic realtime cycle_time(longint at_edge);
+    return core_edge_time + real'(at_edge - cycle) * real'(2 * core_half_ps) / 1000.0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  //
+  // d1 is the first edge of the domain's clock that samples its pin low and r1 the
+  // first that samples it high again.
+
+  longint core_d1 = -1000;
+  longint core_r1 = -1000;
+  bit     core_in_reset = 1'b0;
+  longint tod_d1 = -1000;
+  longint tod_r1 = -1000;
+  bit     tod_in_reset = 1'b0;
+  longint ring_d1 = -1000;
+  longint ring_r1 = -1000;
+  bit     ring_in_reset = 1'b0;
+  realtime ring_r1_time = 0;
+  realtime core_r1_time = 0;
+
+  task automatic core_reset_pulse(int edges);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (edges) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+  endtask
+
+  task automatic tod_reset_pulse(int edges);
+    @(negedge tod_clk);
+    tod_rst_n = 1'b0;
+    repeat (edges) @(negedge tod_clk);
+    tod_rst_n = 1'b1;
+    @(negedge tod_clk);
+  endtask
+
+  task automatic ring_reset_pulse(int edges);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (edges) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Beam sources
+  //
+  // Each beam sends block orders. A stream generator keeps two blocks queued for a
+  // beam that streams, numbering its blocks so that the first block of slot k of
+  // the schedule is stream_base + k * blocks_per_slot.
+
+  BlockOrder   orders [BEAMS][$];
+  BlockOrder   sending [BEAMS];
+  int          sent [BEAMS];
+  bit          ready_seen [BEAMS];
+  bit          stream_on [BEAMS];
+  real         stream_rate [BEAMS];
+  real         stream_offer [BEAMS];
+  logic [15:0] stream_seq [BEAMS];
+  int          stream_phase [BEAMS];
+  int          stream_length_once [BEAMS];
+  int          stream_slot_index_once [BEAMS];
+  longint      disturbed [BEAMS];
+  int          blocks_per_slot_stream = 3;
+
+  // handshake checks and the beam figure
+  longint valid_since [BEAMS];
+  longint last_transfer [BEAMS];
+  bit     valid_prev [BEAMS];
+  longint stretch_first [BEAMS];
+  longint stretch_last [BEAMS];
+  longint stretch_samples [BEAMS];
+  longint rate_samples [BEAMS];
+  longint rate_cycles [BEAMS];
+  bit     rate_measure = 1'b0;
+
+  initial begin
+    beam_valid = '0;
+    beam_iq = '0;
+    beam_slot_start = '0;
+    beam_seq = '0;
+    for (int b = 0; b < BEAMS; b++) begin
+      sending[b] = null;
+      sent[b] = 0;
+      ready_seen[b] = 1'b0;
+      stream_on[b] = 1'b0;
+      stream_rate[b] = FULL_RATE;
+      stream_offer[b] = 0.0;
+      stream_seq[b] = '0;
+      stream_phase[b] = 0;
+      stream_length_once[b] = BLOCK;
+      stream_slot_index_once[b] = -2;
+      disturbed[b] = 0;
+      valid_since[b] = -1;
+      last_transfer[b] = -1000;
+      valid_prev[b] = 1'b0;
+      stretch_first[b] = -1;
+      stretch_last[b] = -1;
+      stretch_samples[b] = 0;
+      rate_samples[b] = 0;
+      rate_cycles[b] = 0;
+    end
+  end
+
+  // Start beam b streaming so that block first_seq is offered from edge offer_edge
+  function automatic void stream_start(int b, logic [15:0] first_seq, real offer_edge, real rate, int phase);
+    stream_on[b] = 1'b1;
+    stream_seq[b] = first_seq;
+    stream_offer[b] = offer_edge;
+    stream_rate[b] = rate;
+    stream_phase[b] = phase;
+  endfunction
+
+  function automatic void stream_generate(int b);
+    while (stream_on[b] && orders[b].size() < 2) begin
+      BlockOrder order;
+      int slot_index;
+      slot_index = (stream_phase[b] == 0) ? 0 : -1;
+      if (stream_slot_index_once[b] != -2) begin
+        slot_index = stream_slot_index_once[b];
+        stream_slot_index_once[b] = -2;
+      end
+      order = new(stream_seq[b], stream_length_once[b], slot_index, stream_offer[b], stream_rate[b]);
+      orders[b].push_back(order);
+      stream_offer[b] = stream_offer[b] + real'(stream_length_once[b]) / stream_rate[b];
+      stream_length_once[b] = BLOCK;
+      stream_seq[b] = stream_seq[b] + 16'd1;
+      stream_phase[b] = (stream_phase[b] + 1) % blocks_per_slot_stream;
+    end
+  endfunction
+
+  function automatic void beam_figure_close(int b);
+    if (stretch_first[b] >= 0 && stretch_samples[b] >= 8 && rate_measure) begin
+      rate_samples[b] += stretch_samples[b];
+      rate_cycles[b] += stretch_last[b] - stretch_first[b] + 2;
+    end
+    stretch_first[b] = -1;
+    stretch_samples[b] = 0;
+  endfunction
+
+  // One core edge n = cycle: transfers at n, checks of beam_ready, then the next offer
+  function automatic void beam_step();
+    longint n;
+    bit checking;
+    n = cycle;
+    checking = !core_in_reset && core_d1 < n && n > core_r1 + 8;
+    for (int b = 0; b < BEAMS; b++) begin
+      bit transfer;
+      bit ready_now;
+      transfer = beam_valid[b] && ready_seen[b];
+      ready_now = beam_ready[b];
+
+      // no transfer while the logic behind the beam is in reset
+      if (transfer && n >= core_d1 + 4 && n <= core_r1 + 2)
+        fail($sformatf("beam %0d took a sample at edge %0d during core reset", b, n));
+
+      if (transfer) begin
+        logic [15:0] seq;
+        int index;
+        seq = sending[b].seq;
+        index = sending[b].first_index + sent[b];
+        if (checking && valid_prev[b] && last_transfer[b] >= valid_since[b] && n - last_transfer[b] != 2)
+          fail($sformatf("beam %0d: %0d cycles between transfers with valid held", b, n - last_transfer[b]));
+        if (checking && last_transfer[b] < valid_since[b] && n - valid_since[b] > 3)
+          fail($sformatf("beam %0d: first transfer %0d edges after valid rose", b, n - valid_since[b]));
+        if (n > core_r1 + 2 || core_r1 < 0)
+          beam_model_take(b, seq, index, beam_slot_start[b], n);
+        last_transfer[b] = n;
+        if (stretch_first[b] < 0)
+          stretch_first[b] = n;
+        stretch_last[b] = n;
+        stretch_samples[b]++;
+        sent[b]++;
+        if (sent[b] == sending[b].count)
+          sending[b] = null;
+      end
+      if (checking && transfer && ready_now)
+        fail($sformatf("beam %0d: beam_ready is 1 in the cycle after a transfer", b));
+      if (beam_valid[b] && !ready_seen[b] && checking && n - valid_since[b] >= 3 && last_transfer[b] < valid_since[b])
+        fail($sformatf("beam %0d: no transfer by edge v + 3", b));
+      ready_seen[b] = ready_now;
+
+      // next offer
+      if (!beam_valid[b] || transfer) begin
+        bit offer;
+        offer = 1'b0;
+        stream_generate(b);
+        if (sending[b] == null && orders[b].size() > 0 && orders[b][0].offer_edge(0) <= n + 2) begin
+          sending[b] = orders[b].pop_front();
+          sent[b] = 0;
+          stream_generate(b);
+        end
+        if (sending[b] != null && sending[b].offer_edge(sent[b]) <= n + 2)
+          offer = 1'b1;
+        if (offer) begin
+          int index;
+          index = sending[b].first_index + sent[b];
+          beam_iq[32*b +: 32] = sample_value(b, sending[b].seq, index);
+          beam_seq[16*b +: 16] = sending[b].seq;
+          beam_slot_start[b] = (index == sending[b].slot_start_index);
+          if (!beam_valid[b])
+            valid_since[b] = n + 1;
+          beam_valid[b] = 1'b1;
+        end else begin
+          if (beam_valid[b])
+            beam_figure_close(b);
+          beam_valid[b] = 1'b0;
+          beam_slot_start[b] = 1'b0;
+        end
+      end
+      valid_prev[b] = beam_valid[b];
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reference model of the beam inputs and their buffers
+
+  BlockRecord  records [BEAMS][$];
+  BlockRecord  filling [BEAMS];
+  bit          model_synced [BEAMS];
+  bit          model_skipping [BEAMS];
+  bit          model_have_last [BEAMS];
+  logic [15:0] model_last_seq [BEAMS];
+  int          model_fill [BEAMS];
+  bit          model_have_take [BEAMS];
+  longint      model_last_take [BEAMS];
+  longint      model_blind_from [BEAMS];
+  int          model_cut_count [BEAMS];
+  int          model_missing_count [BEAMS];
+  logic [21:0] model_last_position [BEAMS];
+  longint      model_count_changed [BEAMS];
+
+  // stall and reset intervals in which every read answers missing
+  longint blind_from_early [BEAMS][$];
+  longint blind_from_late [BEAMS][$];
+  longint blind_until_early [BEAMS][$];
+  longint blind_until_late [BEAMS][$];
+  bit     blind_open [BEAMS];
+
+  // slot starts reported to the sequencer
+  longint      slot_start_edge [BEAMS][$];
+  logic [15:0] slot_start_number [BEAMS][$];
+
+  function automatic void beam_model_reset_beam(int b, longint at_edge);
+    foreach (records[b][i])
+      records[b][i].kill_all(at_edge, at_edge);
+    filling[b] = null;
+    model_synced[b] = 1'b0;
+    model_skipping[b] = 1'b0;
+    model_have_last[b] = 1'b0;
+    model_last_seq[b] = '0;
+    model_fill[b] = 0;
+    model_have_take[b] = 1'b0;
+    model_last_take[b] = at_edge;
+    model_cut_count[b] = 0;
+    model_missing_count[b] = 0;
+    model_count_changed[b] = at_edge;
+    model_last_position[b] = '0;
+    slot_start_edge[b].delete();
+    slot_start_number[b].delete();
+    if (blind_open[b]) begin
+      blind_until_early[b][$] = at_edge;
+      blind_until_late[b][$] = at_edge;
+    end
+    blind_from_early[b].push_back(at_edge);
+    blind_from_late[b].push_back(at_edge);
+    blind_until_early[b].push_back(NEVER);
+    blind_until_late[b].push_back(NEVER);
+    blind_open[b] = 1'b1;
+    disturbed[b] = at_edge;
+  endfunction
+
+  function automatic void beam_model_reset(longint at_edge);
+    for (int b = 0; b < BEAMS; b++)
+      beam_model_reset_beam(b, at_edge);
+  endfunction
+
+  initial begin
+    for (int b = 0; b < BEAMS; b++) begin
+      blind_open[b] = 1'b0;
+      beam_model_reset_beam(b, 0);
+    end
+  end
+
+  function automatic void count_cut(int b, longint at_edge);
+    if (model_cut_count[b] < 255)
+      model_cut_count[b]++;
+    model_count_changed[b] = at_edge;
+  endfunction
+
+  function automatic void count_missing(int b, int blocks, longint at_edge);
+    model_missing_count[b] = (model_missing_count[b] + blocks > 255) ? 255 : model_missing_count[b] + blocks;
+    model_count_changed[b] = at_edge;
+  endfunction
+
+  function automatic BlockRecord find_record(int b, logic [15:0] seq);
+    for (int i = records[b].size() - 1; i >= 0; i--)
+      if (records[b][i].seq == seq)
+        return records[b][i];
+    return null;
+  endfunction
+
+  // Block C is cut at edge n: every read from n + 1 on answers missing, and the
+  // writer moves to C + 1, which leaves block C - 8 nine behind it.
+  function automatic void cut_block(int b, longint n);
+    BlockRecord old;
+    if (filling[b] == null)
+      return;
+    filling[b].cut = 1'b1;
+    filling[b].kill_all(n + 1, n + 1);
+    old = find_record(b, filling[b].seq - 16'd8);
+    if (old != null)
+      old.kill_all(n + 1, n + 1);
+    filling[b] = null;
+  endfunction
+
+  // A word of record at index w completed with its fourth sample at edge n
+  function automatic void word_complete(int b, BlockRecord record, int w, longint n);
+    longint early;
+    longint late;
+    BlockRecord old;
+    early = n + WRITE_EARLY + 1;
+    late = n + WRITE_LATE + 1;
+    record.word_done[w] = n;
+    if (w == 0) begin
+      if (record.reference || blind_open[b]) begin
+        foreach (records[b][i])
+          if (records[b][i] != record)
+            records[b][i].kill_all(early, late);
+        if (blind_open[b]) begin
+          blind_until_early[b][$] = early;
+          blind_until_late[b][$] = late;
+          blind_open[b] = 1'b0;
+        end
+      end
+      foreach (records[b][i]) begin
+        logic [15:0] distance;
+        distance = record.seq - records[b][i].seq;
+        if (records[b][i] == record)
+          continue;
+        if (distance >= 16'd9 && distance <= 16'h8000)
+          records[b][i].kill_all(early, late);
+        else if (distance == 16'd8 && !records[b][i].whole())
+          records[b][i].kill_all(early, late);
+      end
+    end
+    old = find_record(b, record.seq - 16'd8);
+    if (old != null && old != record && old.whole())
+      old.kill_word(w, early, late);
+  endfunction
+
+  function automatic void beam_model_take(int b, logic [15:0] seq, int index, bit slot_start, longint n);
+    logic [15:0] step;
+    bit same;
+    bit ahead;
+    bit begin_block;
+    bit reference;
+    bit append;
+    bit error;
+    bit cut;
+    bit skip;
+    bit lose;
+    bit missing;
+
+    // stall before this transfer
+    if (model_have_take[b] || blind_open[b]) begin
+      longint gap;
+      gap = n - model_last_take[b];
+      if (gap > STALL_LATE) begin
+        if (!blind_open[b]) begin
+          foreach (records[b][i])
+            records[b][i].kill_all(model_last_take[b] + STALL_EARLY, model_last_take[b] + STALL_LATE);
+          blind_from_early[b].push_back(model_last_take[b] + STALL_EARLY);
+          blind_from_late[b].push_back(model_last_take[b] + STALL_LATE);
+          blind_until_early[b].push_back(NEVER);
+          blind_until_late[b].push_back(NEVER);
+          blind_open[b] = 1'b1;
+        end
+        model_synced[b] = 1'b0;
+        filling[b] = null;
+      end else if (gap >= STALL_EARLY && model_have_take[b]) begin
+        fail($sformatf("bench: beam %0d gap of %0d cycles leaves the stall undecided", b, gap));
+      end
+    end
+    model_have_take[b] = 1'b1;
+    model_last_take[b] = n;
+    model_last_position[b] = {seq, 6'(index)};
+
+    step = seq - model_last_seq[b];
+    same = (step == 16'd0);
+    ahead = (step != 16'd0) && (step < 16'h8000);
+    begin_block = 1'b0;
+    reference = 1'b0;
+    append = 1'b0;
+    error = 1'b0;
+    cut = 1'b0;
+    skip = 1'b0;
+    lose = 1'b0;
+    missing = 1'b0;
+
+    if (!model_synced[b]) begin
+      begin_block = slot_start || (model_have_last[b] && !same);
+      reference = begin_block;
+      lose = !begin_block;
+    end else if (model_skipping[b]) begin
+      begin_block = ahead;
+      missing = ahead;
+      error = !same && !ahead;
+      lose = error;
+    end else if (same && !slot_start && model_fill[b] < BLOCK) begin
+      append = 1'b1;
+    end else begin
+      error = !(ahead && model_fill[b] == BLOCK);
+      cut = (model_fill[b] < BLOCK);
+      begin_block = ahead;
+      missing = ahead;
+      skip = same;
+      lose = !same && !ahead;
+    end
+
+    if (error)
+      count_cut(b, n);
+    if (missing && step > 16'd1)
+      count_missing(b, int'(step) - 1, n);
+    if (cut)
+      cut_block(b, n);
+    if (skip || lose)
+      filling[b] = null;
+
+    model_last_seq[b] = seq;
+    model_have_last[b] = 1'b1;
+
+    if (begin_block) begin
+      BlockRecord record;
+      model_synced[b] = 1'b1;
+      model_skipping[b] = 1'b0;
+      model_fill[b] = 1;
+      record = new(seq, n, reference);
+      record.count = 1;
+      records[b].push_back(record);
+      while (records[b].size() > 40)
+        void'(records[b].pop_front());
+      filling[b] = record;
+      if (slot_start) begin
+        slot_start_edge[b].push_back(n);
+        slot_start_number[b].push_back(seq);
+        while (slot_start_edge[b].size() > 8) begin
+          void'(slot_start_edge[b].pop_front());
+          void'(slot_start_number[b].pop_front());
+        end
+      end
+    end else if (append) begin
+      model_fill[b]++;
+      if (filling[b] != null) begin
+        filling[b].count = model_fill[b];
+        if (model_fill[b] % 4 == 0)
+          word_complete(b, filling[b], model_fill[b] / 4 - 1, n);
+      end
+    end
+    if (lose)
+      model_synced[b] = 1'b0;
+    if (skip)
+      model_skipping[b] = 1'b1;
+    if (index != int'(model_fill[b]) - 1 && append)
+      model_fill[b] = model_fill[b];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Expected value of one dwell sample
+  //
+  // The read that fetched the word reached the buffer at an edge in [read_low,
+  // read_high]. A read at edge r sees a word written at an earlier edge, and a
+  // word's fate is known only to within the write delay, so a sample can be data,
+  // zero, either, or too early (the port should still be waiting for it).
+
+  typedef enum int {EXPECT_DATA, EXPECT_ZERO, EXPECT_EITHER, EXPECT_EARLY} expect_t;
+
+  function automatic expect_t classify(int b, logic [21:0] position, longint read_low, longint read_high);
+    logic [15:0] seq;
+    int w;
+    bit blind_certain;
+    bit blind_possible;
+    bit data_possible;
+    bit zero_possible;
+    BlockRecord record;
+    seq = position[21:6];
+    w = int'(position[5:2]);
+
+    blind_certain = 1'b0;
+    blind_possible = 1'b0;
+    foreach (blind_from_early[b][i]) begin
+      if (blind_from_late[b][i] <= read_low && blind_until_early[b][i] > read_high)
+        blind_certain = 1'b1;
+      if (blind_from_early[b][i] <= read_high && blind_until_late[b][i] > read_low)
+        blind_possible = 1'b1;
+    end
+    if (!blind_open[b] && model_have_take[b]) begin
+      if (model_last_take[b] + STALL_LATE <= read_low)
+        blind_certain = 1'b1;
+      if (model_last_take[b] + STALL_EARLY <= read_high)
+        blind_possible = 1'b1;
+    end
+    if (blind_certain)
+      return EXPECT_ZERO;
+
+    data_possible = 1'b0;
+    zero_possible = blind_possible;
+    record = find_record(b, seq);
+    if (record != null && record.start > read_high)
+      record = null;
+    if (record != null) begin
+      if (record.word_done[w] >= 0) begin
+        longint low;
+        longint high;
+        low = record.word_done[w] + WRITE_EARLY + 1;
+        if (low < read_low)
+          low = read_low;
+        high = record.death_late[w] - 1;
+        if (high > read_high)
+          high = read_high;
+        data_possible = (low <= high);
+      end
+      if (record.death_early[w] <= read_high)
+        zero_possible = 1'b1;
+    end else begin
+      foreach (records[b][i]) begin
+        logic [15:0] distance;
+        distance = records[b][i].seq - seq;
+        if (distance != 16'd0 && distance < 16'h8000 && records[b][i].word_done[0] >= 0 &&
+            records[b][i].word_done[0] + WRITE_EARLY + 1 <= read_high)
+          zero_possible = 1'b1;
+      end
+    end
+    if (data_possible && zero_possible)
+      return EXPECT_EITHER;
+    if (data_possible)
+      return EXPECT_DATA;
+    if (zero_possible)
+      return EXPECT_ZERO;
+    return EXPECT_EARLY;
+  endfunction
+
+  // Word available (present or missing) for a read at edge r, whatever the write delay
+  function automatic bit word_ready(int b, logic [21:0] position, longint r);
+    expect_t kind;
+    kind = classify(b, position, r, r);
+    if (kind == EXPECT_ZERO)
+      return 1'b1;
+    if (kind == EXPECT_DATA) begin
+      BlockRecord record;
+      record = find_record(b, position[21:6]);
+      return record != null && record.word_done[position[5:2]] >= 0 &&
+             record.word_done[position[5:2]] + WRITE_LATE + 1 <= r;
+    end
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Plan, configuration and sequencer model
+
+  logic [63:0] plan [2][128];
+  bit          plan_known [2][128];
+
+  // configuration as written on the ring, and as the core uses it
+  logic [6:0]  config_frame_minus_one = '0;
+  logic [3:0]  config_reference = '0;
+  logic [11:0] config_blocks = '0;
+  logic [8:0]  config_offset [BEAMS];
+  realtime     config_written = -1.0e9;
+
+  logic [6:0]  core_frame_minus_one = '0;
+  logic [3:0]  core_reference = '0;
+  logic [11:0] core_blocks = '0;
+  logic [8:0]  core_offset [BEAMS];
+
+  bit          seq_first;
+  int          seq_count;
+  int          seq_fetch_slot;
+  int          seq_fetch_copy;
+  bit          seq_fetch_swap;
+  bit          seq_fetch_known;
+  int          seq_frames;
+  logic [15:0] seq_s;
+  int          seq_active;
+  int          seq_swap_frame;
+  int          seq_tod_errors;
+  int          seq_late;
+  int          seq_boundaries;
+  bit          seq_uncertain;
+  longint      seq_last_boundary;
+  realtime     seq_last_boundary_time;
+  realtime     seq_status_changed;
+  logic [15:0] seq_l;
+  bit          seq_l_valid;
+  int          seq_mismatches;
+
+  // arm handshake as the bench knows it
+  bit          arm_armed = 1'b0;
+  realtime     arm_time = 0;
+  bit          arm_pending_certain = 1'b0;
+  realtime     swap_boundary_time = -1.0e9;
+  int          swaps = 0;
+
+  function automatic void sequencer_reset(longint at_edge);
+    seq_first = 1'b1;
+    seq_count = 0;
+    seq_fetch_slot = 0;
+    seq_fetch_copy = 0;
+    seq_fetch_swap = 1'b0;
+    seq_fetch_known = 1'b0;
+    seq_frames = 0;
+    seq_s = '0;
+    seq_active = 0;
+    seq_swap_frame = 0;
+    seq_tod_errors = 0;
+    seq_late = 0;
+    seq_l = '0;
+    seq_l_valid = 1'b0;
+    seq_status_changed = $realtime;
+  endfunction
+
+  initial begin
+    for (int c = 0; c < 2; c++)
+      for (int e = 0; e < 128; e++) begin
+        plan[c][e] = '0;
+        plan_known[c][e] = 1'b0;
+      end
+    for (int b = 0; b < BEAMS; b++) begin
+      config_offset[b] = '0;
+      core_offset[b] = '0;
+    end
+    seq_boundaries = 0;
+    seq_uncertain = 1'b1;
+    seq_last_boundary = 0;
+    seq_last_boundary_time = 0;
+    seq_mismatches = 0;
+    sequencer_reset(0);
+  end
+
+  // The core takes the ring's configuration within the crossing time of the write
+  function automatic bit config_settled(realtime at);
+    return at - config_written >= CROSSING_NS && at - core_r1_time >= CROSSING_NS + 40.0;
+  endfunction
+
+  function automatic void config_to_core();
+    core_frame_minus_one = config_frame_minus_one;
+    core_reference = config_reference;
+    core_blocks = config_blocks;
+    for (int b = 0; b < BEAMS; b++)
+      core_offset[b] = config_offset[b];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Hop ports
+  //
+  // A port's dwell is opened at its boundary and checked sample by sample. What
+  // the delay window promises (no gaps, no missing words, the dwell plays whole)
+  // is judged when the dwell closes, because it also depends on the beam after H.
+
+  typedef enum int {PORT_IDLE, PORT_DWELL, PORT_ANY} port_state_t;
+
+  port_state_t port_state [PORTS];
+  int          dwell_beam [PORTS];
+  logic [21:0] dwell_position [PORTS];
+  int          dwell_length [PORTS];
+  int          dwell_guard [PORTS];
+  longint      dwell_boundary [PORTS];
+  bit          dwell_started [PORTS];
+  longint      dwell_first [PORTS];
+  longint      dwell_last [PORTS];
+  longint      dwell_last_data [PORTS];
+  int          dwell_count [PORTS];
+  int          dwell_gaps [PORTS];
+  int          dwell_zeros [PORTS];
+  int          dwell_either [PORTS];
+  int          dwell_lead [PORTS];
+  int          dwell_bank_ports [PORTS];
+  bit          dwell_quiet [PORTS];
+  bit          dwell_first_ready [PORTS];
+  bit          dwell_expect_cut [PORTS];
+  int          dwell_latency [PORTS];
+  longint      bank_busy_until [8];
+
+  // figures
+  longint port_samples [PORTS];
+  longint port_cycles [PORTS];
+  int     latency_max = -1;
+  int     latency_count [16];
+  int     dwells_checked = 0;
+  int     dwells_strict = 0;
+  int     dwells_cut = 0;
+  int     samples_either = 0;
+  int     samples_zero = 0;
+  int     samples_data = 0;
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_state[p] = PORT_ANY;
+      dwell_started[p] = 1'b0;
+      dwell_count[p] = 0;
+      port_samples[p] = 0;
+      port_cycles[p] = 0;
+      dwell_beam[p] = 0;
+      dwell_position[p] = '0;
+      dwell_length[p] = 0;
+      dwell_guard[p] = 0;
+      dwell_boundary[p] = 0;
+      dwell_first[p] = 0;
+      dwell_last[p] = 0;
+      dwell_last_data[p] = 0;
+      dwell_gaps[p] = 0;
+      dwell_zeros[p] = 0;
+      dwell_either[p] = 0;
+      dwell_lead[p] = 0;
+      dwell_bank_ports[p] = 0;
+      dwell_quiet[p] = 1'b0;
+      dwell_first_ready[p] = 1'b0;
+      dwell_expect_cut[p] = 1'b0;
+      dwell_latency[p] = 0;
+    end
+    for (int j = 0; j < 8; j++)
+      bank_busy_until[j] = 0;
+    for (int i = 0; i < 16; i++)
+      latency_count[i] = 0;
+  end
+
+  function automatic int ceil_054(int length);
+    return (54 * length + 99) / 100;
+  endfunction
+
+  // The delay-window promise for a dwell that has closed
+  function automatic bit dwell_in_window(int p);
+    int b;
+    b = dwell_beam[p];
+    if (dwell_bank_ports[p] > 3)
+      return 1'b0;
+    if (disturbed[b] > dwell_boundary[p] - 1100 || !stream_on[b])
+      return 1'b0;
+    if (stream_rate[b] < NOMINAL_RATE * 0.998)
+      return 1'b0;
+    return dwell_lead[p] >= ceil_054(dwell_length[p]) + 6 && dwell_lead[p] <= LEAD_LIMIT;
+  endfunction
+
+  bit slot_in_window [PORTS];
+
+  function automatic void dwell_close(int p, longint next_boundary);
+    longint slot_length;
+    bit strict;
+    if (port_state[p] != PORT_DWELL)
+      return;
+    dwells_checked++;
+    slot_length = next_boundary - dwell_boundary[p];
+    strict = slot_in_window[p];
+    if (dwell_started[p])
+      bank_busy_until[dwell_beam[p] / 2] = dwell_last_data[p] > bank_busy_until[dwell_beam[p] / 2] ?
+                                            dwell_last_data[p] : bank_busy_until[dwell_beam[p] / 2];
+    else
+      bank_busy_until[dwell_beam[p] / 2] = next_boundary;
+    if (dwell_count[p] < dwell_length[p] + dwell_guard[p]) begin
+      dwells_cut++;
+      if (!dwell_expect_cut[p] && dwell_length[p] + dwell_guard[p] + 9 <= slot_length && strict)
+        fail($sformatf("port %0d: dwell of H=%0d (beam %0d, D=%0d G=%0d) cut after %0d samples in a slot of %0d cycles",
+                       p, dwell_boundary[p], dwell_beam[p], dwell_length[p], dwell_guard[p], dwell_count[p], slot_length));
+    end
+    if (strict) begin
+      dwells_strict++;
+      if (dwell_gaps[p] > 0)
+        fail($sformatf("port %0d: dwell of H=%0d (beam %0d, D=%0d, lead %0d) has %0d gap cycles inside the delay window",
+                       p, dwell_boundary[p], dwell_beam[p], dwell_length[p], dwell_lead[p], dwell_gaps[p]));
+      if (dwell_zeros[p] > 0)
+        fail($sformatf("port %0d: dwell of H=%0d (beam %0d, D=%0d, lead %0d) played %0d missing samples inside the delay window",
+                       p, dwell_boundary[p], dwell_beam[p], dwell_length[p], dwell_lead[p], dwell_zeros[p]));
+      if (dwell_started[p] && dwell_count[p] == dwell_length[p] + dwell_guard[p]) begin
+        port_samples[p] += dwell_count[p];
+        port_cycles[p] += dwell_last[p] - dwell_first[p] + 1;
+      end
+    end
+    if (!dwell_started[p] && strict && dwell_length[p] + 9 <= slot_length)
+      fail($sformatf("port %0d: dwell of H=%0d (beam %0d) never started", p, dwell_boundary[p], dwell_beam[p]));
+  endfunction
+
+  // Launch checks of one port at edge n
+  function automatic void port_step(int p);
+    bit v;
+    bit s;
+    logic [31:0] value;
+    longint n;
+    n = cycle;
+    v = hop_valid[p];
+    s = hop_slot_start[p];
+    value = hop_iq[32*p +: 32];
+
+    if (core_in_reset || n < core_d1 + 3)
+      return;
+    if (!v && (s || value != 0))
+      fail($sformatf("port %0d: hop_iq %08h slot_start %0d while hop_valid is 0", p, value, s));
+    if (n >= core_d1 + 3 && n <= core_r1 + 2 && v)
+      fail($sformatf("port %0d: hop_valid during core reset", p));
+
+    if (!sample_legal(value))
+      fail($sformatf("port %0d: sample %08h is no beam sample", p, value));
+
+    if (port_state[p] == PORT_ANY)
+      return;
+
+    if (port_state[p] == PORT_IDLE) begin
+      if (v && n > seq_last_boundary)
+        fail($sformatf("port %0d: %s played in an idle slot", p, sample_name(value)));
+      return;
+    end
+
+    // a dwell is due
+    if (s) begin
+      if (dwell_started[p])
+        fail($sformatf("port %0d: second slot start in the dwell of H=%0d", p, dwell_boundary[p]));
+      else begin
+        dwell_started[p] = 1'b1;
+        dwell_first[p] = n;
+        dwell_latency[p] = int'(n - dwell_boundary[p]);
+      end
+    end
+    if (!dwell_started[p]) begin
+      if (v)
+        fail($sformatf("port %0d: %s before the slot start of the dwell of H=%0d", p, sample_name(value), dwell_boundary[p]));
+      return;
+    end
+
+    if (!v) begin
+      if (dwell_count[p] > 0 && dwell_count[p] < dwell_length[p] + dwell_guard[p]) begin
+        dwell_gaps[p]++;
+        if (dwell_count[p] >= dwell_length[p])
+          fail($sformatf("port %0d: gap in the guard of the dwell of H=%0d", p, dwell_boundary[p]));
+      end
+      return;
+    end
+
+    if (dwell_count[p] >= dwell_length[p] + dwell_guard[p]) begin
+      fail($sformatf("port %0d: %s after the end of the dwell of H=%0d", p, sample_name(value), dwell_boundary[p]));
+      return;
+    end
+
+    if (dwell_count[p] < dwell_length[p]) begin
+      logic [21:0] position;
+      logic [31:0] data;
+      longint read_low;
+      longint read_high;
+      int word_in_dwell;
+      expect_t kind;
+      position = dwell_position[p] + 22'(dwell_count[p]);
+      data = sample_value(dwell_beam[p], position[21:6], int'(position[5:0]));
+      word_in_dwell = (int'(dwell_position[p][1:0]) + dwell_count[p]) / 4;
+      read_high = n - READ_TO_PLAY_MIN;
+      read_low = dwell_boundary[p] + 2;
+      if (word_in_dwell >= 2 && n - READ_TO_PLAY_MAX > read_low)
+        read_low = n - READ_TO_PLAY_MAX;
+      kind = classify(dwell_beam[p], position, read_low, read_high);
+      if (value == 0) begin
+        dwell_zeros[p]++;
+        samples_zero++;
+      end else
+        samples_data++;
+      case (kind)
+        EXPECT_DATA:
+          if (value != data)
+            fail($sformatf("port %0d: dwell of H=%0d sample %0d is %s, expected %s", p, dwell_boundary[p],
+                           dwell_count[p], sample_name(value), sample_name(data)));
+        EXPECT_ZERO:
+          if (value != 0)
+            fail($sformatf("port %0d: dwell of H=%0d sample %0d is %s, expected zero (missing word)", p,
+                           dwell_boundary[p], dwell_count[p], sample_name(value)));
+        EXPECT_EITHER: begin
+          samples_either++;
+          dwell_either[p]++;
+          if (value != 0 && value != data)
+            fail($sformatf("port %0d: dwell of H=%0d sample %0d is %s, expected %s or zero", p, dwell_boundary[p],
+                           dwell_count[p], sample_name(value), sample_name(data)));
+        end
+        default:
+          fail($sformatf("port %0d: dwell of H=%0d sample %0d (%s) played before its word could be read", p,
+                         dwell_boundary[p], dwell_count[p], sample_name(value)));
+      endcase
+      dwell_last_data[p] = n;
+    end else begin
+      if (value != 0)
+        fail($sformatf("port %0d: guard sample %0d of the dwell of H=%0d is %s", p,
+                       dwell_count[p] - dwell_length[p], dwell_boundary[p], sample_name(value)));
+      if (dwell_count[p] == dwell_length[p] && n != dwell_last[p] + 1)
+        fail($sformatf("port %0d: guard of the dwell of H=%0d starts %0d cycles after its last data sample", p,
+                       dwell_boundary[p], n - dwell_last[p]));
+    end
+    if (s != (dwell_count[p] == 0))
+      fail($sformatf("port %0d: hop_slot_start %0d on sample %0d of the dwell of H=%0d", p, s, dwell_count[p], dwell_boundary[p]));
+    dwell_last[p] = n;
+    dwell_count[p]++;
+  endfunction
+
+  // Latency of a dwell, checked once its first sample is out
+  function automatic void latency_check(int p);
+    int lane;
+    int low;
+    if (port_state[p] != PORT_DWELL || !dwell_started[p] || dwell_first[p] != cycle)
+      return;
+    if (!dwell_first_ready[p])
+      return;
+    lane = int'(dwell_position[p][1:0]);
+    low = (lane + dwell_length[p] <= 4) ? LATENCY_UNCONTESTED - 1 : LATENCY_UNCONTESTED;
+    if (dwell_bank_ports[p] == 1) begin
+      if (dwell_latency[p] < 16)
+        latency_count[dwell_latency[p]]++;
+      if (dwell_latency[p] > latency_max)
+        latency_max = dwell_latency[p];
+      if (dwell_latency[p] < low || dwell_latency[p] > low + 2 || dwell_latency[p] > LATENCY_LIMIT)
+        fail($sformatf("port %0d: hop latency %0d without bank conflict (D=%0d lane %0d)", p, dwell_latency[p],
+                       dwell_length[p], lane));
+      else if (dwell_quiet[p] && dwell_latency[p] != low)
+        fail($sformatf("port %0d: hop latency %0d with the bank idle before the boundary, expected %0d", p,
+                       dwell_latency[p], low));
+    end else if (dwell_latency[p] > 2 * dwell_bank_ports[p] + 6 && dwell_bank_ports[p] <= 3) begin
+      fail($sformatf("port %0d: first sample at H + %0d with %0d ports on the bank", p, dwell_latency[p],
+                     dwell_bank_ports[p]));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Boundary: the sequencer model decides the slot, then every port's dwell
+
+  // status as it stood before the last boundary, which a read may still show
+  int          prev_frames = 0;
+  int          prev_count = 0;
+  int          prev_tod_errors = 0;
+  int          prev_late = 0;
+  int          prev_active = 0;
+  int          prev_swap_frame = 0;
+
+  function automatic void take_boundary(boundary_t due);
+    bit mismatch;
+    bit count_it;
+    bit known;
+    int expected_slot;
+    int frame_length;
+    int blocks;
+    int bank_ports [8];
+    logic [63:0] entry;
+    logic [15:0] reference_seq;
+    bit reference_valid;
+    longint slot_length;
+    bit settled;
+
+    prev_frames = seq_frames;
+    prev_count = seq_count;
+    prev_tod_errors = seq_tod_errors;
+    prev_late = seq_late;
+    prev_active = seq_active;
+    prev_swap_frame = seq_swap_frame;
+    settled = config_settled(due.time_ns);
+    if (settled)
+      config_to_core();
+    frame_length = int'(core_frame_minus_one) + 1;
+    blocks = (core_blocks == 0) ? 1 : int'(core_blocks);
+
+    // L: the reference beam's latest slot start taken at H - 4 or earlier
+    for (int i = 0; i < slot_start_edge[core_reference].size(); i++)
+      if (slot_start_edge[core_reference][i] <= due.at_edge - SEEN_EDGES && slot_start_edge[core_reference][i] > core_d1) begin
+        seq_l = slot_start_number[core_reference][i];
+        seq_l_valid = 1'b1;
+      end
+
+    if (seq_first) begin
+      if (seq_l_valid)
+        seq_s = seq_l;
+      else begin
+        seq_s = 16'(blocks);
+        seq_late++;
+      end
+    end else if (seq_l_valid && seq_ahead(seq_l, seq_s))
+      seq_s = seq_l;
+    else begin
+      seq_s = seq_s + 16'(blocks);
+      seq_late++;
+    end
+
+    // slot check
+    expected_slot = seq_fetch_slot;
+    mismatch = seq_first || due.slot != expected_slot || due.frame != (expected_slot == 0);
+    count_it = mismatch && !seq_first;
+    if (count_it) begin
+      seq_tod_errors++;
+      seq_mismatches++;
+    end
+    seq_count = mismatch ? (due.slot % 128) : expected_slot;
+    if (seq_count == 0)
+      seq_frames++;
+    known = seq_fetch_known && !seq_uncertain && settled;
+    entry = plan[seq_fetch_copy][expected_slot];
+    if (seq_fetch_swap) begin
+      seq_active = seq_fetch_copy;
+      seq_swap_frame = seq_frames;
+      swap_boundary_time = due.time_ns;
+      arm_armed = 1'b0;
+      swaps++;
+    end
+    seq_first = 1'b0;
+    seq_status_changed = due.time_ns;
+    seq_boundaries++;
+    slot_length = due.at_edge - seq_last_boundary;
+
+    // ports: close the old dwells, then open the new ones
+    begin
+      bit slot_ok;
+      slot_ok = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (port_state[p] == PORT_DWELL && !dwell_in_window(p))
+          slot_ok = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        slot_in_window[p] = slot_ok && port_state[p] == PORT_DWELL;
+    end
+    for (int p = 0; p < PORTS; p++)
+      dwell_close(p, due.at_edge);
+    for (int j = 0; j < 8; j++)
+      bank_ports[j] = 0;
+    if (!mismatch && known && entry_length(entry) != 0)
+      for (int p = 0; p < PORTS; p++)
+        if (entry_enable(entry, p))
+          bank_ports[entry_beam(entry, p) / 2]++;
+    for (int p = 0; p < PORTS; p++) begin
+      dwell_started[p] = 1'b0;
+      dwell_count[p] = 0;
+      dwell_gaps[p] = 0;
+      dwell_zeros[p] = 0;
+      dwell_either[p] = 0;
+      dwell_expect_cut[p] = 1'b0;
+      dwell_boundary[p] = due.at_edge;
+      if (!known)
+        port_state[p] = PORT_ANY;
+      else if (mismatch || entry_length(entry) == 0 || !entry_enable(entry, p))
+        port_state[p] = PORT_IDLE;
+      else begin
+        int b;
+        b = entry_beam(entry, p);
+        port_state[p] = PORT_DWELL;
+        dwell_beam[p] = b;
+        dwell_position[p] = {seq_s, 6'b0} + 22'(core_offset[b]);
+        dwell_length[p] = entry_length(entry);
+        dwell_guard[p] = entry_guard(entry);
+        dwell_bank_ports[p] = bank_ports[b / 2];
+        dwell_lead[p] = int'($signed(model_last_position[b] - dwell_position[p] + 22'd1));
+        dwell_quiet[p] = bank_busy_until[b / 2] <= due.at_edge - 8 &&
+                         (last_transfer[b & 14] < due.at_edge - 16 || last_transfer[b | 1] < due.at_edge - 16);
+        dwell_first_ready[p] = word_ready(b, dwell_position[p], due.at_edge + 2) &&
+                               (int'(dwell_position[p][1:0]) + dwell_length[p] <= 4 ||
+                                word_ready(b, dwell_position[p] + 22'd4, due.at_edge + 2));
+      end
+    end
+
+    // the following fetch, at H + 1
+    seq_fetch_slot = (seq_count >= frame_length - 1) ? 0 : seq_count + 1;
+    seq_fetch_swap = 1'b0;
+    seq_fetch_copy = seq_active;
+    if (seq_count >= frame_length - 1 && arm_armed) begin
+      if (due.time_ns - arm_time >= CROSSING_NS)
+        seq_fetch_swap = 1'b1;
+      else if (due.time_ns - arm_time > -1.0)
+        fail("bench: ARM written too close to the last-slot boundary");
+    end
+    if (seq_fetch_swap)
+      seq_fetch_copy = 1 - seq_active;
+    seq_fetch_known = plan_known[seq_fetch_copy][seq_fetch_slot] && settled;
+    seq_last_boundary = due.at_edge;
+    seq_last_boundary_time = due.time_ns;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core-domain monitor, once per core edge
+
+  always @(negedge core_clk) begin
+    if (cycle == core_d1) begin
+      beam_model_reset(core_d1);
+      sequencer_reset(core_d1);
+      for (int p = 0; p < PORTS; p++)
+        port_state[p] = PORT_IDLE;
+    end
+    for (int p = 0; p < PORTS; p++)
+      port_step(p);
+    for (int p = 0; p < PORTS; p++)
+      latency_check(p);
+    beam_step();
+    while (boundary_due.size() > 0 && boundary_due[0].at_edge <= cycle) begin
+      boundary_t due;
+      due = boundary_due.pop_front();
+      if (due.at_edge < cycle)
+        fail("bench: boundary prediction fell behind");
+      if (!core_in_reset && due.at_edge > core_r1 + 2)
+        take_boundary(due);
+    end
+    reset_checks();
+  end
+
+  // Control outputs after the core reset has acted
+  function automatic void reset_checks();
+    longint n;
+    n = cycle;
+    if (n >= core_d1 + 3 && (core_in_reset || n <= core_r1 + 1)) begin
+      if (beam_ready != 0)
+        fail($sformatf("beam_ready %04h during core reset", beam_ready));
+      if (hop_valid != 0 || hop_slot_start != 0 || hop_iq != 0)
+        fail("hop outputs not 0 during core reset");
+    end
+    if (n > core_d1 + 3 && !core_in_reset) begin
+      if ($isunknown(beam_ready) || $isunknown(hop_valid) || $isunknown(hop_slot_start))
+        fail("unknown control output after reset");
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // tod driver and the slot schedule
+  //
+  // Slot k starts at tod negedge slot_tod_origin + floor(k * slot_tod), where
+  // tod_slot changes. The schedule can be paused, and single events can be sent.
+
+  bit     tod_request = 1'b0;
+  int     tod_request_slot = 0;
+  bit     tod_request_frame = 1'b0;
+  real    slot_tod = 44.0;
+  longint slot_tod_origin = 0;
+  int     slot_index = 0;
+  int     schedule_frame_length = 4;
+  bit     schedule_on = 1'b0;
+  int     schedule_skip_slot = -1;
+  int     schedule_bad_frame = -1;
+  int     tod_events_sent = 0;
+
+  initial begin
+    tod_slot = '0;
+    tod_frame = 1'b0;
+  end
+
+  function automatic longint slot_change_negedge(int k);
+    return slot_tod_origin + longint'($floor(real'(k) * slot_tod + 1.0e-9));
+  endfunction
+
+  function automatic real tod_negedge_time(real index);
+    return 1.001 + 2.0 * index * real'(tod_half_ps) / 1000.0;
+  endfunction
+
+  function automatic real core_cycle_at(real at);
+    return at / (real'(2 * core_half_ps) / 1000.0) + 0.5;
+  endfunction
+
+  // Core edge count when slot k's change is driven, as a real and as an edge
+  function automatic real slot_ideal(int k);
+    return core_cycle_at(tod_negedge_time(real'(slot_tod_origin) + real'(k) * slot_tod));
+  endfunction
+
+  function automatic longint slot_edge(int k);
+    return longint'($floor(core_cycle_at(tod_negedge_time(real'(slot_change_negedge(k))))));
+  endfunction
+
+  // Boundary of slot k: the fourth core edge after T1, two tod edges after the change
+  function automatic longint slot_boundary(int k);
+    real t1;
+    t1 = 1.001 + real'(2 * (slot_change_negedge(k) + 2) - 1) * real'(tod_half_ps) / 1000.0;
+    return longint'($floor(t1 / (real'(2 * core_half_ps) / 1000.0) + 0.5)) + BOUNDARY_EDGES;
+  endfunction
+
+  function automatic void tod_change(int slot, bit frame);
+    if (tod_slot != 8'(slot)) begin
+      tod_event_t pending;
+      pending.t1_edge = tod_cycle + 2;
+      pending.t1_time = 0;
+      pending.slot = slot;
+      pending.frame = frame;
+      tod_pending.push_back(pending);
+      tod_events_sent++;
+    end
+    tod_slot = 8'(slot);
+    tod_frame = frame;
+  endfunction
+
+  always @(negedge tod_clk) begin
+    if (tod_request) begin
+      tod_change(tod_request_slot, tod_request_frame);
+      tod_request = 1'b0;
+    end else if (schedule_on && tod_cycle >= slot_change_negedge(slot_index)) begin
+      int slot;
+      bit frame;
+      slot = slot_index % schedule_frame_length;
+      frame = (slot == 0);
+      if (slot_index == schedule_bad_frame)
+        frame = !frame;
+      if (slot_index == schedule_skip_slot)
+        slot = (slot + 1) % schedule_frame_length;
+      slot_index++;
+      tod_change(slot, frame);
+    end
+  end
+
+  task automatic tod_send(int slot, bit frame);
+    tod_request_slot = slot;
+    tod_request_frame = frame;
+    tod_request = 1'b1;
+    while (tod_request)
+      @(posedge tod_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ring master
+  //
+  // A flit driven after ring edge j is captured at j + 1 and leaves from the flop
+  // loaded at j + 2. Every flit in gives exactly one flit out, checked here.
+
+  typedef struct {
+    logic [1:0]  kind;
+    logic [3:0]  hops;
+    logic [11:0] addr;
+    logic [31:0] data;
+    int          id;
+  } flit_t;
+
+  typedef struct {
+    longint      due;
+    bit          valid;
+    logic [1:0]  kind;
+    logic [3:0]  hops;
+    logic [11:0] addr;
+    logic [31:0] data;
+    bit          check_data;
+    int          id;
+  } flit_expect_t;
+
+  flit_t        ring_queue [$];
+  flit_expect_t ring_expect [$];
+  int           ring_next_id = 1;
+  logic [31:0]  ring_result [int];
+  realtime      ring_done_time [int];
+  int           ring_flits_out = 0;
+
+  initial begin
+    ring_in_valid = 1'b0;
+    ring_in_kind = '0;
+    ring_in_hops = '0;
+    ring_in_addr = '0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  always @(negedge ring_clk) begin
+    // what left at the last edge
+    longint j;
+    j = ring_cycle;
+    if (ring_expect.size() > 0 && ring_expect[0].due == j) begin
+      flit_expect_t want;
+      longint capture;
+      want = ring_expect.pop_front();
+      capture = want.due - 1;
+      // flits captured from d1 + 1 to r1 + 1 are dropped
+      if (capture >= ring_d1 + 1 && (ring_in_reset || capture <= ring_r1 + 1 && ring_r1 > ring_d1)) begin
+        want.valid = 1'b0;
+        if (want.id > 0) begin
+          ring_result[want.id] = 32'hdead_0000;
+          ring_done_time[want.id] = $realtime;
+        end
+      end
+      if (!want.valid) begin
+        if (ring_out_valid)
+          fail($sformatf("ring: flit out (kind %0d addr %03h) for a flit that was dropped", ring_out_kind, ring_out_addr));
+      end else if (!ring_out_valid)
+        fail($sformatf("ring: no flit out two edges after flit %0d came in (addr %03h)", want.id, want.addr));
+      else begin
+        if (ring_out_kind != want.kind || ring_out_hops != want.hops || ring_out_addr != want.addr)
+          fail($sformatf("ring: flit out kind %0d hops %0d addr %03h, expected kind %0d hops %0d addr %03h",
+                         ring_out_kind, ring_out_hops, ring_out_addr, want.kind, want.hops, want.addr));
+        if (want.check_data && ring_out_data != want.data)
+          fail($sformatf("ring: flit out data %08h, expected %08h", ring_out_data, want.data));
+        if (want.id > 0) begin
+          ring_result[want.id] = ring_out_data;
+          ring_done_time[want.id] = $realtime;
+        end
+        ring_flits_out++;
+      end
+    end else if (ring_out_valid && !(ring_in_reset && j >= ring_d1 + 2)) begin
+      fail($sformatf("ring: unexpected flit out (kind %0d addr %03h)", ring_out_kind, ring_out_addr));
+    end
+    if (j >= ring_d1 + 2 && j <= ring_r1 + 1 && ring_out_valid)
+      fail("ring: ring_out_valid during ring reset");
+
+    // next flit
+    if (ring_queue.size() > 0) begin
+      flit_t flit;
+      flit_expect_t want;
+      longint capture;
+      flit = ring_queue.pop_front();
+      ring_in_valid = 1'b1;
+      ring_in_kind = flit.kind;
+      ring_in_hops = flit.hops;
+      ring_in_addr = flit.addr;
+      ring_in_data = flit.data;
+      capture = j + 1;
+      want.due = j + 2;
+      want.id = flit.id;
+      want.check_data = 1'b1;
+      want.valid = 1'b1;
+      want.addr = flit.addr;
+      if (flit.kind >= 2) begin
+        want.kind = flit.kind;
+        want.hops = flit.hops;
+        want.data = flit.data;
+      end else if (flit.hops != 0) begin
+        want.kind = flit.kind;
+        want.hops = flit.hops - 4'd1;
+        want.data = flit.data;
+      end else begin
+        want.kind = flit.kind + 2'd2;
+        want.hops = '0;
+        want.data = '0;
+        want.check_data = 1'b0;
+      end
+      ring_expect.push_back(want);
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_kind = '0;
+      ring_in_hops = '0;
+      ring_in_addr = '0;
+      ring_in_data = '0;
+    end
+  end
+
+  function automatic int ring_post(logic [1:0] kind, logic [3:0] hops, logic [11:0] addr, logic [31:0] data);
+    flit_t flit;
+    flit.kind = kind;
+    flit.hops = hops;
+    flit.addr = addr;
+    flit.data = data;
+    flit.id = ring_next_id++;
+    ring_queue.push_back(flit);
+    return flit.id;
+  endfunction
+
+  task automatic ring_wait(int id, output logic [31:0] data);
+    int limit;
+    limit = 0;
+    while (!ring_result.exists(id)) begin
+      @(negedge ring_clk);
+      limit++;
+      if (limit > 200) begin
+        fail($sformatf("ring: no response to flit %0d", id));
+        data = '0;
+        return;
+      end
+    end
+    data = ring_result[id];
+    ring_result.delete(id);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register model on the ring side
+
+  int  refused_model = 0;
+  bit  status_valid_model = 1'b0;
+
+  function automatic bit plan_address(logic [11:0] addr);
+    return addr >= 12'h800 && addr <= 12'h8ff;
+  endfunction
+
+  function automatic bit writable(logic [11:0] addr);
+    return addr == 12'h001 || addr == 12'h002 || (addr >= 12'h010 && addr <= 12'h01f) || plan_address(addr);
+  endfunction
+
+  function automatic void ring_model_reset();
+    config_frame_minus_one = '0;
+    config_reference = '0;
+    config_blocks = '0;
+    for (int b = 0; b < BEAMS; b++)
+      config_offset[b] = '0;
+    refused_model = 0;
+    arm_armed = 1'b0;
+    status_valid_model = 1'b0;
+  endfunction
+
+  // Shadow lock as far as the bench can be sure: 1 locked, 0 free, -1 unknown
+  function automatic int shadow_locked(realtime at);
+    if (!status_valid_model)
+      return at - ring_r1_time > CROSSING_NS + 60.0 ? -1 : 1;
+    if (arm_armed)
+      return 1;
+    if (at - swap_boundary_time < ARM_RETURN_NS + 20.0)
+      return -1;
+    return 0;
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, int expect_refused = -1);
+    int id;
+    int locked;
+    logic [31:0] response;
+    bit refused;
+    locked = shadow_locked($realtime);
+    id = ring_post(2'd0, 4'd0, addr, data);
+    ring_wait(id, response);
+    if (response == 32'hdead_0000)
+      return;
+    refused = response[0];
+    if (response[31:1] != 0)
+      fail($sformatf("ring: write response data %08h", response));
+    if (!writable(addr) && !refused)
+      fail($sformatf("ring: write to %03h was done, expected refused", addr));
+    if ((addr == 12'h001 || (addr >= 12'h010 && addr <= 12'h01f)) && refused)
+      fail($sformatf("ring: write to %03h refused", addr));
+    if ((plan_address(addr) || addr == 12'h002) && locked >= 0 && refused != locked[0])
+      fail($sformatf("ring: write to %03h %s while the shadow copy is %s", addr, refused ? "refused" : "done",
+                     locked ? "locked" : "free"));
+    if (expect_refused >= 0 && refused != expect_refused[0])
+      fail($sformatf("ring: write to %03h %s", addr, refused ? "refused" : "done"));
+    if (refused && plan_address(addr))
+      refused_model = (refused_model < 16'hffff) ? refused_model + 1 : refused_model;
+    if (!refused) begin
+      realtime done_at;
+      done_at = ring_done_time.exists(id) ? ring_done_time[id] - 5.0 : $realtime;
+      if (addr == 12'h001) begin
+        config_frame_minus_one = data[6:0];
+        config_reference = data[11:8];
+        config_blocks = data[23:12];
+        config_written = done_at;
+      end else if (addr >= 12'h010 && addr <= 12'h01f) begin
+        config_offset[addr[3:0]] = data[8:0];
+        config_written = done_at;
+      end else if (addr == 12'h002 && data[0]) begin
+        arm_armed = 1'b1;
+        arm_time = done_at;
+      end else if (plan_address(addr)) begin
+        int copy;
+        int e;
+        copy = 1 - seq_active;
+        e = int'(addr[7:1]);
+        if (addr[0])
+          plan[copy][e][63:32] = data;
+        else
+          plan[copy][e][31:0] = data;
+        plan_known[copy][e] = 1'b1;
+      end
+    end
+    if (ring_done_time.exists(id))
+      ring_done_time.delete(id);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    int id;
+    id = ring_post(2'd1, 4'd0, addr, 32'h0);
+    ring_wait(id, data);
+    if (ring_done_time.exists(id))
+      ring_done_time.delete(id);
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("register %03h (%s) reads %08h, expected %08h under mask %08h", addr, what, data, value, mask));
+  endtask
+
+  task automatic plan_write(int e, logic [63:0] entry, int expect_refused = -1);
+    reg_write(12'h800 + 12'(2 * e), entry[31:0], expect_refused);
+    reg_write(12'h800 + 12'(2 * e + 1), entry[63:32], expect_refused);
+  endtask
+
+  // Plan halves sent back to back, responses checked as they come
+  task automatic plan_burst(logic [63:0] entries [$], int first);
+    int ids [$];
+    logic [31:0] response;
+    int locked;
+    locked = shadow_locked($realtime);
+    for (int i = 0; i < entries.size(); i++) begin
+      ids.push_back(ring_post(2'd0, 4'd0, 12'h800 + 12'(2 * (first + i)), entries[i][31:0]));
+      ids.push_back(ring_post(2'd0, 4'd0, 12'h800 + 12'(2 * (first + i) + 1), entries[i][63:32]));
+    end
+    for (int i = 0; i < ids.size(); i++) begin
+      ring_wait(ids[i], response);
+      if (locked == 0 && response != 0)
+        fail($sformatf("ring: plan write %0d refused with the shadow copy free", i));
+      if (response[0] && refused_model < 16'hffff)
+        refused_model++;
+      if (!response[0]) begin
+        int copy;
+        int e;
+        copy = 1 - seq_active;
+        e = first + i / 2;
+        if (i % 2)
+          plan[copy][e][63:32] = entries[i / 2][63:32];
+        else
+          plan[copy][e][31:0] = entries[i / 2][31:0];
+        plan_known[copy][e] = 1'b1;
+      end
+    end
+    foreach (ids[i])
+      if (ring_done_time.exists(ids[i]))
+        ring_done_time.delete(ids[i]);
+  endtask
+
+  task automatic wait_status_valid();
+    logic [31:0] data;
+    for (int i = 0; i < 100; i++) begin
+      reg_read(12'h003, data);
+      if (data[2]) begin
+        status_valid_model = 1'b1;
+        return;
+      end
+    end
+    fail("STATUS never showed status valid");
+  endtask
+
+  task automatic wait_arm_clear();
+    logic [31:0] data;
+    for (int i = 0; i < 400; i++) begin
+      reg_read(12'h002, data);
+      if (!data[0])
+        return;
+    end
+    fail("ARM pending never returned to 0");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Waiting on the schedule
+
+  task automatic wait_cycles(longint count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_until(longint at_edge);
+    while (cycle < at_edge)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_slot(int k, int after = 0);
+    wait_until(slot_edge(k) + after);
+  endtask
+
+  task automatic wait_boundaries(int count);
+    int target;
+    target = seq_boundaries + count;
+    while (seq_boundaries < target)
+      @(negedge core_clk);
+  endtask
+
+  // Beam b streams with its slot-k block offered from edge slot_ideal(k) + lead
+  function automatic void stream_aligned(int b, logic [15:0] base, int lead, real rate, int first_slot);
+    real block_cycles;
+    real offer;
+    int blocks_before;
+    block_cycles = real'(BLOCK) / rate;
+    offer = slot_ideal(first_slot) + real'(lead);
+    blocks_before = 0;
+    while (offer - real'(blocks_before) * block_cycles > real'(cycle + 4) + block_cycles)
+      blocks_before++;
+    while (offer - real'(blocks_before) * block_cycles < real'(cycle + 4))
+      blocks_before--;
+    stream_start(b, base + 16'(first_slot * blocks_per_slot_stream - blocks_before),
+                 offer - real'(blocks_before) * block_cycles, rate,
+                 ((blocks_per_slot_stream - ((blocks_before % blocks_per_slot_stream) + blocks_per_slot_stream) % blocks_per_slot_stream)
+                  % blocks_per_slot_stream));
+  endfunction
+
+  // Streams at rate fill exactly blocks_per_slot blocks per slot of slot_tod tod cycles
+  function automatic real rate_for_slot();
+    return real'(BLOCK * blocks_per_slot_stream) /
+           (slot_tod * real'(tod_half_ps) / real'(core_half_ps));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Common start: resets, ring checks, configuration and the first swap
+
+  logic [63:0] test_plan [$];
+  logic [15:0] stream_base = 16'h1000;
+  int          beam_lead [BEAMS];
+  real         beam_rate [BEAMS];
+  bit          beam_streams [BEAMS];
+
+  initial begin
+    core_rst_n = 1'b0;
+    tod_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int b = 0; b < BEAMS; b++) begin
+      beam_lead[b] = -250;
+      beam_rate[b] = FULL_RATE;
+      beam_streams[b] = 1'b1;
+    end
+  end
+
+  task automatic resets_release();
+    wait_cycles(24);
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (20) @(negedge tod_clk);
+        tod_rst_n = 1'b1;
+      end
+      begin
+        repeat (20) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    repeat (3) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_pass_checks();
+    int ids [$];
+    logic [31:0] data;
+    // requests for later nodes and responses pass by, an idle cycle stays idle
+    ids.push_back(ring_post(2'd1, 4'd3, 12'h004, 32'h1234_5678));
+    ids.push_back(ring_post(2'd0, 4'd15, 12'h801, 32'hcafe_f00d));
+    ids.push_back(ring_post(2'd3, 4'd0, 12'h001, 32'h0bad_cafe));
+    ids.push_back(ring_post(2'd2, 4'd7, 12'hfff, 32'h0000_0001));
+    foreach (ids[i])
+      ring_wait(ids[i], data);
+    reg_expect(12'h000, 32'hffff_ffff, 32'h4c42_0001, "ID");
+    reg_expect(12'h009, 32'hffff_ffff, 32'h0, "unmapped");
+    reg_expect(12'h800, 32'hffff_ffff, 32'h0, "PLAN reads 0");
+    reg_expect(12'hfff, 32'hffff_ffff, 32'h0, "unmapped");
+    reg_write(12'h000, 32'h1, 1);
+    reg_write(12'h005, 32'h1, 1);
+    reg_write(12'h030, 32'h1, 1);
+    reg_write(12'h900, 32'h1, 1);
+  endtask
+
+  task automatic configure(int frame_length, int reference, int blocks, int offsets [BEAMS]);
+    int ids [$];
+    logic [31:0] data;
+    reg_write(12'h001, {8'h0, 12'(blocks), 4'(reference), 1'b0, 7'(frame_length - 1)}, 0);
+    for (int b = 0; b < BEAMS; b++)
+      reg_write(12'h010 + 12'(b), 32'(offsets[b]), 0);
+    reg_expect(12'h001, 32'hffff_ffff, {8'h0, 12'(blocks), 4'(reference), 1'b0, 7'(frame_length - 1)}, "CONTROL");
+    reg_expect(12'h01f, 32'hffff_ffff, 32'(offsets[15]), "OFFSET[15]");
+    schedule_frame_length = frame_length;
+    blocks_per_slot_stream = blocks;
+  endtask
+
+  // Resets, configuration, plan into copy 1 and its swap at the end of frame 0
+  task automatic bring_up(int frame_length, int reference, int blocks, int offsets [BEAMS], bit both_copies);
+    resets_release();
+    wait_status_valid();
+    ring_pass_checks();
+    configure(frame_length, reference, blocks, offsets);
+    plan_burst(test_plan, 0);
+    reg_write(12'h002, 32'h1, 0);
+    reg_expect(12'h002, 32'h1, 32'h1, "ARM pending after the ARM write");
+    plan_write(frame_length, 64'h0, 1);
+
+    slot_tod_origin = tod_cycle + 80;
+    slot_index = 0;
+    for (int b = 0; b < BEAMS; b++)
+      if (beam_streams[b])
+        stream_aligned(b, stream_base, beam_lead[b], beam_rate[b], 0);
+    schedule_on = 1'b1;
+
+    // frame 0 plays copy 0, which was never written
+    seq_uncertain = 1'b0;
+    wait_slot(frame_length, 40);
+    wait_status_settled();
+    reg_expect(12'h003, 32'h0000_0005, 32'h0000_0005, "STATUS after the swap");
+    wait_arm_clear();
+    reg_expect(12'h003, 32'hffff_0007, {16'(seq_swap_frame), 16'h0005}, "STATUS swap frame");
+    if (both_copies) begin
+      plan_burst(test_plan, 0);
+    end
+  endtask
+
+  task automatic wait_status_settled();
+    while ($realtime - seq_last_boundary_time < CROSSING_NS + 30.0)
+      @(negedge ring_clk);
+  endtask
+
+  // A status read shows the core state of an edge up to the crossing time before it
+  function automatic bit status_fresh();
+    return $realtime - 10.0 - seq_status_changed >= CROSSING_NS + 10.0;
+  endfunction
+
+  task automatic status_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] now_value, logic [31:0] old_value,
+                               string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (now_value & mask) && (status_fresh() || (data & mask) != (old_value & mask)))
+      fail($sformatf("register %03h (%s) reads %08h, expected %08h under mask %08h", addr, what, data, now_value, mask));
+  endtask
+
+  // Counters and flags against the model
+  task automatic check_status(string where);
+    logic [31:0] data;
+    status_expect(12'h004, 32'h00ff_ffff, {8'h0, 8'(seq_count), 16'(seq_frames)}, {8'h0, 8'(prev_count), 16'(prev_frames)},
+                  {where, ": FRAME"});
+    status_expect(12'h005, 32'hffff_ffff, 32'(seq_tod_errors), 32'(prev_tod_errors), {where, ": TOD_ERRORS"});
+    status_expect(12'h006, 32'hffff_ffff, 32'(seq_late), 32'(prev_late), {where, ": LATE_REFERENCE"});
+    reg_expect(12'h007, 32'hffff_ffff, 32'(refused_model), {where, ": REFUSED_WRITES"});
+    status_expect(12'h003, 32'hffff_0005, {16'(seq_swap_frame), 13'h0, 1'b1, 1'b0, 1'(seq_active)},
+                  {16'(prev_swap_frame), 13'h0, 1'b1, 1'b0, 1'(prev_active)}, {where, ": STATUS"});
+    begin
+      logic [15:0] stalled_known;
+      logic [15:0] stalled_value;
+      reg_read(12'h008, data);
+      stalled_known = '0;
+      stalled_value = '0;
+      for (int b = 0; b < BEAMS; b++) begin
+        longint idle;
+        idle = cycle - model_last_take[b];
+        if (idle < STALL_EARLY - 200) begin
+          stalled_known[b] = 1'b1;
+        end else if (idle > STALL_LATE + 200) begin
+          stalled_known[b] = 1'b1;
+          stalled_value[b] = 1'b1;
+        end
+      end
+      if ((data[15:0] & stalled_known) != stalled_value || data[31:16] != 0)
+        fail($sformatf("%s: BEAM_STALLED reads %04h, expected %04h under mask %04h", where, data[15:0], stalled_value, stalled_known));
+    end
+    for (int b = 0; b < BEAMS; b++) begin
+      reg_read(12'h020 + 12'(b), data);
+      if (cycle - model_count_changed[b] > 400 &&
+          (data[7:0] != 8'(model_cut_count[b]) || data[15:8] != 8'(model_missing_count[b]) || data[31:16] != 0))
+        fail($sformatf("%s: BEAM_ERRORS[%0d] reads %08h, expected cut %0d missing %0d", where, b, data,
+                       model_cut_count[b], model_missing_count[b]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  `include "lemur_bha_tests.svh"
+
+  // ---------------------------------------------------------------------------
+  // Watchdog and verdict
+
+  real watchdog_us = 400.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    fork
+      begin
+        run_test(test_name);
+      end
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+      end
+    join_any
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("run %s: %0d cycles, %0d boundaries, %0d dwells checked (%0d in the delay window, %0d cut), samples data %0d zero %0d either %0d",
+             test_name, cycle, seq_boundaries, dwells_checked, dwells_strict, dwells_cut, samples_data, samples_zero,
+             samples_either);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+endmodule
