@@ -128,7 +128,7 @@ class BlockRecord:
 
 
 class BeamChannel:
-    """One beam input with its buffer status, as the specification states them."""
+    """One beam input with its share of the bank: checks, packing and read status."""
 
     def __init__(self, beam):
         self.beam = beam
@@ -597,8 +597,6 @@ class Lemur:
         self.ring_resets = []
         self.dwells = [[] for _ in range(4)]
         self.ring_log = []
-        self.config_override = None
-        self.edge = 0
         self.boundary_log = []
         self.status_in_flight = None
         self.config_in_flight = None
@@ -690,7 +688,6 @@ class Lemur:
 
     # one edge
     def step(self, edge):
-        self.edge = edge
         core_reset = self.in_core_reset(edge)
 
         if edge in self.ring_resets:

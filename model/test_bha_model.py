@@ -1,11 +1,11 @@
 import pytest
 
-from bha_model import (BLOCK_SAMPLES, MISSING, NOMINAL_BEAM_RATE, NOT_YET, PRESENT, Lemur, RingNode,
+from bha_model import (BLOCK_SAMPLES, NOMINAL_BEAM_RATE, Lemur, RingNode,
                        beam_samples, boundary_edge, decode_entry, delay_window, expected_samples,
                        handshake, nominal_offers, plan_entry, schedule, stamp, TOD_PERIOD_NS)
 
 
-# stimulus helpers
+# stimulus
 
 def stream(model, beam, first_sequence, blocks, first_edge, slot_every=None, samples=None):
     if samples is None:
