@@ -1,0 +1,86 @@
+# Lemur-BHA build: synthesis, then the flow's own stages
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+BUILD := build/lemur_bha
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+ORFS_RESULTS := $(BUILD)/results/asap7/lemur_bha/base
+
+# Synthesis through OpenROAD-flow-scripts
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin, which leaves the flops on DFFHQN.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD) \
+	PROJECT_ROOT=$(CURDIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# The flow's own stages
+STAGE_ENV := PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(CURDIR)/$(BUILD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
+
+RTL := $(sort $(wildcard rtl/*.sv))
+STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
+
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad clean FORCE
+all: place
+
+# Content stamps
+# A stage runs again only when the content of its inputs changes, because the
+# build folder outlives checkouts whose files all carry new dates.
+$(STAMPS)/synth.stamp: FORCE
+	@scripts/content_stamp.sh $@ flow/config.mk flow/synth.tcl constraints/func.sdc $(RTL) "$(DONT_USE_CELLS)"
+
+$(STAMPS)/floorplan.stamp: $(STAMPS)/synth.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/floorplan.tcl
+
+$(STAMPS)/pdn.stamp: $(STAMPS)/floorplan.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/pdn.tcl
+
+$(STAMPS)/place.stamp: $(STAMPS)/pdn.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/place.tcl flow/scan_chains.tcl
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: $(STAMPS)/synth.stamp
+	$(ORFS) clean_synth
+	$(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Floorplan, power grid, placement
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.stamp $(BUILD)/1_synth.v
+	$(RUN_STAGE) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+pdn: $(BUILD)/3_pdn.odb
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.stamp $(BUILD)/2_floorplan.odb
+	$(RUN_STAGE) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+place: $(BUILD)/4_place.odb
+$(BUILD)/4_place.odb: $(STAMPS)/place.stamp $(BUILD)/3_pdn.odb
+	$(RUN_STAGE) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py $<
+
+# The check must fail on a copy of the placed design with floorplan faults,
+# and name each fault that tests/cases/bad_floorplan/expected.txt lists
+check-floorplan-bad: $(BUILD)/4_place.odb
+	$(STAGE_ENV) $(OPENROAD) -no_init -exit tests/cases/bad_floorplan/break.tcl > $(LOGS)/bad_floorplan.log 2>&1
+	! $(PYTHON) scripts/check_floorplan.py $(BUILD)/bad_floorplan.odb > $(LOGS)/bad_floorplan_check.log
+	grep -F -x -f tests/cases/bad_floorplan/expected.txt $(LOGS)/bad_floorplan_check.log
+	test $$(grep -F -x -c -f tests/cases/bad_floorplan/expected.txt $(LOGS)/bad_floorplan_check.log) -eq $$(wc -l < tests/cases/bad_floorplan/expected.txt)
+
+clean:
+	rm -rf $(BUILD)
