@@ -126,7 +126,8 @@ module bha_beam_in (
     count_missing = 1'b0;
     if (sample_taken) begin
       if (~in_sync) begin
-        begin_block = sample_start | (have_block & ~same);
+        // The first sample after a stall may sit anywhere in its block.
+        begin_block = sample_start | (have_block & ~same & ~stalled);
         begin_restart = begin_block;
         lose_sync = ~begin_block;
       end else if (skipping) begin
