@@ -54,25 +54,33 @@ module bha_bank (
     logic        written;
     logic [15:0] block;
     logic [3:0]  word;
-    logic [15:0] after_block;
-    logic [3:0]  after_word;
+    logic [15:0] next_block;
     logic [15:0] cut;
+    logic        cut_written;
+    logic        cut_waiting;
 
     assign written = sram_write & (write_select == c[0]);
     assign block = write_block[16*c +: 16];
     assign word = write_word[4*c +: 4];
     assign cut = cut_block[16*c +: 16];
-    assign after_block = written ? block + {15'd0, word == 4'd15} : writer_block[c];
-    assign after_word = written ? word + 4'd1 : writer_word[c];
+    assign next_block = block + {15'd0, word == 4'd15};
+
+    // Both cut compares work from registers, so only the grant and cut_valid are late.
+    assign cut_written = next_block == cut;
+    assign cut_waiting = writer_block[c] == cut;
 
     for (genvar k = 0; k < 8; k++) begin : slot
       logic        take;
-      logic [12:0] tag_after;
       logic        valid_after;
+      logic        cut_taken;
+      logic        cut_kept;
+      logic        cut_here;
 
       assign take = written & (block[2:0] == k[2:0]) & (word == 4'd0);
-      assign tag_after = take ? block[15:3] : tag[c][k];
       assign valid_after = take | (tag_valid[c][k] & ~(written & write_restart[c]));
+      assign cut_taken = block[15:3] == cut[15:3];
+      assign cut_kept = tag[c][k] == cut[15:3];
+      assign cut_here = cut_valid[c] & (cut[2:0] == k[2:0]) & valid_after & (take ? cut_taken : cut_kept);
 
       always_ff @(posedge clock) begin
         if (reset) begin
@@ -89,7 +97,7 @@ module bha_bank (
           kept_good[c][k] <= ~write_restart[c] & tag_valid[c][k] & tag_good[c][k]
                              & (tag[c][k] == block[15:3] - 13'd1);
         end
-        if (cut_valid[c] & valid_after & (cut[2:0] == k[2:0]) & (tag_after == cut[15:3])) begin
+        if (cut_here) begin
           tag_good[c][k] <= 1'b0;
         end else if (take) begin
           tag_good[c][k] <= 1'b1;
@@ -109,12 +117,12 @@ module bha_bank (
 
     // The writer leaves a cut block at once, so its other words read missing.
     always_ff @(posedge clock) begin
-      if (cut_valid[c] & (after_block == cut)) begin
+      if (cut_valid[c] & (written ? cut_written : cut_waiting)) begin
         writer_block[c] <= cut + 16'd1;
         writer_word[c] <= 4'd0;
-      end else begin
-        writer_block[c] <= after_block;
-        writer_word[c] <= after_word;
+      end else if (written) begin
+        writer_block[c] <= next_block;
+        writer_word[c] <= word + 4'd1;
       end
     end
   end
@@ -132,6 +140,7 @@ module bha_bank (
   logic        tag_hit;
   logic        tag_later;
   logic        writer_here;
+  logic        writer_ahead;
   logic        word_ahead;
   logic [1:0]  status;
 
@@ -149,6 +158,7 @@ module bha_bank (
   assign tag_later = slot_valid & (slot_tag == query_later[15:3]);
   assign word_ahead = query_word >= query_writer_word;
   assign writer_here = distance == 16'd0;
+  assign writer_ahead = distance[15];
 
   always_comb begin
     if (stalled[query_beam] | ~writer_valid[query_beam]) begin
@@ -161,7 +171,7 @@ module bha_bank (
       end else begin
         status = PRESENT;
       end
-    end else if (~distance[15]) begin
+    end else if (~writer_ahead) begin
       status = NOT_YET;
     end else if (tag_later & slot_kept & (query_writer_block == query_later) & word_ahead) begin
       status = PRESENT;

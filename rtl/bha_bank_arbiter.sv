@@ -55,18 +55,10 @@ module bha_bank_arbiter (
   assign masked_request = read_request & priority_mask;
   assign candidates = (|masked_request) ? masked_request : read_request;
 
-  always_comb begin
-    read_pick = 4'd0;
-    if (candidates[0]) begin
-      read_pick[0] = 1'b1;
-    end else if (candidates[1]) begin
-      read_pick[1] = 1'b1;
-    end else if (candidates[2]) begin
-      read_pick[2] = 1'b1;
-    end else if (candidates[3]) begin
-      read_pick[3] = 1'b1;
-    end
-  end
+  assign read_pick[0] = candidates[0];
+  assign read_pick[1] = candidates[1] & ~candidates[0];
+  assign read_pick[2] = candidates[2] & ~(|candidates[1:0]);
+  assign read_pick[3] = candidates[3] & ~(|candidates[2:0]);
 
   // grant
   // A grant needs the pair's gate open at this edge, so the SRAM and the pending

@@ -16,22 +16,34 @@ module bha_crossbar (
 );
 
   for (genvar p = 0; p < 4; p++) begin : port
+    logic [7:0]   select;
+    logic [127:0] data;
+    logic [1:0]   status;
+    logic         tag;
+    logic [2:0]   index;
+
+    for (genvar j = 0; j < 8; j++) begin : bank
+      assign select[j] = bank_port[4*j + p];
+    end
+
     always_comb begin
-      port_valid[p] = 1'b0;
-      port_data[128*p +: 128] = 128'd0;
-      port_status[2*p +: 2] = 2'd0;
-      port_tag[p] = 1'b0;
-      port_index[3*p +: 3] = 3'd0;
+      data = 128'd0;
+      status = 2'd0;
+      tag = 1'b0;
+      index = 3'd0;
       for (int j = 0; j < 8; j++) begin
-        if (bank_port[4*j + p]) begin
-          port_valid[p] = 1'b1;
-          port_data[128*p +: 128] = port_data[128*p +: 128] | bank_data[128*j +: 128];
-          port_status[2*p +: 2] = port_status[2*p +: 2] | bank_status[2*j +: 2];
-          port_tag[p] = port_tag[p] | bank_tag[j];
-          port_index[3*p +: 3] = port_index[3*p +: 3] | bank_index[3*j +: 3];
-        end
+        data = data | ({128{select[j]}} & bank_data[128*j +: 128]);
+        status = status | ({2{select[j]}} & bank_status[2*j +: 2]);
+        tag = tag | (select[j] & bank_tag[j]);
+        index = index | ({3{select[j]}} & bank_index[3*j +: 3]);
       end
     end
+
+    assign port_valid[p] = |select;
+    assign port_data[128*p +: 128] = data;
+    assign port_status[2*p +: 2] = status;
+    assign port_tag[p] = tag;
+    assign port_index[3*p +: 3] = index;
   end
 
 endmodule
