@@ -21,8 +21,8 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 
 # Mapping for delay
-# The stock adder map and the early generic ABC pass cost the 941 ps period;
-# the area script is the one that buffers and sizes for delay.
+# No adder map and no early generic ABC pass; ABC's area script is the one
+# that buffers and sizes the mapped netlist for delay.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1

@@ -1,0 +1,24 @@
+# Floorplan and scan settings, read by the stages and by scripts/check_floorplan.py
+
+# Outline
+set core_utilization 0.56
+set max_aspect 1.3
+set core_margin 2.16
+
+# Bands and channels, in um
+set macro_halo 2.0
+set central_band 32.0
+set pair_channel 18.0
+set west_band 30.0
+set east_band 18.0
+set central_band_density 0.5
+
+# Scan
+set core_chains 16
+set tod_chain 16
+set ring_chain 17
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_top_layer M9
