@@ -220,7 +220,10 @@ Resynchronization
 After a core reset, after a stall and after a backward step, the input waits for
 a block start and takes that block as its new reference. A block start is a
 sample with ``beam_slot_start`` = 1, or a sample whose number differs from that of
-the sample taken before it. Samples before the block start are dropped, and the
+the sample taken before it. The first sample after a stall counts as a block start
+only with ``beam_slot_start`` = 1, because a beam can return in mid-block, and
+filling a block from word 0 with such samples would play them at wrong positions.
+No cut is counted for a beam that returns from a stall in mid-block. Samples before the block start are dropped, and the
 backward-step block itself is dropped. When the first word of the reference block
 is written, every block that the beam held before becomes missing, and the beam
 fills its buffer from the reference block on. A beam that returns after any time,
@@ -243,8 +246,8 @@ Slot starts
 A sample with ``beam_slot_start`` = 1 that starts a block (in step, after a jump
 or as a reference block) reports that block's number to the sequencer. The latest
 such number from the reference beam (``CONTROL`` field reference beam) is L. A
-slot start taken at edge H - 4 or earlier is part of L at a boundary at edge H,
-and one taken at edge H - 3 or later is not. Slot starts of a cut or dropped block
+slot start taken at edge H - 6 or earlier is part of L at a boundary at edge H,
+and one taken at edge H - 5 or later is not. Slot starts of a cut or dropped block
 are not reported.
 
 Beam buffer

@@ -173,7 +173,7 @@ class BeamChannel:
         begin = restart = append = error = cut = lose = skip = count_missing = False
 
         if not in_sync:
-            begin = start or (self.have_block and not same)
+            begin = start or (self.have_block and not same and not stalled_then)
             restart = begin
             lose = not begin
         elif self.skipping:
@@ -798,12 +798,12 @@ class Lemur:
             self.swap_done = False
 
         for beam in (self.beams[config["reference_beam"]],):
-            while beam.slot_starts and beam.slot_starts[0][0] <= edge - 4:
+            while beam.slot_starts and beam.slot_starts[0][0] <= edge - 6:
                 self.reference_sequence = beam.slot_starts.pop(0)[1]
                 self.reference_valid = True
         for beam in self.beams:
             if beam.beam != config["reference_beam"]:
-                beam.slot_starts = [item for item in beam.slot_starts if item[0] > edge - 4]
+                beam.slot_starts = [item for item in beam.slot_starts if item[0] > edge - 6]
 
         commands = None
         if edge in self.boundaries:

@@ -163,13 +163,13 @@ def reference_run(delays):
 
 
 def test_reference_on_time_sets_s():
-    model, sequences = reference_run([4] * 5)
+    model, sequences = reference_run([6] * 5)
     assert sequences == [102, 104, 106, 108, 110]
     assert model.late_reference == 1
 
 
 def test_reference_just_late_advances_s():
-    model, sequences = reference_run([4, 4, 3, 3, 4])
+    model, sequences = reference_run([6, 6, 5, 5, 6])
     assert sequences == [102, 104, 106, 108, 110]
     assert model.late_reference == 3
 
