@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad picture clean FORCE
 all: place
 
 # Content stamps
@@ -48,7 +48,7 @@ $(STAMPS)/pdn.stamp: $(STAMPS)/floorplan.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/pdn.tcl
 
 $(STAMPS)/place.stamp: $(STAMPS)/pdn.stamp FORCE
-	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/place.tcl flow/scan_chains.tcl
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/place.tcl flow/scan_chains.tcl flow/report_paths.tcl
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -79,8 +79,14 @@ check-floorplan: $(BUILD)/4_place.odb
 check-floorplan-bad: $(BUILD)/4_place.odb
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit tests/cases/bad_floorplan/break.tcl > $(LOGS)/bad_floorplan.log 2>&1
 	! $(PYTHON) scripts/check_floorplan.py $(BUILD)/bad_floorplan.odb > $(LOGS)/bad_floorplan_check.log
-	grep -F -x -f tests/cases/bad_floorplan/expected.txt $(LOGS)/bad_floorplan_check.log
-	test $$(grep -F -x -c -f tests/cases/bad_floorplan/expected.txt $(LOGS)/bad_floorplan_check.log) -eq $$(wc -l < tests/cases/bad_floorplan/expected.txt)
+	while read -r fault; do \
+		grep -F -q -- "$$fault" $(LOGS)/bad_floorplan_check.log || { echo "not reported: $$fault"; exit 1; }; \
+	done < tests/cases/bad_floorplan/expected.txt
+
+# Layout picture of the placed design
+picture: runs/lemur_bha_place.png
+runs/lemur_bha_place.png: $(BUILD)/4_place.odb scripts/layout_picture.py
+	DEF=$(BUILD)/4_place.def PNG=$@ FLOW_HOME=$(FLOW_HOME) klayout -zz -r scripts/layout_picture.py
 
 clean:
 	rm -rf $(BUILD)
