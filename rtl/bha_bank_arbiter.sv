@@ -3,7 +3,9 @@
 // it has waited two cycles, the older of two writes first. Grant, pointer update and
 // the SRAM address and enable all settle in one cycle. The granted read's port, tag
 // and word index are delayed to meet its data at the bank's read register.
-module bha_bank_arbiter (
+module bha_bank_arbiter #(
+  parameter int SELECT_COPIES = 9
+) (
   input  logic        clock,
   input  logic        reset,
   input  logic        clock_on,
@@ -24,7 +26,7 @@ module bha_bank_arbiter (
   output logic        query_beam,
   output logic [15:0] query_block,
   output logic [3:0]  query_word,
-  output logic [3:0]  response_port,
+  output logic [4*SELECT_COPIES-1:0] response_select,
   output logic        response_tag,
   output logic [2:0]  response_index
 );
@@ -111,10 +113,21 @@ module bha_bank_arbiter (
   always_ff @(posedge clock) begin
     if (reset) begin
       query_port <= 4'd0;
-      response_port <= 4'd0;
     end else begin
       query_port <= read_grant;
-      response_port <= query_port;
+    end
+  end
+
+  // Each copy of the port select steers one slice of the crossbar, so no select
+  // drives all 135 bits. The copies are kept because synthesis merges equal flops.
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : select_copy
+    (* keep *)
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        response_select[4*c +: 4] <= 4'd0;
+      end else begin
+        response_select[4*c +: 4] <= query_port;
+      end
     end
   end
 

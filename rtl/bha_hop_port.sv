@@ -41,6 +41,10 @@ module bha_hop_port #(
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [FILL_WIDTH-1:0]    fill;
+  logic [OUT_FIFO_DEPTH-1:0] entry_write;
+  logic [POINTER_WIDTH-1:0] next_write_pointer;
+  logic [POINTER_WIDTH-1:0] next_read_pointer;
+  logic [FILL_WIDTH-1:0]    next_fill;
 
   logic                     active;
   logic                     tag;
@@ -72,28 +76,46 @@ module bha_hop_port #(
   assign drop = current & ~accept;
 
   // FIFO
-  // The entry at the write pointer is free whenever a response arrives, because
-  // every request in flight holds a credit, so data is written before the check.
-  always_ff @(posedge clock) begin
-    if (response_valid) begin
-      entry_data[write_pointer] <= response_data;
-      entry_missing[write_pointer] <= response_status == MISSING;
+  // The entry at the write pointer takes the crossbar output at every edge while the
+  // FIFO is not full. It holds nothing then, and a response only arrives with a
+  // credit, so no response is lost. The write enable per entry comes from a register
+  // and does not wait for the crossbar select.
+  for (genvar e = 0; e < OUT_FIFO_DEPTH; e++) begin : entry
+    always_ff @(posedge clock) begin
+      if (entry_write[e]) begin
+        entry_data[e] <= response_data;
+        entry_missing[e] <= response_status == MISSING;
+      end
+    end
+  end
+
+  always_comb begin
+    next_write_pointer = write_pointer;
+    next_read_pointer = read_pointer;
+    next_fill = fill + FILL_WIDTH'(accept) - FILL_WIDTH'(pop);
+    if (accept) begin
+      next_write_pointer = (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+    end
+    if (pop) begin
+      next_read_pointer = (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+    end
+    if (reset | hop_boundary) begin
+      next_write_pointer = '0;
+      next_read_pointer = '0;
+      next_fill = '0;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (reset | hop_boundary) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      fill <= '0;
-    end else begin
-      if (accept) begin
-        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
-      end
-      fill <= fill + FILL_WIDTH'(accept) - FILL_WIDTH'(pop);
+    write_pointer <= next_write_pointer;
+    read_pointer <= next_read_pointer;
+    fill <= next_fill;
+  end
+
+  for (genvar e = 0; e < OUT_FIFO_DEPTH; e++) begin : entry_enable
+    always_ff @(posedge clock) begin
+      entry_write[e] <= (next_write_pointer == POINTER_WIDTH'(e))
+                        & (next_fill != FILL_WIDTH'(OUT_FIFO_DEPTH));
     end
   end
 

@@ -381,7 +381,7 @@ module lemur_bha #(
   logic [31:0]   read_grant;
   logic [1023:0] bank_data;
   logic [15:0]   bank_status;
-  logic [31:0]   bank_port;
+  logic [287:0]  bank_select;
   logic [7:0]    bank_tag;
   logic [23:0]   bank_index;
 
@@ -415,7 +415,7 @@ module lemur_bha #(
       .query_beam     (query_beam),
       .query_block    (query_block),
       .query_word     (query_word),
-      .response_port  (bank_port[4*j +: 4]),
+      .response_select (bank_select[36*j +: 36]),
       .response_tag   (bank_tag[j]),
       .response_index (bank_index[3*j +: 3])
     );
@@ -457,7 +457,7 @@ module lemur_bha #(
   bha_crossbar crossbar (
     .bank_data   (bank_data),
     .bank_status (bank_status),
-    .bank_port   (bank_port),
+    .bank_select (bank_select),
     .bank_tag    (bank_tag),
     .bank_index  (bank_index),
     .port_valid  (response_valid),
