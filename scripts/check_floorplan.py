@@ -207,6 +207,24 @@ def clock_root(net, seen=None):
     return ""
 
 
+def reach(net):
+    """Ports and scan inputs that a net reaches, through the buffers and inverters that repair added."""
+    ports, flops, waiting, seen = set(), [], [net], set()
+    while waiting:
+        net = waiting.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        ports |= {bterm.getName() for bterm in net.getBTerms()}
+        for iterm in net.getITerms():
+            inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+            if pin == "SI":
+                flops.append(inst)
+            elif iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "INV")):
+                waiting += [other.getNet() for other in inst.getITerms() if other.isOutputSignal()]
+    return ports, flops
+
+
 def check_chains(block, check):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("SDFH", "DFF"))]
     plain = [flop.getName() for flop in flops if not flop.getMaster().getName().startswith("SDFH")]
@@ -217,11 +235,10 @@ def check_chains(block, check):
         net = bterm.getNet() if bterm else None
         members = []
         while net is not None:
-            outs = [bterm.getName() for bterm in net.getBTerms()]
+            outs, loads = reach(net)
             if f"scan_out[{chain}]" in outs:
                 break
-            loads = [iterm.getInst() for iterm in net.getITerms()
-                     if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in chained]
+            loads = [flop for flop in loads if flop.getName() not in chained]
             if not loads:
                 net = None
                 break

@@ -13,11 +13,11 @@ set die [$block getDieArea]
 place_pin -pin_name {beam_valid[0]} -layer M4 \
     -location [list [ord::dbu_to_microns [$die xMax]] 100.0] -pin_size {0.2 0.024} -force_to_die_boundary
 
-# Six thousand cells packed into the central band
+# Twenty thousand cells packed into the central band
 set south [[$block findInst {bank_slice\[4\].bank.memory.memory}] getBBox]
 set step 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [incr step] > 6000} {
+    if {[[$inst getMaster] isBlock] || [incr step] > 20000} {
         continue
     }
     $inst setLocation [expr {[$south xMin] + ($step % 200) * 300}] [expr {[$south yMax] + 2500 + ($step / 200) * 270}]
