@@ -75,8 +75,14 @@ odb::dbBlockage_destroy $band
 source $::env(PROJECT_ROOT)/flow/scan_chains.tcl
 
 # Repair and legalize
+# The repair leaves a net alone while case analysis holds it, so scan_en,
+# which reaches every flop, is freed for the repair and held again after.
+# The fanout cap also splits the crossbar's steering nets.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 32 [current_design]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 foreach gate [$block getInsts] {
     if {[string match ICG* [[$gate getMaster] getName]]} {
         $gate setPlacementStatus PLACED
