@@ -79,5 +79,9 @@ Not yet checked
 ---------------
 
 The clock tree, hold, the shift mode and routing were not run. ``scan_en``
-reaches its 14,869 loads unbuffered, because the repair skips a net under
-case analysis; the stage must buffer it before the tree is built.
+reached its 14,869 loads unbuffered, because the repair skips a net under
+case analysis, and global routing on this database had not converged after
+25 minutes of overflow iterations, so congestion was not measured. The stage
+now frees ``scan_en`` for the repair and caps fanout at 32; tried on this
+database, that repair left ``scan_en`` with two loads and split 375 other nets
+with 1,252 buffers. The whole stage has not yet run with it.
