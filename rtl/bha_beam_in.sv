@@ -34,6 +34,10 @@ module bha_beam_in (
   logic [31:0] sample_iq;
   logic        sample_start;
   logic [15:0] sample_seq;
+  logic        sample_same;
+  logic [3:0]  sample_lower;
+  logic [3:1]  sample_equal;
+  logic        sample_sign;
 
   logic        synced;
   logic        skipping;
@@ -48,7 +52,10 @@ module bha_beam_in (
 
   logic [9:0]  idle_count;
 
-  logic [15:0] step;
+  logic        borrow;
+  logic        behind;
+  logic        count_pending;
+  logic [15:0] missing_step;
   logic        same;
   logic        ahead;
   logic        in_sync;
@@ -67,14 +74,27 @@ module bha_beam_in (
   logic        cancel_pending;
   logic        room;
   logic        ready_next;
-  logic [15:0] skipped;
+  logic [7:0]  skipped;
   logic [8:0]  missing_sum;
 
   // pin capture
+  // The compares with the current block are made at the pin in nibbles, so the
+  // check starts from registers. The block number is final one edge after a
+  // transfer, and transfers are at least two edges apart.
   always_ff @(posedge clock) begin
     sample_iq <= beam_iq;
     sample_start <= beam_slot_start;
     sample_seq <= beam_seq;
+    sample_same <= beam_seq == block_seq;
+    sample_sign <= beam_seq[15] ^ block_seq[15];
+    sample_lower[3] <= beam_seq[14:12] < block_seq[14:12];
+    sample_equal[3] <= beam_seq[14:12] == block_seq[14:12];
+    for (int g = 0; g < 3; g++) begin
+      sample_lower[g] <= beam_seq[4*g +: 4] < block_seq[4*g +: 4];
+    end
+    for (int g = 1; g < 3; g++) begin
+      sample_equal[g] <= beam_seq[4*g +: 4] == block_seq[4*g +: 4];
+    end
   end
 
   // Ready may only rise while the wake flop shows valid, which also holds the pair
@@ -109,9 +129,15 @@ module bha_beam_in (
   end
 
   // sequence check
-  assign step = sample_seq - block_seq;
-  assign same = step == 16'd0;
-  assign ahead = ~same & ~step[15];
+  // The sign of the modular step is the top bit of the difference, and its borrow
+  // from the lower 15 bits comes from the nibble compares.
+  assign borrow = sample_lower[3]
+                  | (sample_equal[3] & sample_lower[2])
+                  | (sample_equal[3] & sample_equal[2] & sample_lower[1])
+                  | (sample_equal[3] & sample_equal[2] & sample_equal[1] & sample_lower[0]);
+  assign same = sample_same;
+  assign behind = sample_sign ^ borrow;
+  assign ahead = ~same & ~behind;
   assign in_sync = synced & ~stalled;
   assign block_done = block_fill[6];
 
@@ -151,7 +177,6 @@ module bha_beam_in (
   // A cut reaches the bank in the same edge, after any write that the arbiter grants
   // then, so a word of the cut block still pending is dropped instead.
   assign cut_valid = cut_now;
-  assign cut_block = block_seq;
   assign cancel_pending = cut_now & pending_current;
 
   always_ff @(posedge clock) begin
@@ -163,7 +188,6 @@ module bha_beam_in (
       restart_next <= 1'b0;
     end else begin
       if (sample_taken) begin
-        block_seq <= sample_seq;
         have_block <= 1'b1;
       end
       if (begin_block) begin
@@ -213,6 +237,23 @@ module bha_beam_in (
     end
   end
 
+  // block number
+  // The bank's copy is kept apart from the one for the compares, because both carry
+  // a large load. Synthesis would otherwise merge the two.
+  (* keep *)
+  always_ff @(posedge clock) begin
+    if (~reset & sample_taken) begin
+      block_seq <= sample_seq;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clock) begin
+    if (~reset & sample_taken) begin
+      cut_block <= sample_seq;
+    end
+  end
+
   // pending write
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -256,18 +297,26 @@ module bha_beam_in (
   end
 
   // error counters
-  assign skipped = step - 16'd1;
-  assign missing_sum = {1'b0, missing_count} + ((skipped[15:8] != 8'd0) ? 9'd255 : {1'b0, skipped[7:0]});
+  // The missing count is added one edge late, from a registered step, because only
+  // the status snapshot shows it.
+  always_ff @(posedge clock) begin
+    missing_step <= sample_seq - block_seq;
+  end
+
+  assign skipped = (missing_step[15:8] != 8'd0) ? 8'd255 : missing_step[7:0] - 8'd1;
+  assign missing_sum = {1'b0, missing_count} + {1'b0, skipped};
 
   always_ff @(posedge clock) begin
     if (reset) begin
       cut_count <= 8'd0;
       missing_count <= 8'd0;
+      count_pending <= 1'b0;
     end else begin
+      count_pending <= count_missing;
       if (block_error & (cut_count != 8'hFF)) begin
         cut_count <= cut_count + 8'd1;
       end
-      if (count_missing) begin
+      if (count_pending) begin
         missing_count <= missing_sum[8] ? 8'hFF : missing_sum[7:0];
       end
     end
