@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -87,6 +87,32 @@ check-floorplan-bad: $(BUILD)/4_place.odb
 picture: runs/lemur_bha_place.png
 runs/lemur_bha_place.png: $(BUILD)/4_place.odb scripts/layout_picture.py
 	DEF=$(BUILD)/4_place.def PNG=$@ FLOW_HOME=$(FLOW_HOME) klayout -zz -r scripts/layout_picture.py
+
+# Own checks of targets that signoff does not measure
+check-gated-share: $(BUILD)/4_place.odb
+	DATABASE=$< $(OPENROAD) -no_init -exit scripts/gated_share.tcl
+
+check-vt-share: $(BUILD)/4_place.odb
+	DATABASE=$< $(OPENROAD) -no_init -exit scripts/vt_share.tcl
+
+# Each own check must fail on its bad input
+check-own-bad:
+	! NETLIST=tests/cases/gated_share/mostly_ungated.v TOP=mostly_ungated FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -no_init -exit scripts/gated_share.tcl > $(LOGS)/gated_share_bad.log 2>&1
+	grep -q "GATED SHARE FAIL" $(LOGS)/gated_share_bad.log
+	! NETLIST=tests/cases/vt_share/mostly_slvt.v TOP=mostly_slvt FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -no_init -exit scripts/vt_share.tcl > $(LOGS)/vt_share_bad.log 2>&1
+	grep -q "SLVT SHARE FAIL" $(LOGS)/vt_share_bad.log
+
+# Continuous integration: the README's test command
+SIGNOFF_JOBS ?= 8
+ci:
+	mkdir -p $(LOGS)
+	$(PYTHON) -m pytest -q model
+	signoff run signoff/lemur_bha.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	$(MAKE) place
+	$(MAKE) check-floorplan check-floorplan-bad check-gated-share check-vt-share check-own-bad
+	signoff run signoff/lemur_bha.toml --early $(BUILD)/4_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
 
 clean:
 	rm -rf $(BUILD)
