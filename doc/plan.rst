@@ -176,10 +176,10 @@ cycles after the pop at the earliest. Meanwhile the N - 1 words between play for
    * - 2
      - -1
      - gaps on every other word even without writes
-   * - 3
+   * - 3 (chosen)
      - 3
      - absorbs one write grant and the round-robin wait of three ports
-   * - 4 (planned)
+   * - 4 (first plan)
      - 7
      - margin for a retried word
    * - 8
@@ -188,6 +188,11 @@ cycles after the pop at the earliest. Meanwhile the N - 1 words between play for
 
 The reference model agrees: at depth 2 a 128-sample dwell gaps 15 times, and at
 depths 3, 4 and 8 neither a single port nor three ports on one bank gap.
+
+The first synthesis gave 87,096 cells at depth 4, 1.8 times the planned 48,000,
+and 86,766 at depth 3 (OpenROAD-flow-scripts synthesis at the slow corner, first
+placed run in the run records). Depth 3 comes nearest the plan, and the bench's
+throughput and latency figures are the same at 3 as at 4, so ``OUT_FIFO_DEPTH`` is 3.
 
 Buffer depth and the delay window
 ---------------------------------
@@ -468,7 +473,8 @@ Size
      - about 12,900 (12,300 on ``core_clk``)
      -
    * - cells after synthesis
-     - about 40,000 at depth 4, 1,400 more per entry
+     - about 40,000 at depth 4, 1,400 more per entry (measured: 87,096 at depth 4,
+       86,766 at depth 3)
      - plan 48,000
    * - SLVT cells
      - only where repair needs them
