@@ -274,14 +274,13 @@ module lemur_bha_tb;
   real         stream_offer [BEAMS];
   logic [15:0] stream_seq [BEAMS];
   int          stream_phase [BEAMS];
-  int          stream_length_once [BEAMS];
-  int          stream_slot_index_once [BEAMS];
   longint      disturbed [BEAMS];
   int          blocks_per_slot_stream = 3;
 
   // handshake checks and the beam figure
   longint valid_since [BEAMS];
   longint last_transfer [BEAMS];
+  longint first_after_reset [BEAMS];
   bit     valid_prev [BEAMS];
   longint stretch_first [BEAMS];
   longint stretch_last [BEAMS];
@@ -304,11 +303,12 @@ module lemur_bha_tb;
       stream_offer[b] = 0.0;
       stream_seq[b] = '0;
       stream_phase[b] = 0;
-      stream_length_once[b] = BLOCK;
-      stream_slot_index_once[b] = -2;
+      stream_slot[b] = 0;
+      stream_gap[b] = 0;
       disturbed[b] = 0;
       valid_since[b] = -1;
       last_transfer[b] = -1000;
+      first_after_reset[b] = -1;
       valid_prev[b] = 1'b0;
       stretch_first[b] = -1;
       stretch_last[b] = -1;
@@ -318,30 +318,112 @@ module lemur_bha_tb;
     end
   end
 
-  // Start beam b streaming so that block first_seq is offered from edge offer_edge
-  function automatic void stream_start(int b, logic [15:0] first_seq, real offer_edge, real rate, int phase);
+  // Changes to a stream, applied to the block at position phase of slot slot
+  typedef enum int {
+    EDIT_SHORT,       // the block has value samples
+    EDIT_SLOT_AT,     // slot start on sample value
+    EDIT_REPEAT,      // the block again, value samples of it
+    EDIT_BACK,        // then value samples of the block extra blocks back
+    EDIT_SKIP,        // the block is not sent
+    EDIT_RENUMBER,    // value is added to this and every later number
+    EDIT_PAUSE,       // this and every later block come value cycles later
+    EDIT_GAP,         // this block and value - 1 more are not sent, the source stays in step
+    EDIT_STOP,        // the stream ends before this block
+    EDIT_OFFER_AT     // the block is offered from the slot's boundary edge plus value
+  } edit_kind_t;
+
+  typedef struct {
+    int         slot;
+    int         phase;
+    edit_kind_t kind;
+    int         value;
+    int         extra;
+  } stream_edit_t;
+
+  stream_edit_t stream_edits [BEAMS][$];
+  int           stream_slot [BEAMS];
+  int           stream_gap [BEAMS];
+
+  function automatic void stream_edit(int b, int slot, int phase, edit_kind_t kind, int value, int extra = 0);
+    stream_edit_t edit;
+    if (stream_on[b] && (stream_slot[b] > slot || stream_slot[b] == slot && stream_phase[b] > phase))
+      fail($sformatf("bench: edit of beam %0d for slot %0d comes after its block was queued", b, slot));
+    edit.slot = slot;
+    edit.phase = phase;
+    edit.kind = kind;
+    edit.value = value;
+    edit.extra = extra;
+    stream_edits[b].push_back(edit);
+  endfunction
+
+  // Start beam b streaming: block first_seq, at position phase of slot first_slot, from edge offer_edge
+  function automatic void stream_start(int b, logic [15:0] first_seq, real offer_edge, real rate, int phase, int first_slot);
     stream_on[b] = 1'b1;
     stream_seq[b] = first_seq;
     stream_offer[b] = offer_edge;
     stream_rate[b] = rate;
     stream_phase[b] = phase;
+    stream_slot[b] = first_slot;
   endfunction
 
   function automatic void stream_generate(int b);
     while (stream_on[b] && orders[b].size() < 2) begin
       BlockOrder order;
+      BlockOrder extra_order;
+      int length;
       int slot_index;
+      bit skip;
+      real offer;
+      length = BLOCK;
       slot_index = (stream_phase[b] == 0) ? 0 : -1;
-      if (stream_slot_index_once[b] != -2) begin
-        slot_index = stream_slot_index_once[b];
-        stream_slot_index_once[b] = -2;
+      skip = 1'b0;
+      extra_order = null;
+      offer = stream_offer[b];
+      for (int i = 0; i < stream_edits[b].size(); i++) begin
+        stream_edit_t edit;
+        edit = stream_edits[b][i];
+        if (edit.slot != stream_slot[b] || edit.phase != stream_phase[b])
+          continue;
+        case (edit.kind)
+          EDIT_SHORT: length = edit.value;
+          EDIT_SLOT_AT: slot_index = edit.value;
+          EDIT_REPEAT: extra_order = new(stream_seq[b], edit.value, -1, 0.0, stream_rate[b]);
+          EDIT_BACK: extra_order = new(stream_seq[b] - 16'(edit.extra), edit.value, -1, 0.0, stream_rate[b]);
+          EDIT_SKIP: skip = 1'b1;
+          EDIT_RENUMBER: stream_seq[b] = stream_seq[b] + 16'(edit.value);
+          EDIT_PAUSE: begin
+            stream_offer[b] = stream_offer[b] + real'(edit.value);
+            offer = stream_offer[b];
+          end
+          EDIT_STOP: stream_on[b] = 1'b0;
+          EDIT_GAP: stream_gap[b] = edit.value;
+          EDIT_OFFER_AT: offer = real'(slot_boundary(stream_slot[b]) + edit.value);
+          default: ;
+        endcase
+        if (offer + 2.0 * real'(BLOCK) / stream_rate[b] > real'(disturbed[b]))
+          disturbed[b] = longint'(offer + 2.0 * real'(BLOCK) / stream_rate[b]);
       end
-      order = new(stream_seq[b], stream_length_once[b], slot_index, stream_offer[b], stream_rate[b]);
-      orders[b].push_back(order);
-      stream_offer[b] = stream_offer[b] + real'(stream_length_once[b]) / stream_rate[b];
-      stream_length_once[b] = BLOCK;
+      if (!stream_on[b])
+        break;
+      if (stream_gap[b] > 0) begin
+        stream_gap[b]--;
+        skip = 1'b1;
+      end
+      if (!skip) begin
+        order = new(stream_seq[b], length, slot_index, offer, stream_rate[b]);
+        orders[b].push_back(order);
+        if (extra_order != null) begin
+          extra_order.offer = offer + real'(length) / stream_rate[b];
+          orders[b].push_back(extra_order);
+        end
+      end
+      stream_offer[b] = stream_offer[b] + real'(BLOCK) / stream_rate[b];
       stream_seq[b] = stream_seq[b] + 16'd1;
-      stream_phase[b] = (stream_phase[b] + 1) % blocks_per_slot_stream;
+      stream_phase[b] = stream_phase[b] + 1;
+      if (stream_phase[b] == blocks_per_slot_stream) begin
+        stream_phase[b] = 0;
+        stream_slot[b]++;
+      end
     end
   endfunction
 
@@ -382,6 +464,8 @@ module lemur_bha_tb;
         if (n > core_r1 + 2 || core_r1 < 0)
           beam_model_take(b, seq, index, beam_slot_start[b], n);
         last_transfer[b] = n;
+        if (first_after_reset[b] < 0 && !core_in_reset && n > core_r1)
+          first_after_reset[b] = n;
         if (stretch_first[b] < 0)
           stretch_first[b] = n;
         stretch_last[b] = n;
@@ -756,6 +840,14 @@ module lemur_bha_tb;
     return EXPECT_EARLY;
   endfunction
 
+  // Every read of beam b from read_low to read_high answers missing, because it is stalled
+  function automatic bit blind_over(int b, longint read_low, longint read_high);
+    foreach (blind_from_early[b][i])
+      if (blind_from_late[b][i] <= read_low && blind_until_early[b][i] > read_high)
+        return 1'b1;
+    return model_have_take[b] && model_last_take[b] + STALL_LATE <= read_low && read_high <= cycle;
+  endfunction
+
   // Word available (present or missing) for a read at edge r, whatever the write delay
   function automatic bit word_ready(int b, logic [21:0] position, longint r);
     expect_t kind;
@@ -790,6 +882,7 @@ module lemur_bha_tb;
   logic [8:0]  core_offset [BEAMS];
 
   bit          seq_first;
+  bit          seq_locked;
   int          seq_count;
   int          seq_fetch_slot;
   int          seq_fetch_copy;
@@ -819,6 +912,7 @@ module lemur_bha_tb;
 
   function automatic void sequencer_reset(longint at_edge);
     seq_first = 1'b1;
+    seq_locked = 1'b0;
     seq_count = 0;
     seq_fetch_slot = 0;
     seq_fetch_copy = 0;
@@ -962,11 +1056,20 @@ module lemur_bha_tb;
   function automatic void dwell_close(int p, longint next_boundary);
     longint slot_length;
     bit strict;
+    bit all_missing;
     if (port_state[p] != PORT_DWELL)
       return;
     dwells_checked++;
     slot_length = next_boundary - dwell_boundary[p];
     strict = slot_in_window[p];
+    // a dwell on a beam that is stalled throughout plays zeros at full rate
+    all_missing = dwell_bank_ports[p] <= 3 && blind_over(dwell_beam[p], dwell_boundary[p] + 2,
+                                                         dwell_boundary[p] + 14 + dwell_length[p]);
+    if (window_trace)
+      $display("dwell port %0d H=%0d beam %0d D=%0d lead %0d: %0d samples, latency %0d, gaps %0d, zeros %0d, either %0d%s",
+               p, dwell_boundary[p], dwell_beam[p], dwell_length[p], dwell_lead[p], dwell_count[p],
+               dwell_started[p] ? dwell_latency[p] : -1, dwell_gaps[p], dwell_zeros[p], dwell_either[p],
+               strict ? ", inside the window" : "");
     if (dwell_started[p])
       bank_busy_until[dwell_beam[p] / 2] = dwell_last_data[p] > bank_busy_until[dwell_beam[p] / 2] ?
                                             dwell_last_data[p] : bank_busy_until[dwell_beam[p] / 2];
@@ -974,10 +1077,19 @@ module lemur_bha_tb;
       bank_busy_until[dwell_beam[p] / 2] = next_boundary;
     if (dwell_count[p] < dwell_length[p] + dwell_guard[p]) begin
       dwells_cut++;
-      if (!dwell_expect_cut[p] && dwell_length[p] + dwell_guard[p] + 9 <= slot_length && strict)
+      if (!dwell_expect_cut[p] && dwell_length[p] + dwell_guard[p] + 9 <= slot_length && (strict || all_missing))
         fail($sformatf("port %0d: dwell of H=%0d (beam %0d, D=%0d G=%0d) cut after %0d samples in a slot of %0d cycles",
                        p, dwell_boundary[p], dwell_beam[p], dwell_length[p], dwell_guard[p], dwell_count[p], slot_length));
     end
+    if (all_missing && !strict && dwell_gaps[p] > 0)
+      fail($sformatf("port %0d: dwell of H=%0d on stalled beam %0d has %0d gap cycles", p, dwell_boundary[p],
+                     dwell_beam[p], dwell_gaps[p]));
+    if (all_missing && !dwell_started[p] && dwell_length[p] + 9 <= slot_length)
+      fail($sformatf("port %0d: dwell of H=%0d on stalled beam %0d never started", p, dwell_boundary[p], dwell_beam[p]));
+    if (strict && dwell_started[p] && dwell_count[p] < dwell_length[p] + dwell_guard[p] &&
+        dwell_count[p] < next_boundary - dwell_first[p])
+      fail($sformatf("port %0d: dwell of H=%0d cut at H=%0d stopped after %0d samples, before the boundary", p,
+                     dwell_boundary[p], next_boundary, dwell_count[p]));
     if (strict) begin
       dwells_strict++;
       if (dwell_gaps[p] > 0)
@@ -1070,6 +1182,9 @@ module lemur_bha_tb;
       if (word_in_dwell >= 2 && n - READ_TO_PLAY_MAX > read_low)
         read_low = n - READ_TO_PLAY_MAX;
       kind = classify(dwell_beam[p], position, read_low, read_high);
+      if (debug_samples && value == 0 && position[5:0] == 6'd0)
+        $display("debug port %0d H=%0d sample %0d position %06h kind %0d reads %0d..%0d", p, dwell_boundary[p],
+                 dwell_count[p], position, kind, read_low, read_high);
       if (value == 0) begin
         dwell_zeros[p]++;
         samples_zero++;
@@ -1181,16 +1296,11 @@ module lemur_bha_tb;
         seq_l_valid = 1'b1;
       end
 
-    if (seq_first) begin
-      if (seq_l_valid)
-        seq_s = seq_l;
-      else begin
-        seq_s = 16'(blocks);
-        seq_late++;
-      end
-    end else if (seq_l_valid && seq_ahead(seq_l, seq_s))
+    // after a core reset S follows L as soon as L exists, until it once has
+    if (seq_l_valid && (!seq_locked || seq_ahead(seq_l, seq_s))) begin
       seq_s = seq_l;
-    else begin
+      seq_locked = 1'b1;
+    end else begin
       seq_s = seq_s + 16'(blocks);
       seq_late++;
     end
@@ -1215,6 +1325,10 @@ module lemur_bha_tb;
       arm_armed = 1'b0;
       swaps++;
     end
+    if (window_trace)
+      $display("boundary H=%0d slot %0d frame %0d: %s S=%04h L=%04h late %0d tod errors %0d copy %0d%s", due.at_edge,
+               due.slot, due.frame, mismatch ? "idle" : "plays", seq_s, seq_l, seq_late, seq_tod_errors,
+               seq_fetch_copy, known ? "" : " (not predicted)");
     seq_first = 1'b0;
     seq_status_changed = due.time_ns;
     seq_boundaries++;
@@ -1290,6 +1404,8 @@ module lemur_bha_tb;
 
   always @(negedge core_clk) begin
     if (cycle == core_d1) begin
+      for (int b = 0; b < BEAMS; b++)
+        first_after_reset[b] = -1;
       beam_model_reset(core_d1);
       sequencer_reset(core_d1);
       for (int p = 0; p < PORTS; p++)
@@ -1761,6 +1877,7 @@ module lemur_bha_tb;
     real block_cycles;
     real offer;
     int blocks_before;
+    int first_block;
     block_cycles = real'(BLOCK) / rate;
     offer = slot_ideal(first_slot) + real'(lead);
     blocks_before = 0;
@@ -1768,10 +1885,10 @@ module lemur_bha_tb;
       blocks_before++;
     while (offer - real'(blocks_before) * block_cycles < real'(cycle + 4))
       blocks_before--;
-    stream_start(b, base + 16'(first_slot * blocks_per_slot_stream - blocks_before),
-                 offer - real'(blocks_before) * block_cycles, rate,
-                 ((blocks_per_slot_stream - ((blocks_before % blocks_per_slot_stream) + blocks_per_slot_stream) % blocks_per_slot_stream)
-                  % blocks_per_slot_stream));
+    first_block = first_slot * blocks_per_slot_stream - blocks_before;
+    stream_start(b, base + 16'(first_block), offer - real'(blocks_before) * block_cycles, rate,
+                 ((first_block % blocks_per_slot_stream) + blocks_per_slot_stream) % blocks_per_slot_stream,
+                 (first_block >= 0) ? first_block / blocks_per_slot_stream : -((-first_block + blocks_per_slot_stream - 1) / blocks_per_slot_stream));
   endfunction
 
   // Streams at rate fill exactly blocks_per_slot blocks per slot of slot_tod tod cycles
@@ -1784,6 +1901,9 @@ module lemur_bha_tb;
   // Common start: resets, ring checks, configuration and the first swap
 
   logic [63:0] test_plan [$];
+  int          lead_target [BEAMS];
+  bit          window_trace = 1'b0;
+  bit          debug_samples = 1'b0;
   logic [15:0] stream_base = 16'h1000;
   int          beam_lead [BEAMS];
   real         beam_rate [BEAMS];
@@ -1794,6 +1914,7 @@ module lemur_bha_tb;
     tod_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     for (int b = 0; b < BEAMS; b++) begin
+      lead_target[b] = -100000;
       beam_lead[b] = -250;
       beam_rate[b] = FULL_RATE;
       beam_streams[b] = 1'b1;
@@ -1802,20 +1923,13 @@ module lemur_bha_tb;
 
   task automatic resets_release();
     wait_cycles(24);
-    fork
-      begin
-        @(negedge core_clk);
-        core_rst_n = 1'b1;
-      end
-      begin
-        repeat (20) @(negedge tod_clk);
-        tod_rst_n = 1'b1;
-      end
-      begin
-        repeat (20) @(negedge ring_clk);
-        ring_rst_n = 1'b1;
-      end
-    join
+    core_rst_n = 1'b1;
+    while (tod_cycle < 20)
+      @(negedge tod_clk);
+    tod_rst_n = 1'b1;
+    while (ring_cycle < 20)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b1;
     repeat (3) @(negedge ring_clk);
   endtask
 
@@ -1864,6 +1978,9 @@ module lemur_bha_tb;
 
     slot_tod_origin = tod_cycle + 80;
     slot_index = 0;
+    for (int b = 0; b < BEAMS; b++)
+      if (lead_target[b] > -100000)
+        beam_lead[b] = lead_for(lead_target[b], offsets[b], beam_rate[b]);
     for (int b = 0; b < BEAMS; b++)
       if (beam_streams[b])
         stream_aligned(b, stream_base, beam_lead[b], beam_rate[b], 0);
@@ -1946,22 +2063,28 @@ module lemur_bha_tb;
   // Watchdog and verdict
 
   real watchdog_us = 400.0;
+  bit  finished = 1'b0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    fork
-      begin
-        run_test(test_name);
-      end
-      begin
-        #(watchdog_us * 1000.0);
-        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
-      end
-    join_any
+    if ($test$plusargs("trace"))
+      window_trace = 1'b1;
+    if ($test$plusargs("debug"))
+      debug_samples = 1'b1;
+    run_test(test_name);
+    finish_run();
+  end
+
+  initial begin
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
     finish_run();
   end
 
   task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
     $display("run %s: %0d cycles, %0d boundaries, %0d dwells checked (%0d in the delay window, %0d cut), samples data %0d zero %0d either %0d",
              test_name, cycle, seq_boundaries, dwells_checked, dwells_strict, dwells_cut, samples_data, samples_zero,
              samples_either);

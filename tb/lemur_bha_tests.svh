@@ -7,25 +7,74 @@
       offsets_default[b] = (b * 7) % 37;
   endfunction
 
+  function automatic logic [15:0] four_beams(int b0, int b1, int b2, int b3);
+    return {4'(b3), 4'(b2), 4'(b1), 4'(b0)};
+  endfunction
+
   // Four slots, each port on its own bank, every beam once a frame
   function automatic void plan_rotating(int lengths [4], int guards [4]);
     test_plan.delete();
-    for (int e = 0; e < 4; e++) begin
-      logic [15:0] beams;
-      for (int p = 0; p < PORTS; p++)
-        beams[4*p +: 4] = 4'(4 * p + e);
-      test_plan.push_back(plan_entry(4'hf, beams, lengths[e], guards[e]));
-    end
+    for (int e = 0; e < 4; e++)
+      test_plan.push_back(plan_entry(4'hf, four_beams(e, 4 + e, 8 + e, 12 + e), lengths[e], guards[e]));
+  endfunction
+
+  // Slots of 384 cycles, three blocks each at the interface rate
+  function automatic void full_rate_slots();
+    slot_tod = 384.0 * real'(core_half_ps) / real'(tod_half_ps);
+    for (int b = 0; b < BEAMS; b++)
+      beam_rate[b] = FULL_RATE;
+  endfunction
+
+  // Slots of a whole number of tod cycles, so every boundary sits at the same core phase
+  function automatic void exact_slots(int tod_cycles, int blocks);
+    real rate;
+    slot_tod = real'(tod_cycles);
+    rate = real'(BLOCK * blocks) / (slot_tod * real'(tod_half_ps) / real'(core_half_ps));
+    for (int b = 0; b < BEAMS; b++)
+      beam_rate[b] = rate;
+  endfunction
+
+  // Lead in cycles after slot_ideal(k) that gives a lead of samples samples at H for offset offset
+  function automatic int lead_for(int samples, int offset, real rate);
+    real boundary_after;
+    boundary_after = 0.0;
+    for (int k = 0; k < 8; k++)
+      boundary_after += (real'(slot_boundary(k)) - slot_ideal(k)) / 8.0;
+    return int'($floor(boundary_after - (real'(samples + offset) - 0.5) / rate + 0.5));
   endfunction
 
   // Status reads on the ring while traffic runs
-  task automatic ring_background(int count);
+  int ring_background_reads = 0;
+
+  initial begin
     logic [31:0] data;
-    for (int i = 0; i < count; i++) begin
-      reg_read(12'h004, data);
-      reg_read(12'h020 + 12'(i % 16), data);
-      repeat (4) @(negedge ring_clk);
+    forever begin
+      @(negedge ring_clk);
+      if (ring_background_reads > 0) begin
+        reg_read(12'h004, data);
+        reg_read(12'h020 + 12'(ring_background_reads % 16), data);
+        repeat (4) @(negedge ring_clk);
+        ring_background_reads--;
+      end
     end
+  end
+
+  // Take over counters whose count was left open by an unsettled stretch
+  task automatic rebaseline();
+    logic [31:0] data;
+    wait_status_settled();
+    reg_read(12'h004, data);
+    seq_frames = int'(data[15:0]);
+    reg_read(12'h005, data);
+    seq_tod_errors = int'(data[15:0]);
+    reg_read(12'h006, data);
+    seq_late = int'(data[15:0]);
+    seq_status_changed = $realtime;
+  endtask
+
+  task automatic expect_strict(int minimum, string what);
+    if (dwells_strict < minimum)
+      fail($sformatf("%s: only %0d dwells were inside the delay window, expected at least %0d", what, dwells_strict, minimum));
   endtask
 
   task automatic print_figures();
@@ -62,29 +111,553 @@
     $display("FIGURE hop_latency_cycles %0d", latency_max);
   endtask
 
-  // Sustained traffic on every beam and port: the throughput figures and the power workload
+  task automatic print_latencies();
+    string line;
+    line = "";
+    for (int n = 0; n < 16; n++)
+      if (latency_count[n] > 0)
+        line = {line, $sformatf(" n=%0d: %0d", n, latency_count[n])};
+    $display("latencies without bank conflict:%s", line);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: every beam and port busy, the figures and the power activity
+
   task automatic test_workload();
     int lengths [4] = '{128, 127, 126, 125};
     int guards [4] = '{16, 5, 0, 9};
     offsets_spread();
     plan_rotating(lengths, guards);
+    full_rate_slots();
     for (int b = 0; b < BEAMS; b++)
       beam_lead[b] = -250 - 8 * (b % 5);
-    slot_tod = 384.0 * real'(core_half_ps) / real'(tod_half_ps);
     bring_up(4, 0, 3, offsets_default, 1'b0);
     rate_measure = 1'b1;
-    fork
-      ring_background(40);
-    join_none
+    ring_background_reads = 40;
     wait_slot(slot_index + 20);
     check_status("workload");
+    expect_strict(80, "workload");
+    print_latencies();
     print_figures();
     rate_measure = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // wrap: block numbers and positions wrap inside dwells
+
+  task automatic test_wrap();
+    int lengths [4] = '{128, 127, 126, 125};
+    int guards [4] = '{16, 5, 0, 9};
+    offsets_spread();
+    offsets_default[3] = 300;
+    offsets_default[7] = 500;
+    offsets_default[10] = 511;
+    plan_rotating(lengths, guards);
+    full_rate_slots();
+    for (int b = 0; b < BEAMS; b++)
+      beam_lead[b] = -250 - 8 * (b % 5);
+    beam_lead[3] = -760;
+    beam_lead[7] = -1150;
+    beam_lead[10] = -1168;
+    stream_base = 16'hffe6;
+    bring_up(4, 0, 3, offsets_default, 1'b0);
+    wait_slot(slot_index + 14);
+    check_status("wrap");
+    expect_strict(50, "wrap");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // plan_swap: swaps armed early and in the last slot, writes refused while armed,
+  // slot events that disagree with the count
+
+  task automatic test_plan_swap();
+    int lengths [4] = '{96, 64, 128, 32};
+    int guards [4] = '{4, 0, 20, 2};
+    logic [63:0] plan_b [$];
+    logic [63:0] plan_c [$];
+    int k;
+    logic [31:0] data;
+    offsets_spread();
+    plan_rotating(lengths, guards);
+    full_rate_slots();
+    bring_up(4, 0, 3, offsets_default, 1'b1);
+
+    plan_b.push_back(plan_entry(4'hf, four_beams(1, 5, 9, 13), 64, 32));
+    plan_b.push_back(plan_entry(4'hf, four_beams(2, 6, 10, 14), 100, 0));
+    plan_b.push_back(plan_entry(4'hf, four_beams(3, 7, 11, 15), 0, 0));
+    plan_b.push_back(plan_entry(4'b0110, four_beams(0, 4, 8, 12), 80, 7));
+    plan_c.push_back(plan_entry(4'b1001, four_beams(2, 6, 10, 14), 128, 0));
+    plan_c.push_back(plan_entry(4'hf, four_beams(0, 5, 10, 15), 33, 12));
+    plan_c.push_back(plan_entry(4'b0001, four_beams(7, 0, 0, 0), 65, 1));
+    plan_c.push_back(plan_entry(4'hf, four_beams(3, 4, 9, 14), 3, 40));
+
+    // armed early in frame 2: frame 3 plays plan B
+    k = ((slot_index + 3) / 4) * 4;
+    wait_slot(k, 60);
+    plan_burst(plan_b, 0);
+    reg_write(12'h002, 32'h1, 0);
+    reg_expect(12'h002, 32'hffff_ffff, 32'h1, "ARM pending");
+    plan_write(2, 64'h0123_4567_89ab_cdef, 1);
+    reg_write(12'h002, 32'h1, 1);
+    reg_write(12'h002, 32'h0, 1);
+    reg_expect(12'h003, 32'h0000_0006, 32'h0000_0006, "STATUS pending while armed");
+    wait_slot(k + 4, 40);
+    wait_arm_clear();
+    reg_expect(12'h003, 32'hffff_0007, {16'(seq_swap_frame), 16'h0004}, "STATUS after the swap to copy 0");
+    if (seq_active != 0)
+      fail("plan_swap: the model did not swap to copy 0");
+
+    // armed in the last slot of frame 4: the swap waits for the end of frame 5
+    plan_burst(plan_c, 0);
+    reg_write(12'h002, 32'h0, 0);
+    wait_slot(k + 11, 80);
+    reg_write(12'h002, 32'h1, 0);
+    wait_slot(k + 13, 40);
+    if (seq_active != 0)
+      fail("plan_swap: the swap armed in the last slot came a frame early");
+    plan_write(0, 64'h0, 1);
+    wait_slot(k + 16, 40);
+    wait_arm_clear();
+    reg_expect(12'h003, 32'hffff_0007, {16'(seq_swap_frame), 16'h0005}, "STATUS after the swap to copy 1");
+    if (seq_active != 1)
+      fail("plan_swap: the model did not swap to copy 1");
+
+    // slot events that disagree: slot 0 without its frame flag, a frame flag in
+    // slot 2, and a slot number that skips one
+    schedule_bad_frame = k + 20;
+    wait_slot(k + 21, 40);
+    schedule_bad_frame = k + 26;
+    wait_slot(k + 27, 40);
+    schedule_skip_slot = k + 29;
+    wait_slot(k + 33, 60);
+    if (seq_mismatches != 3)
+      fail($sformatf("plan_swap: %0d mismatching slot events seen, expected 3", seq_mismatches));
+    check_status("plan_swap");
+    reg_read(12'h002, data);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // window: the edges of the delay window at the nominal rate
+
+  task automatic test_window();
+    logic [15:0] low_beams;
+    int lead_on;
+    int lead_early;
+    int strict_before;
+    for (int b = 0; b < BEAMS; b++) begin
+      offsets_default[b] = 0;
+      beam_streams[b] = 1'b0;
+    end
+    blocks_per_slot_stream = 3;
+    exact_slots(48, 3);
+    slot_tod_origin = 0;
+
+    // slot 0: D = 16, beam 2 on time, beam 5 one microsecond (491.5 samples) early
+    // slot 1: D = 128, beam 8 on time, beam 11 one microsecond early, shifted by O = 64
+    // slot 2: D = 128 outside the window, beam 13 too early and beam 14 too late
+    test_plan.delete();
+    test_plan.push_back(plan_entry(4'b0011, four_beams(2, 5, 0, 0), 16, 8));
+    test_plan.push_back(plan_entry(4'b1100, four_beams(0, 0, 8, 11), 128, 8));
+    test_plan.push_back(plan_entry(4'b0011, four_beams(13, 14, 0, 0), 128, 8));
+    offsets_default[11] = 64;
+    lead_on = 17;
+    lead_early = lead_on + 491;
+    beam_streams[0] = 1'b1;
+    beam_streams[2] = 1'b1;
+    beam_streams[5] = 1'b1;
+    beam_streams[8] = 1'b1;
+    beam_streams[11] = 1'b1;
+    beam_streams[13] = 1'b1;
+    beam_streams[14] = 1'b1;
+    beam_lead[0] = -120;
+    lead_target[2] = lead_on;
+    lead_target[5] = lead_early;
+    lead_target[8] = ceil_054(128) + 6 + 3;
+    lead_target[11] = ceil_054(128) + 6 + 3 + 491 - 64;
+    lead_target[13] = 530;
+    lead_target[14] = 40;
+    window_trace = 1'b1;
+    bring_up(3, 0, 3, offsets_default, 1'b0);
+    strict_before = dwells_strict;
+    wait_slot(slot_index + 15);
+    check_status("window");
+    // slots 0 and 1 of five frames, two ports each
+    expect_strict(strict_before + 18, "window");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Plan for the reset runs: pair 3 (beams 12 to 15) idle, port 3 only in slot 2
+
+  function automatic void plan_reset();
+    test_plan.delete();
+    test_plan.push_back(plan_entry(4'b0111, four_beams(0, 4, 8, 0), 100, 10));
+    test_plan.push_back(plan_entry(4'b0111, four_beams(1, 5, 9, 0), 64, 0));
+    test_plan.push_back(plan_entry(4'b1111, four_beams(2, 6, 10, 13), 120, 4));
+    test_plan.push_back(plan_entry(4'b0111, four_beams(3, 7, 11, 0), 77, 3));
+  endfunction
+
+  // Streams of pair 3 start at edge first_edge with the first block of slot k
+  function automatic void start_pair3(int k, longint first_edge);
+    for (int b = 12; b < 16; b++)
+      stream_start(b, stream_base + 16'(k * blocks_per_slot_stream), real'(first_edge), beam_rate[b], 0, k);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // reset_core: core reset alone in mid-traffic, one pair and one port idle
+
+  task automatic test_reset_core();
+    int k;
+    longint release_edge;
+    offsets_spread();
+    plan_reset();
+    full_rate_slots();
+    for (int b = 12; b < 16; b++)
+      beam_streams[b] = 1'b0;
+    bring_up(4, 0, 3, offsets_default, 1'b1);
+
+    // reset in slot 0 of a frame, while ports 0 to 2 play
+    k = ((slot_index + 3) / 4) * 4;
+    wait_slot(k, 150);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (19) @(negedge core_clk);
+    // pair 3 offers from r1, the first edge that samples the pin high
+    start_pair3(k + 1, cycle + 3);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_edge = cycle + 1;
+    wait_cycles(10);
+    if (core_r1 != release_edge)
+      fail("bench: core reset release edge");
+    // every beam offers from edge r1 or before; the first transfer after the reset
+    // comes within 3 edges of r1 + 3, the first edge that can see beam_ready
+    for (int b = 0; b < BEAMS; b++)
+      if (first_after_reset[b] < core_r1 + 3 || first_after_reset[b] > core_r1 + 6)
+        fail($sformatf("reset_core: beam %0d, offering since edge r1 or before, first taken at r1 + %0d",
+                       b, first_after_reset[b] - core_r1));
+    // the port idle through the reset plays pair 3 in slot 2 of the next frames
+    wait_slot(k + 12, 100);
+    check_status("reset_core");
+    expect_strict(20, "reset_core");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_tod_ring: tod reset alone, then ring reset alone, each in mid-traffic
+
+  task automatic test_reset_tod_ring();
+    int k;
+    int ids [$];
+    logic [31:0] responses [$];
+    logic [31:0] data;
+    logic [31:0] control;
+    offsets_spread();
+    plan_reset();
+    full_rate_slots();
+    for (int b = 12; b < 16; b++)
+      beam_streams[b] = 1'b0;
+    bring_up(4, 0, 3, offsets_default, 1'b1);
+
+    // tod reset over the change of slot k: no event comes from that change, and the
+    // change captured at r1 + 1 gives one, a mismatch
+    k = slot_index + 2;
+    while (tod_cycle < slot_change_negedge(k) - 8)
+      @(negedge tod_clk);
+    schedule_on = 1'b0;
+    tod_rst_n = 1'b0;
+    repeat (8) @(negedge tod_clk);
+    tod_change(k % 4, (k % 4) == 0);
+    repeat (12) @(negedge tod_clk);
+    tod_rst_n = 1'b1;
+    @(negedge tod_clk);
+    if (tod_r1 != tod_cycle)
+      fail("bench: tod reset release edge");
+    tod_change((k + 1) % 4, ((k + 1) % 4) == 0);
+    slot_index = k + 2;
+    schedule_on = 1'b1;
+    wait_slot(k + 2, 60);
+    if (seq_mismatches != 1)
+      fail($sformatf("reset_tod_ring: %0d mismatches after the tod reset, expected 1", seq_mismatches));
+    wait_slot(k + 5, 60);
+    check_status("after the tod reset");
+
+    // ring reset in mid-slot; flits during it and right after its end
+    k = slot_index;
+    wait_slot(k, 120);
+    seq_uncertain = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    ids.push_back(ring_post(2'd1, 4'd0, 12'h000, 32'h0));
+    ids.push_back(ring_post(2'd1, 4'd2, 12'h001, 32'h0));
+    ids.push_back(ring_post(2'd0, 4'd0, 12'h001, 32'h1));
+    repeat (16) @(negedge ring_clk);
+    // these flits are captured from r1 on, one per edge
+    @(posedge ring_clk);
+    ids.push_back(ring_post(2'd1, 4'd0, 12'h000, 32'h0));
+    ids.push_back(ring_post(2'd1, 4'd0, 12'h000, 32'h0));
+    ids.push_back(ring_post(2'd1, 4'd0, 12'h000, 32'h0));
+    ids.push_back(ring_post(2'd1, 4'd0, 12'h003, 32'h0));
+    ids.push_back(ring_post(2'd0, 4'd0, 12'h800, 32'h0));
+    ids.push_back(ring_post(2'd1, 4'd0, 12'h003, 32'h0));
+    ids.push_back(ring_post(2'd1, 4'd0, 12'h001, 32'h0));
+    ids.push_back(ring_post(2'd1, 4'd0, 12'h002, 32'h0));
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    foreach (ids[i]) begin
+      ring_wait(ids[i], data);
+      responses.push_back(data);
+    end
+    for (int i = 0; i < 5; i++)
+      if (responses[i] != 32'hdead_0000)
+        fail($sformatf("reset_tod_ring: flit %0d, captured before r1 + 2, was answered", i));
+    if (responses[5] != 32'h4c42_0001)
+      fail($sformatf("reset_tod_ring: ID read captured at r1 + 2 gave %08h", responses[5]));
+    if (!responses[6][2] && responses[6] != 32'h2)
+      fail($sformatf("reset_tod_ring: STATUS reads %08h before the first status transfer", responses[6]));
+    if (!responses[8][2] && !responses[7][0])
+      fail("reset_tod_ring: plan write done before any status transfer arrived");
+    if (responses[7][0] && refused_model < 16'hffff)
+      refused_model++;
+    if (responses[9] != 32'h0)
+      fail($sformatf("reset_tod_ring: CONTROL reads %08h after the ring reset", responses[9]));
+
+    // refused until status valid, then done
+    wait_status_valid();
+    plan_write(127, 64'h0, 0);
+    reg_expect(12'h007, 32'hffff_ffff, 32'(refused_model), "REFUSED_WRITES after the ring reset");
+    control = {8'h0, 12'd3, 4'd0, 1'b0, 7'd3};
+    reg_write(12'h001, control, 0);
+    for (int b = 0; b < BEAMS; b++)
+      reg_write(12'h010 + 12'(b), 32'(offsets_default[b]), 0);
+    wait_cycles(400);
+    k = slot_index;
+    wait_slot(k + 1, 40);
+    rebaseline();
+    seq_uncertain = 1'b0;
+    wait_slot(k + 8, 60);
+    check_status("after the ring reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // conflict: three ports on one bank at the interface rate, four ports on one
+  // bank, one beam on two ports
+
+  task automatic test_conflict();
+    offsets_spread();
+    test_plan.delete();
+    test_plan.push_back(plan_entry(4'hf, four_beams(4, 5, 4, 12), 128, 8));
+    test_plan.push_back(plan_entry(4'hf, four_beams(4, 5, 4, 5), 128, 8));
+    test_plan.push_back(plan_entry(4'hf, four_beams(6, 6, 9, 0), 128, 8));
+    test_plan.push_back(plan_entry(4'hf, four_beams(5, 4, 5, 4), 330, 0));
+    full_rate_slots();
+    for (int b = 0; b < BEAMS; b++)
+      beam_lead[b] = -300;
+    beam_lead[4] = -460;
+    beam_lead[5] = -470;
+    bring_up(4, 0, 3, offsets_default, 1'b0);
+    wait_slot(slot_index + 16, 60);
+    check_status("conflict");
+    // slots 0 and 2 of four frames
+    expect_strict(24, "conflict");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // lanes: offsets 1 to 3 modulo 4, lengths that are not whole words
+
+  task automatic test_lanes();
+    int offsets [BEAMS] = '{1, 2, 3, 5, 6, 7, 9, 130, 131, 257, 258, 259, 509, 510, 511, 0};
+    int lengths [8] = '{1, 2, 3, 5, 61, 62, 63, 127};
+    int guards [8] = '{0, 3, 1, 0, 2, 0, 5, 1};
+    test_plan.delete();
+    for (int e = 0; e < 8; e++) begin
+      int r;
+      r = (e < 4) ? 0 : 1;
+      test_plan.push_back(plan_entry(4'hf, four_beams(4 * ((0 + r) % 4) + e % 4, 4 * ((1 + r) % 4) + e % 4,
+                                                       4 * ((2 + r) % 4) + e % 4, 4 * ((3 + r) % 4) + e % 4),
+                                     lengths[e], guards[e]));
+    end
+    full_rate_slots();
+    for (int b = 0; b < BEAMS; b++) begin
+      offsets_default[b] = offsets[b];
+      beam_lead[b] = 16 - 2 * (offsets[b] + 90);
+    end
+    bring_up(8, 15, 3, offsets_default, 1'b0);
+    wait_slot(slot_index + 16, 60);
+    check_status("lanes");
+    expect_strict(60, "lanes");
+    print_latencies();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stall_late: stalled beams and far numbers, a late reference and one that is
+  // just late at every boundary, and a stall longer than the block numbers take
+  // to come round
+
+  task automatic test_stall_late();
+    int lengths [4] = '{128, 100, 96, 64};
+    int guards [4] = '{8, 0, 4, 2};
+    int k;
+    int stopped;
+    logic [31:0] data;
+    offsets_spread();
+    plan_rotating(lengths, guards);
+    exact_slots(45, 3);
+    for (int b = 0; b < BEAMS; b++)
+      beam_lead[b] = -260;
+    lead_target[15] = 1;
+    bring_up(4, 0, 3, offsets_default, 1'b0);
+    k = slot_index + 2;
+
+    // beams 6 and 10 send nothing for 20 blocks (2600 cycles) and come back 20000
+    // blocks ahead and behind; both later return to the common numbering
+    stream_edit(6, k, 1, EDIT_GAP, 20);
+    stream_edit(6, k + 6, 2, EDIT_RENUMBER, 20000);
+    stream_edit(6, k + 10, 0, EDIT_RENUMBER, -20000);
+    stream_edit(10, k, 0, EDIT_GAP, 20);
+    stream_edit(10, k + 6, 2, EDIT_RENUMBER, -20000);
+    stream_edit(10, k + 10, 0, EDIT_RENUMBER, 20000);
+
+    // the reference sends no slot start for one slot: that boundary takes S from the previous one
+    stream_edit(0, k + 14, 0, EDIT_SLOT_AT, -1);
+
+    // beam 15, the reference from slot k + 18 to k + 24, offers its slot starts
+    // from H - 1, too late for L
+    for (int j = k + 16; j < k + 28; j++)
+      stream_edit(15, j, 0, EDIT_OFFER_AT, -1);
+
+    // one beam stops for good; every other beam jumps so that eight slots later S
+    // comes round to the stopped beam's old blocks, which must read as missing
+    stopped = 8 + (k + 37) % 4;
+    stream_edit(stopped, k + 30, 0, EDIT_STOP, 0);
+    for (int j = k + 30; j < k + 38; j++)
+      for (int b = 0; b < BEAMS; b++)
+        if (b != stopped)
+          stream_edit(b, j, 0, EDIT_RENUMBER, 8189);
+
+    wait_slot(k + 5, 100);
+    reg_read(12'h008, data);
+    if (data[15:0] != 16'h0440)
+      fail($sformatf("stall_late: BEAM_STALLED reads %04h during the stall, expected 0440", data[15:0]));
+    wait_slot(k + 13, 60);
+    check_status("after the stalls");
+    wait_slot(k + 17, 60);
+    check_status("after the missing slot start");
+    wait_slot(k + 18, 100);
+    reg_write(12'h001, {8'h0, 12'd3, 4'd15, 1'b0, 7'd3}, 0);
+    wait_slot(k + 24, 60);
+    check_status("with the reference just late");
+    reg_write(12'h001, {8'h0, 12'd3, 4'd0, 1'b0, 7'd3}, 0);
+    wait_slot(k + 40, 60);
+    check_status("after the numbers came round");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // overrun: dwells longer than their slot are cut at the boundary
+
+  task automatic test_overrun();
+    offsets_spread();
+    test_plan.delete();
+    test_plan.push_back(plan_entry(4'hf, four_beams(0, 4, 8, 12), 360, 40));
+    test_plan.push_back(plan_entry(4'hf, four_beams(1, 5, 9, 13), 100, 400));
+    test_plan.push_back(plan_entry(4'hf, four_beams(2, 6, 10, 14), 1000, 0));
+    test_plan.push_back(plan_entry(4'hf, four_beams(3, 7, 11, 15), 128, 16));
+    full_rate_slots();
+    for (int b = 0; b < BEAMS; b++)
+      beam_lead[b] = -460;
+    beam_lead[0] = -250;
+    bring_up(4, 0, 3, offsets_default, 1'b0);
+    wait_slot(slot_index + 12, 60);
+    check_status("overrun");
+    if (dwells_cut < 24)
+      fail($sformatf("overrun: only %0d dwells were cut", dwells_cut));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // errors: short block, slot start in mid-block, repeat and backward step on a
+  // beam being played; a lost block whose slot the block 8 later overwrites while
+  // a port reads it; a slot event that disagrees
+
+  task automatic test_errors();
+    int k;
+    offsets_spread();
+    offsets_default[6] = 0;
+    offsets_default[9] = 0;
+    test_plan.delete();
+    for (int e = 0; e < 4; e++)
+      test_plan.push_back(plan_entry(4'hf, four_beams(e % 2, 6, 9, 12 + e), 128, 8));
+    full_rate_slots();
+    for (int b = 0; b < BEAMS; b++)
+      beam_lead[b] = -300;
+    beam_lead[6] = -40;
+    beam_lead[9] = -1060;
+    bring_up(4, 0, 3, offsets_default, 1'b0);
+    k = slot_index + 2;
+
+    stream_edit(6, k, 1, EDIT_SHORT, 40);
+    stream_edit(6, k + 2, 1, EDIT_SLOT_AT, 20);
+    stream_edit(6, k + 4, 1, EDIT_REPEAT, 8);
+    stream_edit(6, k + 6, 1, EDIT_BACK, 8, 3);
+    stream_edit(9, k + 8, 0, EDIT_SKIP, 0);
+    stream_edit(9, k + 10, 1, EDIT_SKIP, 0);
+    schedule_skip_slot = k + 12;
+    // on beam 9, read eight blocks after it was written: a cut block stays missing
+    // while the block 8 later has not reached its words, and a backward step makes
+    // every older block missing
+    stream_edit(9, k + 14, 0, EDIT_SHORT, 40);
+    stream_edit(9, k + 18, 0, EDIT_BACK, 8, 5);
+    wait_slot(k + 21, 60);
+    check_status("errors");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // latency: 6 with the bank idle, 5 for a one-word dwell, at most 8 with writes
+  // ahead after four ports kept the bank busy up to the boundary
+
+  task automatic test_latency();
+    offsets_spread();
+    offsets_default[2] = 0;
+    offsets_default[4] = 0;
+    offsets_default[5] = 0;
+    test_plan.delete();
+    test_plan.push_back(plan_entry(4'b0011, four_beams(2, 10, 0, 0), 64, 0));
+    test_plan.push_back(plan_entry(4'b0011, four_beams(2, 10, 0, 0), 3, 0));
+    test_plan.push_back(plan_entry(4'b1111, four_beams(4, 5, 4, 5), 500, 0));
+    test_plan.push_back(plan_entry(4'b1100, four_beams(0, 0, 4, 10), 64, 0));
+    full_rate_slots();
+    for (int b = 0; b < BEAMS; b++) begin
+      beam_lead[b] = -300;
+      beam_streams[b] = 1'b0;
+    end
+    beam_streams[0] = 1'b1;
+    beam_streams[2] = 1'b1;
+    beam_streams[4] = 1'b1;
+    beam_streams[5] = 1'b1;
+    beam_streams[10] = 1'b1;
+    beam_lead[4] = -950;
+    beam_lead[5] = -946;
+    bring_up(4, 0, 3, offsets_default, 1'b0);
+    wait_slot(slot_index + 28, 60);
+    check_status("latency");
+    print_latencies();
+    if (latency_count[5] == 0 || latency_count[6] == 0)
+      fail("latency: no dwell showed the uncontested latency");
+    $display("FIGURE hop_latency_cycles %0d", latency_max);
   endtask
 
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
+      "wrap": test_wrap();
+      "plan_swap": test_plan_swap();
+      "window": test_window();
+      "reset_core": test_reset_core();
+      "reset_tod_ring": test_reset_tod_ring();
+      "conflict": test_conflict();
+      "lanes": test_lanes();
+      "stall_late": test_stall_late();
+      "overrun": test_overrun();
+      "errors": test_errors();
+      "latency": test_latency();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
