@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with the functional constraints; before the clock tree the clocks
+are ideal. Figures that involve the SRAMs rest on their typical-only views and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - P1
+     - 70646a9, depth 4
+     - placement
+     - -212
+     - -155
+     - not run
+     - not run
+     - not run
+     - 24,524 um2 of cells, 56.0% start
+     - placement.rst
+   * - F1
+     - a2e3000
+     - function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function.rst
+   * - E1
+     - database of P1
+     - early sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function.rst
