@@ -119,7 +119,8 @@ found five more cases (R15 to R19). The last column names the testbench run
        growth), while the east band sits near 21%.
      - medium
      - Channels of about 18 um and an east band of about 18 um.
-     - not yet covered (density map of the first placed run)
+     - First placed run (run record P1): the central band is 24% full against its
+       50% cap; the channels are dense, so their width stays under watch.
    * - R11
      - Outline. Two 84 um SRAM rows, a 40 um band and the halos need 212 um of
        height, while 56% utilization at aspect 1.3 allows 211 um; the proposed
@@ -129,7 +130,8 @@ found five more cases (R15 to R19). The last column names the testbench run
      - The rows set the height (2 x 84 um, a 32 um band and halos, 204 um), 56%
        sets the width (168 um), and the floorplan script checks the aspect. The
        sequencer and the plan RAMs move to the east end of the band.
-     - not yet covered (floorplan script check and first placed run)
+     - ``make check-floorplan`` on the first placed run (P1): 56.0% at a core of
+       212.33 x 204.12 um, aspect 1.04.
    * - R12
      - A block found bad part-way (a short block, a slot start in mid-block) has
        already been read in part when it is dropped.
