@@ -29,6 +29,16 @@ are estimates.
      - not run
      - 24,524 um2 of cells, 56.0% start
      - placement.rst
+   * - P2
+     - 8aca307, depth 3
+     - placement, 12 threads
+     - -239
+     - -8.7
+     - not run
+     - not run
+     - not run
+     - 24,542 um2 of cells, 56.0% start
+     - placement_2.rst
    * - F1
      - a2e3000
      - function checks

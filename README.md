@@ -10,12 +10,37 @@ SRAMs and two 128 x 64 plan SRAMs.
 
 ![Placed layout](runs/lemur_bha_place.png)
 
-The block is **not signed off**. It has been placed on its designed floorplan; clock
-tree, routing, GDS and the full sign-off run have not been done yet.
+The block is **not signed off**. It has been placed on its designed floorplan
+(picture: run P2, cells green and blue, SRAMs grey, clock gates red); clock tree,
+routing, GDS and the full sign-off run have not been done yet. The figures below
+come from commit 8aca307 and the runs named with them.
 
 ## Targets and measured results
 
-STATUS_TABLE
+Figures come from the runs named in the last column; `runs/` keeps their records.
+P1 is the first placed run (RTL at depth 4, before the timing fixes in the RTL),
+P2 the second (depth 3, with the crossbar and beam input fixes), F1 the function sign-off run `signoff run --only lock,design,bench,mutants` on the
+committed RTL and bench.
+
+| target | limit | measured | status | run |
+|---|---|---|---|---|
+| cells after synthesis | plan 48,000; size check 144,000 | 88,510 at `OUT_FIFO_DEPTH` 3 (first count 87,096 at 4, 86,766 at 3) | 1.8 times the plan, inside the size check | P2 (P1) |
+| starting utilization | 56% | 56.0% (die 216.65 x 208.44 um) | met | P2 |
+| aspect | at most 1.3 | 1.04 | met | P2 |
+| setup WNS at SS after placement (ideal clocks, 28 ps) | no worse than -47 ps before the tree | -239 ps, TNS -8.7 ns (P1: -212 ps, -155 ns) | missed by the bank status lookup alone; every other path family within -53 ps | P2 |
+| hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | F1 |
+| beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | F1 |
+| hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | F1 |
+| core_clk flops behind a regional gate | at least 75% | 85.5% of 14,385 (`scripts/gated_share.tcl`) | met before the tree | P2 |
+| SLVT cells | at most 35% | 0 of 89,313 (`scripts/vt_share.tcl`) | met before the tree | P2 |
+| bench, design, lock | pass | pass, 12 runs | met | F1 |
+| mutants | 85% of 30, 70% of 20 in control | 63% and 50%; base run of `test=stall_late` fails on the Yosys-read RTL | open, in `signoff/pending` | F1 and an earlier draw |
+| coverage | 90% lines and branches | not run (from RTL freeze on) | not run | |
+| uncertainty 28 ps setup, 8 ps hold; port budgets | as in the limits | in `constraints/func.sdc` and `shift.sdc`; `signoff run --early` passes them | met at the early check | E1 (on P1's database) |
+| core_clk insertion, skew, gate spread | 350 ps, 80 ps, 25 ps | no clock tree yet | not run | |
+| hold at FF, setup at SS after routing | 0 ps | not routed yet | not run | |
+| static IR drop | 3% per rail | not run | not run | |
+| DRC, LVS, antennas | clean | not run | not run | |
 
 ## Using the repository
 
