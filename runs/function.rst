@@ -19,8 +19,14 @@ the timing fixes in the beam input and the crossbar)::
 All twelve runs pass on the RTL as written. The mutant check first runs the bench
 on the RTL as Yosys reads it, without delays, and there ``test=stall_late`` stops
 on the bench's rule that a dwell never waits for a word that has already reached
-the buffer. The cause is not yet known, so it stands in ``signoff/pending`` as a
-listed miss. The last full draw of mutants, on the RTL and bench of about an hour
+the buffer. Probing the RTL from cycle 18893 to 18990 showed the dwell at block
+f06c word 7, lane 3, with D = 64: sample 33 is the first of block f06d, whose
+writer was still in block f06c until about cycle 18975, so the bank answered not
+yet and the port asked again until the word was written (about 18983) and played
+it at 18989, as the specification's read table requires. The bench is wrong: in
+this run the block numbers come round, and its read classification takes records
+of long-past blocks as lying ahead, so it decides that the word was there. The
+miss stands in ``signoff/pending`` until the bench's fix is in. The last full draw of mutants, on the RTL and bench of about an hour
 earlier, caught 19 of 30 over all modules (63%, bar 85%) and 10 of 20 in control
 logic (50%, bar 70%). Among the survivors were an inverted ``slot_event`` as the
 load condition of the guard length, the status request of the status crossing,
