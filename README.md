@@ -13,7 +13,7 @@ SRAMs and two 128 x 64 plan SRAMs.
 The block is **not signed off**. It has been placed on its designed floorplan
 (picture: run P2, cells green and blue, SRAMs grey, clock gates red); clock tree,
 routing, GDS and the full sign-off run have not been done yet. The figures below
-come from commit 8aca307 and the runs named with them.
+come from commits a2e3000 (F1) and 8aca307 (P2) and the runs named with them.
 
 ## Targets and measured results
 
@@ -41,6 +41,20 @@ committed RTL and bench.
 | hold at FF, setup at SS after routing | 0 ps | not routed yet | not run | |
 | static IR drop | 3% per rail | not run | not run | |
 | DRC, LVS, antennas | clean | not run | not run | |
+
+## Open items
+
+- Placed setup slack is -239 ps against the -47 ps wanted before the clock tree.
+  Only the bank's status lookup is that far off: the arbiter's `query_beam`
+  register reaches the tag compare through six buffers (`runs/placement_2.rst`).
+- The mutant check's base run of `test=stall_late` fails on a bench misreading of
+  wrapped block numbers, and the last draw caught 63% and 50% of the mutants
+  (`runs/function.rst`, `signoff/pending`).
+- Coverage joins CI at RTL freeze, which has not been declared.
+- Clock trunk and trees, hold, the shift mode, routing, GDS, IR drop, DRC and LVS
+  have not been run, so most of the sign-off checks have not been judged yet.
+- The synthesized design has 1.8 times the planned 48,000 cells, mostly flops
+  (about 15,500) with their output inverters and the crossbar and tag logic.
 
 ## Using the repository
 
