@@ -54,7 +54,7 @@ committed RTL and bench.
 - Clock trunk and trees, hold, the shift mode, routing, GDS, IR drop, DRC and LVS
   have not been run, so most of the sign-off checks have not been judged yet.
 - The synthesized design has 1.8 times the planned 48,000 cells, mostly flops
-  (about 15,500) with their output inverters and the crossbar and tag logic.
+  (15,276 in P2) with their output inverters and the crossbar and tag logic.
 
 ## Using the repository
 
