@@ -25,6 +25,10 @@ module lemur_bha_tb;
   localparam int READ_TO_PLAY_MAX = 40;
   localparam int ERROR_PRINT_LIMIT = 60;
 
+  // A port that waits on a word asks for it again; it must have it this many
+  // cycles after the word is in the buffer (plus 4 per other port on the bank)
+  localparam int LIVENESS_CYCLES = 24;
+
   // Ports of the design
   logic         core_clk;
   logic         core_rst_n;
@@ -197,6 +201,37 @@ module lemur_bha_tb;
       boundary_due.push_back(due);
     end
   end
+
+  // Outputs change only at rising edges: what the falling edge saw still stands
+  logic [15:0]  beam_ready_fall = '0;
+  logic [3:0]   hop_valid_fall = '0;
+  logic [127:0] hop_iq_fall = '0;
+  logic [3:0]   hop_slot_start_fall = '0;
+  logic [50:0]  ring_out_fall = '0;
+  bit           core_fall_seen = 1'b0;
+  bit           ring_fall_seen = 1'b0;
+
+  always @(negedge core_clk) begin
+    beam_ready_fall = beam_ready;
+    hop_valid_fall = hop_valid;
+    hop_iq_fall = hop_iq;
+    hop_slot_start_fall = hop_slot_start;
+    core_fall_seen = 1'b1;
+  end
+
+  always @(posedge core_clk)
+    if (core_fall_seen && (beam_ready != beam_ready_fall || hop_valid != hop_valid_fall || hop_iq != hop_iq_fall ||
+                           hop_slot_start != hop_slot_start_fall))
+      fail("core outputs changed between a falling and the next rising edge of core_clk");
+
+  always @(negedge ring_clk) begin
+    ring_out_fall = {ring_out_valid, ring_out_kind, ring_out_hops, ring_out_addr, ring_out_data};
+    ring_fall_seen = 1'b1;
+  end
+
+  always @(posedge ring_clk)
+    if (ring_fall_seen && {ring_out_valid, ring_out_kind, ring_out_hops, ring_out_addr, ring_out_data} != ring_out_fall)
+      fail("ring outputs changed between a falling and the next rising edge of ring_clk");
 
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
@@ -463,6 +498,8 @@ module lemur_bha_tb;
           fail($sformatf("beam %0d: first transfer %0d edges after valid rose", b, n - valid_since[b]));
         if (n > core_r1 + 2 || core_r1 < 0)
           beam_model_take(b, seq, index, beam_slot_start[b], n);
+        if (b == debug_beam && n >= debug_from && n <= debug_to)
+          $display("debug %0d beam %0d takes block %04h sample %0d", n, b, seq, index);
         last_transfer[b] = n;
         if (first_after_reset[b] < 0 && !core_in_reset && n > core_r1)
           first_after_reset[b] = n;
@@ -593,9 +630,10 @@ module lemur_bha_tb;
     model_count_changed[b] = at_edge;
   endfunction
 
-  function automatic BlockRecord find_record(int b, logic [15:0] seq);
+  // Latest block with this number that started by edge before
+  function automatic BlockRecord find_record(int b, logic [15:0] seq, longint started_by = NEVER);
     for (int i = records[b].size() - 1; i >= 0; i--)
-      if (records[b][i].seq == seq)
+      if (records[b][i].seq == seq && records[b][i].start <= started_by)
         return records[b][i];
     return null;
   endfunction
@@ -805,9 +843,7 @@ module lemur_bha_tb;
 
     data_possible = 1'b0;
     zero_possible = blind_possible;
-    record = find_record(b, seq);
-    if (record != null && record.start > read_high)
-      record = null;
+    record = find_record(b, seq, read_high);
     if (record != null) begin
       if (record.word_done[w] >= 0) begin
         longint low;
@@ -823,13 +859,13 @@ module lemur_bha_tb;
       if (record.death_early[w] <= read_high)
         zero_possible = 1'b1;
     end else begin
-      foreach (records[b][i]) begin
-        logic [15:0] distance;
-        distance = records[b][i].seq - seq;
-        if (distance != 16'd0 && distance < 16'h8000 && records[b][i].word_done[0] >= 0 &&
-            records[b][i].word_done[0] + WRITE_EARLY + 1 <= read_high)
-          zero_possible = 1'b1;
-      end
+      // never taken: missing once the writer has moved past it
+      for (int i = records[b].size() - 1; i >= 0; i--)
+        if (records[b][i].word_done[0] >= 0 && records[b][i].word_done[0] + WRITE_EARLY + 1 <= read_high) begin
+          if (seq_ahead(records[b][i].seq, seq))
+            zero_possible = 1'b1;
+          break;
+        end
     end
     if (data_possible && zero_possible)
       return EXPECT_EITHER;
@@ -856,7 +892,7 @@ module lemur_bha_tb;
       return 1'b1;
     if (kind == EXPECT_DATA) begin
       BlockRecord record;
-      record = find_record(b, position[21:6]);
+      record = find_record(b, position[21:6], r);
       return record != null && record.word_done[position[5:2]] >= 0 &&
              record.word_done[position[5:2]] + WRITE_LATE + 1 <= r;
     end
@@ -988,6 +1024,7 @@ module lemur_bha_tb;
   bit          dwell_quiet [PORTS];
   bit          dwell_first_ready [PORTS];
   bit          dwell_expect_cut [PORTS];
+  bit          dwell_waited [PORTS];
   int          dwell_latency [PORTS];
   longint      bank_busy_until [8];
 
@@ -1026,6 +1063,7 @@ module lemur_bha_tb;
       dwell_quiet[p] = 1'b0;
       dwell_first_ready[p] = 1'b0;
       dwell_expect_cut[p] = 1'b0;
+      dwell_waited[p] = 1'b0;
       dwell_latency[p] = 0;
     end
     for (int j = 0; j < 8; j++)
@@ -1107,6 +1145,11 @@ module lemur_bha_tb;
       fail($sformatf("port %0d: dwell of H=%0d (beam %0d) never started", p, dwell_boundary[p], dwell_beam[p]));
   endfunction
 
+  longint debug_from = -1;
+  longint debug_to = -1;
+  int     debug_port = -1;
+  int     debug_beam = -1;
+
   // Launch checks of one port at edge n
   function automatic void port_step(int p);
     bit v;
@@ -1117,6 +1160,8 @@ module lemur_bha_tb;
     v = hop_valid[p];
     s = hop_slot_start[p];
     value = hop_iq[32*p +: 32];
+    if (p == debug_port && n >= debug_from && n <= debug_to)
+      $display("debug %0d port %0d valid %0d start %0d %s count %0d", n, p, v, s, sample_name(value), dwell_count[p]);
 
     if (core_in_reset || n < core_d1 + 3)
       return;
@@ -1150,6 +1195,17 @@ module lemur_bha_tb;
     if (!dwell_started[p]) begin
       if (v)
         fail($sformatf("port %0d: %s before the slot start of the dwell of H=%0d", p, sample_name(value), dwell_boundary[p]));
+      else if (dwell_bank_ports[p] <= 3 && !dwell_waited[p] && n > dwell_boundary[p] + 6 + 4 * dwell_bank_ports[p]) begin
+        longint since;
+        since = n - LIVENESS_CYCLES - 4 * dwell_bank_ports[p];
+        if (since > dwell_boundary[p] + 2 && word_ready(dwell_beam[p], dwell_position[p], since) &&
+            (int'(dwell_position[p][1:0]) + dwell_length[p] <= 4 ||
+             word_ready(dwell_beam[p], dwell_position[p] + 22'd4, since))) begin
+          fail($sformatf("port %0d: dwell of H=%0d (beam %0d) has not started although its first words were there by %0d",
+                         p, dwell_boundary[p], dwell_beam[p], since));
+          dwell_waited[p] = 1'b1;
+        end
+      end
       return;
     end
 
@@ -1158,6 +1214,17 @@ module lemur_bha_tb;
         dwell_gaps[p]++;
         if (dwell_count[p] >= dwell_length[p])
           fail($sformatf("port %0d: gap in the guard of the dwell of H=%0d", p, dwell_boundary[p]));
+        else if (dwell_bank_ports[p] <= 3 && !dwell_waited[p]) begin
+          logic [21:0] position;
+          longint since;
+          position = dwell_position[p] + 22'(dwell_count[p]);
+          since = n - LIVENESS_CYCLES - 4 * dwell_bank_ports[p];
+          if (since > dwell_boundary[p] + 2 && word_ready(dwell_beam[p], position, since)) begin
+            fail($sformatf("port %0d: dwell of H=%0d (beam %0d) waits at sample %0d although its word was there by %0d",
+                           p, dwell_boundary[p], dwell_beam[p], dwell_count[p], since));
+            dwell_waited[p] = 1'b1;
+          end
+        end
       end
       return;
     end
@@ -1359,6 +1426,7 @@ module lemur_bha_tb;
       dwell_zeros[p] = 0;
       dwell_either[p] = 0;
       dwell_expect_cut[p] = 1'b0;
+      dwell_waited[p] = 1'b0;
       dwell_boundary[p] = due.at_edge;
       if (!known)
         port_state[p] = PORT_ANY;
@@ -1774,12 +1842,18 @@ module lemur_bha_tb;
       ring_done_time.delete(id);
   endtask
 
+  realtime last_read_edge = 0;
+
+  // The response leaves from the flop loaded at the read's edge R, half a ring cycle
+  // before the bench sees it
   task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
     int id;
     id = ring_post(2'd1, 4'd0, addr, 32'h0);
     ring_wait(id, data);
-    if (ring_done_time.exists(id))
+    if (ring_done_time.exists(id)) begin
+      last_read_edge = ring_done_time[id] - real'(ring_half_ps) / 1000.0;
       ring_done_time.delete(id);
+    end
   endtask
 
   task automatic reg_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] value, string what);
@@ -2005,7 +2079,7 @@ module lemur_bha_tb;
 
   // A status read shows the core state of an edge up to the crossing time before it
   function automatic bit status_fresh();
-    return $realtime - 10.0 - seq_status_changed >= CROSSING_NS + 10.0;
+    return last_read_edge - seq_status_changed >= CROSSING_NS + 1.0;
   endfunction
 
   task automatic status_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] now_value, logic [31:0] old_value,
@@ -2057,7 +2131,7 @@ module lemur_bha_tb;
   // ---------------------------------------------------------------------------
   // Tests
 
-  `include "lemur_bha_tests.svh"
+  `include "tb/lemur_bha_tests.svh"
 
   // ---------------------------------------------------------------------------
   // Watchdog and verdict
@@ -2071,6 +2145,10 @@ module lemur_bha_tb;
       window_trace = 1'b1;
     if ($test$plusargs("debug"))
       debug_samples = 1'b1;
+    void'($value$plusargs("debug_from=%d", debug_from));
+    void'($value$plusargs("debug_to=%d", debug_to));
+    void'($value$plusargs("debug_port=%d", debug_port));
+    void'($value$plusargs("debug_beam=%d", debug_beam));
     run_test(test_name);
     finish_run();
   end
