@@ -123,20 +123,44 @@
   // ---------------------------------------------------------------------------
   // workload: every beam and port busy, the figures and the power activity
 
+  // A status read whose edge comes just after the crossing time of a boundary
+  task automatic status_soon(string where);
+    while ($realtime - seq_last_boundary_time < CROSSING_NS - 12.0)
+      @(negedge ring_clk);
+    status_expect(12'h004, 32'h00ff_ffff, {8'h0, 8'(seq_count), 16'(seq_frames)}, {8'h0, 8'(prev_count), 16'(prev_frames)},
+                  {where, ": FRAME soon after a boundary"});
+  endtask
+
+  // Five slots of 192-sample dwells, so over a few frames every beam is read from
+  // every block slot; each port on its own bank
   task automatic test_workload();
-    int lengths [4] = '{128, 127, 126, 125};
-    int guards [4] = '{16, 5, 0, 9};
+    int k;
     offsets_spread();
-    plan_rotating(lengths, guards);
+    test_plan.delete();
+    test_plan.push_back(plan_entry(4'hf, four_beams(0, 4, 8, 12), 192, 16));
+    test_plan.push_back(plan_entry(4'hf, four_beams(1, 5, 9, 13), 191, 3));
+    test_plan.push_back(plan_entry(4'hf, four_beams(2, 6, 10, 14), 190, 0));
+    test_plan.push_back(plan_entry(4'hf, four_beams(3, 7, 11, 15), 189, 9));
+    test_plan.push_back(plan_entry(4'hf, four_beams(1, 6, 11, 12), 100, 40));
     full_rate_slots();
     for (int b = 0; b < BEAMS; b++)
-      beam_lead[b] = -250 - 8 * (b % 5);
-    bring_up(4, 0, 3, offsets_default, 1'b0);
+      beam_lead[b] = -300 - 8 * (b % 5);
+    bring_up(5, 0, 3, offsets_default, 1'b0);
     rate_measure = 1'b1;
-    ring_background_reads = 40;
-    wait_slot(slot_index + 20);
+    ring_background_reads = 20;
+
+    // the reference moves to the next beam every second slot
+    k = slot_index;
+    for (int j = 0; j < 32; j++) begin
+      wait_slot(k + j, 60);
+      if (j % 2 == 1)
+        reg_write(12'h001, {8'h0, 12'd3, 4'((j / 2 + 1) % 16), 1'b0, 7'd4}, 0);
+      if (j % 4 == 2)
+        status_soon("workload");
+    end
+    wait_slot(k + 32, 60);
     check_status("workload");
-    expect_strict(80, "workload");
+    expect_strict(100, "workload");
     print_latencies();
     print_figures();
     rate_measure = 1'b0;
@@ -197,7 +221,7 @@
     plan_burst(plan_b, 0);
     reg_write(12'h002, 32'h1, 0);
     reg_expect(12'h002, 32'hffff_ffff, 32'h1, "ARM pending");
-    plan_write(2, 64'h0123_4567_89ab_cdef, 1);
+    plan_write(2, plan_entry(4'hf, four_beams(3, 7, 11, 15), 50, 5), 1);
     reg_write(12'h002, 32'h1, 1);
     reg_write(12'h002, 32'h0, 1);
     reg_expect(12'h003, 32'h0000_0006, 32'h0000_0006, "STATUS pending while armed");
@@ -313,6 +337,11 @@
     full_rate_slots();
     for (int b = 12; b < 16; b++)
       beam_streams[b] = 1'b0;
+    // beams 2, 6 and 10 are a quarter into the block that slot k + 2 reads when
+    // the reset comes, so that block must read as missing afterwards
+    beam_lead[2] = -668;
+    beam_lead[6] = -668;
+    beam_lead[10] = -668;
     bring_up(4, 0, 3, offsets_default, 1'b1);
 
     // reset in slot 0 of a frame, while ports 0 to 2 play
@@ -397,7 +426,7 @@
     ids.push_back(ring_post(2'd1, 4'd0, 12'h000, 32'h0));
     ids.push_back(ring_post(2'd1, 4'd0, 12'h000, 32'h0));
     ids.push_back(ring_post(2'd1, 4'd0, 12'h003, 32'h0));
-    ids.push_back(ring_post(2'd0, 4'd0, 12'h800, 32'h0));
+    ids.push_back(ring_post(2'd0, 4'd0, 12'h800, 32'(plan_entry(4'hf, four_beams(3, 7, 11, 15), 100, 10))));
     ids.push_back(ring_post(2'd1, 4'd0, 12'h003, 32'h0));
     ids.push_back(ring_post(2'd1, 4'd0, 12'h001, 32'h0));
     ids.push_back(ring_post(2'd1, 4'd0, 12'h002, 32'h0));
@@ -439,26 +468,35 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // conflict: three ports on one bank at the interface rate, four ports on one
-  // bank, one beam on two ports
+  // conflict: three ports on each bank in turn at the interface rate, four ports on
+  // one bank, one beam on two ports
 
   task automatic test_conflict();
     offsets_spread();
     test_plan.delete();
-    test_plan.push_back(plan_entry(4'hf, four_beams(4, 5, 4, 12), 128, 8));
-    test_plan.push_back(plan_entry(4'hf, four_beams(4, 5, 4, 5), 128, 8));
-    test_plan.push_back(plan_entry(4'hf, four_beams(6, 6, 9, 0), 128, 8));
-    test_plan.push_back(plan_entry(4'hf, four_beams(5, 4, 5, 4), 330, 0));
+    for (int j = 0; j < 8; j++) begin
+      int beams [4];
+      logic [15:0] field;
+      beams[j % 4] = 2 * j;
+      beams[(j + 1) % 4] = 2 * j + 1;
+      beams[(j + 2) % 4] = 2 * j;
+      beams[(j + 3) % 4] = (2 * j + 8) % 16;
+      field = four_beams(beams[0], beams[1], beams[2], beams[3]);
+      test_plan.push_back(plan_entry(4'hf, field, 128, 8));
+    end
+    test_plan.push_back(plan_entry(4'hf, four_beams(2, 3, 2, 3), 128, 8));
+    test_plan.push_back(plan_entry(4'hf, four_beams(13, 12, 13, 12), 128, 8));
+    test_plan.push_back(plan_entry(4'hf, four_beams(7, 6, 7, 6), 330, 0));
+    test_plan.push_back(plan_entry(4'hf, four_beams(0, 10, 10, 4), 128, 8));
     full_rate_slots();
     for (int b = 0; b < BEAMS; b++)
-      beam_lead[b] = -300;
-    beam_lead[4] = -460;
-    beam_lead[5] = -470;
-    bring_up(4, 0, 3, offsets_default, 1'b0);
-    wait_slot(slot_index + 16, 60);
+      beam_lead[b] = -460;
+    beam_lead[0] = -250;
+    bring_up(12, 0, 3, offsets_default, 1'b0);
+    wait_slot(slot_index + 24, 60);
     check_status("conflict");
-    // slots 0 and 2 of four frames
-    expect_strict(24, "conflict");
+    // the three-port slots and the shared beam, two frames
+    expect_strict(70, "conflict");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -534,6 +572,14 @@
         if (b != stopped)
           stream_edit(b, j, 0, EDIT_RENUMBER, 8189);
 
+    // each pair in turn sends nothing for 15 blocks while the ports keep reading
+    // it: stalled, with its regional clock free to stop, it must answer missing at
+    // full rate; pair 0 holds the reference, so S then advances by blocks_per_slot
+    for (int j = 0; j < 4; j++)
+      for (int b = 4 * j; b < 4 * j + 4; b++)
+        if (b != stopped)
+          stream_edit(b, k + 42 + 6 * j, 0, EDIT_GAP, 15);
+
     wait_slot(k + 5, 100);
     reg_read(12'h008, data);
     if (data[15:0] != 16'h0440)
@@ -549,6 +595,8 @@
     reg_write(12'h001, {8'h0, 12'd3, 4'd0, 1'b0, 7'd3}, 0);
     wait_slot(k + 40, 60);
     check_status("after the numbers came round");
+    wait_slot(k + 68, 60);
+    check_status("after the idle pairs");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -573,39 +621,55 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // errors: short block, slot start in mid-block, repeat and backward step on a
-  // beam being played; a lost block whose slot the block 8 later overwrites while
-  // a port reads it; a slot event that disagrees
+  // errors: every beam error on every beam but the reference, read after it came;
+  // on beam 6 while a port reads the block, on beam 9 eight blocks later; a lost
+  // block whose slot the block 8 later overwrites while a port reads it; a slot
+  // event that disagrees
 
   task automatic test_errors();
     int k;
-    offsets_spread();
-    offsets_default[6] = 0;
-    offsets_default[9] = 0;
-    test_plan.delete();
-    for (int e = 0; e < 4; e++)
-      test_plan.push_back(plan_entry(4'hf, four_beams(e % 2, 6, 9, 12 + e), 128, 8));
+    int lengths [4] = '{128, 128, 128, 128};
+    int guards [4] = '{8, 8, 8, 8};
+    for (int b = 0; b < BEAMS; b++)
+      offsets_default[b] = 0;
+    plan_rotating(lengths, guards);
     full_rate_slots();
     for (int b = 0; b < BEAMS; b++)
       beam_lead[b] = -300;
     beam_lead[6] = -40;
     beam_lead[9] = -1060;
-    bring_up(4, 0, 3, offsets_default, 1'b0);
-    k = slot_index + 2;
+    beam_lead[12] = -250;
+    bring_up(4, 12, 3, offsets_default, 1'b0);
+    k = ((slot_index + 6) / 4) * 4;
 
-    stream_edit(6, k, 1, EDIT_SHORT, 40);
-    stream_edit(6, k + 2, 1, EDIT_SLOT_AT, 20);
-    stream_edit(6, k + 4, 1, EDIT_REPEAT, 8);
-    stream_edit(6, k + 6, 1, EDIT_BACK, 8, 3);
-    stream_edit(9, k + 8, 0, EDIT_SKIP, 0);
-    stream_edit(9, k + 10, 1, EDIT_SKIP, 0);
-    schedule_skip_slot = k + 12;
-    // on beam 9, read eight blocks after it was written: a cut block stays missing
-    // while the block 8 later has not reached its words, and a backward step makes
-    // every older block missing
-    stream_edit(9, k + 14, 0, EDIT_SHORT, 40);
-    stream_edit(9, k + 18, 0, EDIT_BACK, 8, 5);
-    wait_slot(k + 21, 60);
+    // beam b is read in slots k + 4f + b % 4
+    for (int b = 0; b < BEAMS; b++) begin
+      int e;
+      e = b % 4;
+      if (b == 12)
+        continue;
+      stream_edit(b, k + e, (b / 4) % 2, EDIT_SHORT, 20 + b);
+      stream_edit(b, k + 4 + e, 1, EDIT_SLOT_AT, 10 + b);
+      stream_edit(b, k + 8 + e, 0, EDIT_REPEAT, 8);
+      stream_edit(b, k + 12 + e, 1, EDIT_BACK, 8, 2 + b % 4);
+      if (b % 2 == 1) begin
+        // a jump, then a backward step back into step
+        stream_edit(b, k + 16 + e, 0, EDIT_RENUMBER, 5);
+        stream_edit(b, k + 20 + e, 0, EDIT_RENUMBER, -5);
+      end else begin
+        // a backward step while the rest of a block is dropped, and a repeat
+        // followed by a jump
+        stream_edit(b, k + 16 + e, 1, EDIT_SLOT_AT, 20);
+        stream_edit(b, k + 16 + e, 1, EDIT_BACK, 8, 3);
+        stream_edit(b, k + 20 + e, 0, EDIT_REPEAT, 8);
+        stream_edit(b, k + 20 + e, 1, EDIT_SKIP, 0);
+      end
+    end
+    // beam 9, eight blocks early: a lost block read while the block 8 later overwrites its slot
+    stream_edit(9, k + 25, 0, EDIT_SKIP, 0);
+    stream_edit(9, k + 29, 1, EDIT_SKIP, 0);
+    schedule_skip_slot = k + 26;
+    wait_slot(k + 32, 200);
     check_status("errors");
   endtask
 
