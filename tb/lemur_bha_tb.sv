@@ -1792,10 +1792,16 @@ module lemur_bha_tb;
     int id;
     int locked;
     logic [31:0] response;
-    bit refused;
     locked = shadow_locked($realtime);
     id = ring_post(2'd0, 4'd0, addr, data);
     ring_wait(id, response);
+    write_answered(id, addr, data, expect_refused, locked, response);
+  endtask
+
+  function automatic void write_answered(int id, logic [11:0] addr, logic [31:0] data, int expect_refused, int locked,
+                                         logic [31:0] response);
+    bit refused;
+    realtime done_at;
     if (response == 32'hdead_0000)
       return;
     refused = response[0];
@@ -1812,35 +1818,34 @@ module lemur_bha_tb;
       fail($sformatf("ring: write to %03h %s", addr, refused ? "refused" : "done"));
     if (refused && plan_address(addr))
       refused_model = (refused_model < 16'hffff) ? refused_model + 1 : refused_model;
-    if (!refused) begin
-      realtime done_at;
-      done_at = ring_done_time.exists(id) ? ring_done_time[id] - 5.0 : $realtime;
-      if (addr == 12'h001) begin
-        config_frame_minus_one = data[6:0];
-        config_reference = data[11:8];
-        config_blocks = data[23:12];
-        config_written = done_at;
-      end else if (addr >= 12'h010 && addr <= 12'h01f) begin
-        config_offset[addr[3:0]] = data[8:0];
-        config_written = done_at;
-      end else if (addr == 12'h002 && data[0]) begin
-        arm_armed = 1'b1;
-        arm_time = done_at;
-      end else if (plan_address(addr)) begin
-        int copy;
-        int e;
-        copy = 1 - seq_active;
-        e = int'(addr[7:1]);
-        if (addr[0])
-          plan[copy][e][63:32] = data;
-        else
-          plan[copy][e][31:0] = data;
-        plan_known[copy][e] = 1'b1;
-      end
-    end
+    done_at = ring_done_time.exists(id) ? ring_done_time[id] - real'(ring_half_ps) / 1000.0 : $realtime;
     if (ring_done_time.exists(id))
       ring_done_time.delete(id);
-  endtask
+    if (refused)
+      return;
+    if (addr == 12'h001) begin
+      config_frame_minus_one = data[6:0];
+      config_reference = data[11:8];
+      config_blocks = data[23:12];
+      config_written = done_at;
+    end else if (addr >= 12'h010 && addr <= 12'h01f) begin
+      config_offset[addr[3:0]] = data[8:0];
+      config_written = done_at;
+    end else if (addr == 12'h002 && data[0]) begin
+      arm_armed = 1'b1;
+      arm_time = done_at;
+    end else if (plan_address(addr)) begin
+      int copy;
+      int e;
+      copy = 1 - seq_active;
+      e = int'(addr[7:1]);
+      if (addr[0])
+        plan[copy][e][63:32] = data;
+      else
+        plan[copy][e][31:0] = data;
+      plan_known[copy][e] = 1'b1;
+    end
+  endfunction
 
   realtime last_read_edge = 0;
 
@@ -1859,9 +1864,14 @@ module lemur_bha_tb;
   task automatic reg_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] value, string what);
     logic [31:0] data;
     reg_read(addr, data);
-    if ((data & mask) != (value & mask))
-      fail($sformatf("register %03h (%s) reads %08h, expected %08h under mask %08h", addr, what, data, value, mask));
+    compare_read(addr, mask, value, value, 1'b1, data, what);
   endtask
+
+  function automatic void compare_read(logic [11:0] addr, logic [31:0] mask, logic [31:0] now_value,
+                                       logic [31:0] old_value, bit fresh, logic [31:0] data, string what);
+    if ((data & mask) != (now_value & mask) && (fresh || (data & mask) != (old_value & mask)))
+      fail($sformatf("register %03h (%s) reads %08h, expected %08h under mask %08h", addr, what, data, now_value, mask));
+  endfunction
 
   task automatic plan_write(int e, logic [63:0] entry, int expect_refused = -1);
     reg_write(12'h800 + 12'(2 * e), entry[31:0], expect_refused);
@@ -2040,7 +2050,35 @@ module lemur_bha_tb;
   endtask
 
   // Resets, configuration, plan into copy 1 and its swap at the end of frame 0
+  int  bring_frame_length;
+  int  bring_reference;
+  int  bring_blocks;
+  int  bring_offsets [BEAMS];
+  bit  bring_both;
+  bit  bring_request = 1'b0;
+
   task automatic bring_up(int frame_length, int reference, int blocks, int offsets [BEAMS], bit both_copies);
+    bring_frame_length = frame_length;
+    bring_reference = reference;
+    bring_blocks = blocks;
+    bring_offsets = offsets;
+    bring_both = both_copies;
+    bring_request = 1'b1;
+    while (bring_request)
+      @(negedge core_clk);
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (bring_request) begin
+        bring_up_steps(bring_frame_length, bring_reference, bring_blocks, bring_offsets, bring_both);
+        bring_request = 1'b0;
+      end
+    end
+  end
+
+  task automatic bring_up_steps(int frame_length, int reference, int blocks, int offsets [BEAMS], bit both_copies);
     resets_release();
     wait_status_valid();
     ring_pass_checks();
@@ -2086,47 +2124,80 @@ module lemur_bha_tb;
                                string what);
     logic [31:0] data;
     reg_read(addr, data);
-    if ((data & mask) != (now_value & mask) && (status_fresh() || (data & mask) != (old_value & mask)))
-      fail($sformatf("register %03h (%s) reads %08h, expected %08h under mask %08h", addr, what, data, now_value, mask));
+    compare_read(addr, mask, now_value, old_value, status_fresh(), data, what);
   endtask
 
   // Counters and flags against the model
-  task automatic check_status(string where);
-    logic [31:0] data;
-    status_expect(12'h004, 32'h00ff_ffff, {8'h0, 8'(seq_count), 16'(seq_frames)}, {8'h0, 8'(prev_count), 16'(prev_frames)},
-                  {where, ": FRAME"});
-    status_expect(12'h005, 32'hffff_ffff, 32'(seq_tod_errors), 32'(prev_tod_errors), {where, ": TOD_ERRORS"});
-    status_expect(12'h006, 32'hffff_ffff, 32'(seq_late), 32'(prev_late), {where, ": LATE_REFERENCE"});
-    reg_expect(12'h007, 32'hffff_ffff, 32'(refused_model), {where, ": REFUSED_WRITES"});
-    status_expect(12'h003, 32'hffff_0005, {16'(seq_swap_frame), 13'h0, 1'b1, 1'b0, 1'(seq_active)},
-                  {16'(prev_swap_frame), 13'h0, 1'b1, 1'b0, 1'(prev_active)}, {where, ": STATUS"});
-    begin
-      logic [15:0] stalled_known;
-      logic [15:0] stalled_value;
-      reg_read(12'h008, data);
-      stalled_known = '0;
-      stalled_value = '0;
-      for (int b = 0; b < BEAMS; b++) begin
-        longint idle;
-        idle = cycle - model_last_take[b];
-        if (idle < STALL_EARLY - 200) begin
-          stalled_known[b] = 1'b1;
-        end else if (idle > STALL_LATE + 200) begin
-          stalled_known[b] = 1'b1;
-          stalled_value[b] = 1'b1;
+  function automatic void status_compare(logic [11:0] addr, logic [31:0] data, string where);
+    bit fresh;
+    fresh = status_fresh();
+    case (addr)
+      12'h004: compare_read(addr, 32'h00ff_ffff, {8'h0, 8'(seq_count), 16'(seq_frames)},
+                            {8'h0, 8'(prev_count), 16'(prev_frames)}, fresh, data, {where, ": FRAME"});
+      12'h005: compare_read(addr, 32'hffff_ffff, 32'(seq_tod_errors), 32'(prev_tod_errors), fresh, data,
+                            {where, ": TOD_ERRORS"});
+      12'h006: compare_read(addr, 32'hffff_ffff, 32'(seq_late), 32'(prev_late), fresh, data, {where, ": LATE_REFERENCE"});
+      12'h007: compare_read(addr, 32'hffff_ffff, 32'(refused_model), 32'(refused_model), 1'b1, data,
+                            {where, ": REFUSED_WRITES"});
+      12'h003: compare_read(addr, 32'hffff_0005, {16'(seq_swap_frame), 13'h0, 1'b1, 1'b0, 1'(seq_active)},
+                            {16'(prev_swap_frame), 13'h0, 1'b1, 1'b0, 1'(prev_active)}, fresh, data, {where, ": STATUS"});
+      12'h008: begin
+        logic [15:0] stalled_known;
+        logic [15:0] stalled_value;
+        stalled_known = '0;
+        stalled_value = '0;
+        for (int b = 0; b < BEAMS; b++) begin
+          longint idle;
+          idle = cycle - model_last_take[b];
+          if (idle < STALL_EARLY - 200) begin
+            stalled_known[b] = 1'b1;
+          end else if (idle > STALL_LATE + 200) begin
+            stalled_known[b] = 1'b1;
+            stalled_value[b] = 1'b1;
+          end
         end
+        if ((data[15:0] & stalled_known) != stalled_value || data[31:16] != 0)
+          fail($sformatf("%s: BEAM_STALLED reads %04h, expected %04h under mask %04h", where, data[15:0], stalled_value,
+                         stalled_known));
       end
-      if ((data[15:0] & stalled_known) != stalled_value || data[31:16] != 0)
-        fail($sformatf("%s: BEAM_STALLED reads %04h, expected %04h under mask %04h", where, data[15:0], stalled_value, stalled_known));
-    end
-    for (int b = 0; b < BEAMS; b++) begin
-      reg_read(12'h020 + 12'(b), data);
-      if (cycle - model_count_changed[b] > 400 &&
-          (data[7:0] != 8'(model_cut_count[b]) || data[15:8] != 8'(model_missing_count[b]) || data[31:16] != 0))
-        fail($sformatf("%s: BEAM_ERRORS[%0d] reads %08h, expected cut %0d missing %0d", where, b, data,
-                       model_cut_count[b], model_missing_count[b]));
-    end
+      default: begin
+        int b;
+        b = int'(addr[3:0]);
+        if (cycle - model_count_changed[b] > 400 &&
+            (data[7:0] != 8'(model_cut_count[b]) || data[15:8] != 8'(model_missing_count[b]) || data[31:16] != 0))
+          fail($sformatf("%s: BEAM_ERRORS[%0d] reads %08h, expected cut %0d missing %0d", where, b, data,
+                         model_cut_count[b], model_missing_count[b]));
+      end
+    endcase
+  endfunction
+
+  string status_where = "";
+  bit    status_request = 1'b0;
+
+  task automatic check_status(string where);
+    status_where = where;
+    status_request = 1'b1;
+    while (status_request)
+      @(negedge ring_clk);
   endtask
+
+  initial begin
+    logic [11:0] addresses [$];
+    logic [31:0] data;
+    addresses = '{12'h004, 12'h005, 12'h006, 12'h007, 12'h003, 12'h008};
+    for (int b = 0; b < BEAMS; b++)
+      addresses.push_back(12'h020 + 12'(b));
+    forever begin
+      @(negedge ring_clk);
+      if (status_request) begin
+        foreach (addresses[i]) begin
+          reg_read(addresses[i], data);
+          status_compare(addresses[i], data, status_where);
+        end
+        status_request = 1'b0;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Tests

@@ -536,6 +536,7 @@
     int guards [4] = '{8, 0, 4, 2};
     int k;
     int stopped;
+    int resume;
     logic [31:0] data;
     offsets_spread();
     plan_rotating(lengths, guards);
@@ -554,6 +555,14 @@
     stream_edit(10, k, 0, EDIT_GAP, 20);
     stream_edit(10, k + 6, 2, EDIT_RENUMBER, -20000);
     stream_edit(10, k + 10, 0, EDIT_RENUMBER, 20000);
+
+    // beam 5 stops after the second block of a slot and comes back in step with the
+    // second block of a later slot, without a slot start: its new number makes that
+    // sample a block start, so the block is the new reference and plays
+    resume = k + 1;
+    while (resume % 4 != 2)
+      resume++;
+    stream_edit(5, resume, 2, EDIT_GAP, 20);
 
     // the reference sends no slot start for one slot: that boundary takes S from the previous one
     stream_edit(0, k + 14, 0, EDIT_SLOT_AT, -1);
