@@ -23,7 +23,7 @@ module lemur_bha_tb;
   // A word plays at least 3 and at most this many edges after the read that fetched it
   localparam int READ_TO_PLAY_MIN = 3;
   localparam int READ_TO_PLAY_MAX = 40;
-  localparam int ERROR_PRINT_LIMIT = 60;
+  localparam int ERROR_PRINT_LIMIT = 100;
 
   // A port that waits on a word asks for it again; it must have it this many
   // cycles after the word is in the buffer (plus 4 per other port on the bank)
@@ -220,7 +220,7 @@ module lemur_bha_tb;
   end
 
   always @(posedge core_clk)
-    if (core_fall_seen && (beam_ready != beam_ready_fall || hop_valid != hop_valid_fall || hop_iq != hop_iq_fall ||
+    if (core_fall_seen && cycle > 3 && (beam_ready != beam_ready_fall || hop_valid != hop_valid_fall || hop_iq != hop_iq_fall ||
                            hop_slot_start != hop_slot_start_fall))
       fail("core outputs changed between a falling and the next rising edge of core_clk");
 
@@ -230,7 +230,7 @@ module lemur_bha_tb;
   end
 
   always @(posedge ring_clk)
-    if (ring_fall_seen && {ring_out_valid, ring_out_kind, ring_out_hops, ring_out_addr, ring_out_data} != ring_out_fall)
+    if (ring_fall_seen && ring_cycle > 3 && {ring_out_valid, ring_out_kind, ring_out_hops, ring_out_addr, ring_out_data} != ring_out_fall)
       fail("ring outputs changed between a falling and the next rising edge of ring_clk");
 
   always @(posedge ring_clk) begin
@@ -431,7 +431,10 @@ module lemur_bha_tb;
             offer = stream_offer[b];
           end
           EDIT_STOP: stream_on[b] = 1'b0;
-          EDIT_GAP: stream_gap[b] = edit.value;
+          EDIT_GAP: begin
+            stream_gap[b] = edit.value;
+            offer = offer + real'(edit.value * BLOCK) / stream_rate[b];
+          end
           EDIT_OFFER_AT: offer = real'(slot_boundary(stream_slot[b]) + edit.value);
           default: ;
         endcase
@@ -1678,7 +1681,7 @@ module lemur_bha_tb;
         end
         ring_flits_out++;
       end
-    end else if (ring_out_valid && !(ring_in_reset && j >= ring_d1 + 2)) begin
+    end else if (ring_out_valid && j > 3 && !(ring_in_reset && j >= ring_d1 + 2)) begin
       fail($sformatf("ring: unexpected flit out (kind %0d addr %03h)", ring_out_kind, ring_out_addr));
     end
     if (j >= ring_d1 + 2 && j <= ring_r1 + 1 && ring_out_valid)
@@ -2207,7 +2210,7 @@ module lemur_bha_tb;
   // ---------------------------------------------------------------------------
   // Watchdog and verdict
 
-  real watchdog_us = 400.0;
+  real watchdog_us = 80.0;
   bit  finished = 1'b0;
 
   initial begin

@@ -344,8 +344,11 @@
     beam_lead[10] = -668;
     bring_up(4, 0, 3, offsets_default, 1'b1);
 
-    // reset in slot 0 of a frame, while ports 0 to 2 play
+    // reset in slot 0 of a frame, while ports 0 to 2 play; a swap armed just before
+    // it is kept by the ring and taken at the first frame end after it
     k = ((slot_index + 3) / 4) * 4;
+    wait_slot(k, 40);
+    reg_write(12'h002, 32'h1, 0);
     wait_slot(k, 150);
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -367,6 +370,8 @@
     // the port idle through the reset plays pair 3 in slot 2 of the next frames
     wait_slot(k + 12, 100);
     check_status("reset_core");
+    if (swaps != 2 || seq_active != 1)
+      fail("reset_core: the swap armed before the core reset was not taken after it");
     expect_strict(20, "reset_core");
   endtask
 
@@ -409,8 +414,11 @@
     wait_slot(k + 5, 60);
     check_status("after the tod reset");
 
-    // ring reset in mid-slot; flits during it and right after its end
-    k = slot_index;
+    // ring reset in mid-slot, with a swap armed that it must cancel; flits during
+    // it and right after its end
+    k = ((slot_index + 3) / 4) * 4;
+    wait_slot(k, 40);
+    reg_write(12'h002, 32'h1, 0);
     wait_slot(k, 120);
     seq_uncertain = 1'b1;
     @(negedge ring_clk);
@@ -465,6 +473,8 @@
     seq_uncertain = 1'b0;
     wait_slot(k + 8, 60);
     check_status("after the ring reset");
+    if (swaps != 1)
+      fail($sformatf("reset_tod_ring: %0d swaps, expected only the one at start-up", swaps));
   endtask
 
   // ---------------------------------------------------------------------------
