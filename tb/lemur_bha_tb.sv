@@ -67,7 +67,6 @@ module lemur_bha_tb;
 
   string  test_name = "";
   int     errors = 0;
-  int     notes = 0;
   longint cycle = 0;
 
   function automatic void fail(string message);
@@ -76,12 +75,6 @@ module lemur_bha_tb;
       $display("BENCH ERROR cycle %0d: %s", cycle, message);
     else if (errors == ERROR_PRINT_LIMIT + 1)
       $display("BENCH ERROR further errors not printed");
-  endfunction
-
-  function automatic void note(string message);
-    notes++;
-    if (notes <= 200)
-      $display("note cycle %0d: %s", cycle, message);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -132,7 +125,6 @@ module lemur_bha_tb;
 
   longint tod_cycle = 0;
   longint ring_cycle = 0;
-  realtime core_edge_time = 0;
 
   typedef struct {
     longint  t1_edge;
@@ -159,7 +151,6 @@ module lemur_bha_tb;
   always @(posedge tod_clk) begin
     tod_cycle = tod_cycle + 1;
     if (!tod_rst_n && !tod_in_reset) begin
-      tod_d1 = tod_cycle;
       tod_in_reset = 1'b1;
     end else if (tod_rst_n && tod_in_reset) begin
       tod_r1 = tod_cycle;
@@ -181,7 +172,6 @@ module lemur_bha_tb;
 
   always @(posedge core_clk) begin
     cycle = cycle + 1;
-    core_edge_time = $realtime;
     if (!core_rst_n && !core_in_reset) begin
       core_d1 = cycle;
       core_in_reset = 1'b1;
@@ -247,10 +237,6 @@ module lemur_bha_tb;
     end
   end
 
-  function automatic realtime cycle_time(longint at_edge);
-    return core_edge_time + real'(at_edge - cycle) * real'(2 * core_half_ps) / 1000.0;
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Resets
   //
@@ -260,7 +246,6 @@ module lemur_bha_tb;
   longint core_d1 = -1000;
   longint core_r1 = -1000;
   bit     core_in_reset = 1'b0;
-  longint tod_d1 = -1000;
   longint tod_r1 = -1000;
   bit     tod_in_reset = 1'b0;
   longint ring_d1 = -1000;
@@ -268,30 +253,6 @@ module lemur_bha_tb;
   bit     ring_in_reset = 1'b0;
   realtime ring_r1_time = 0;
   realtime core_r1_time = 0;
-
-  task automatic core_reset_pulse(int edges);
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    repeat (edges) @(negedge core_clk);
-    core_rst_n = 1'b1;
-    @(negedge core_clk);
-  endtask
-
-  task automatic tod_reset_pulse(int edges);
-    @(negedge tod_clk);
-    tod_rst_n = 1'b0;
-    repeat (edges) @(negedge tod_clk);
-    tod_rst_n = 1'b1;
-    @(negedge tod_clk);
-  endtask
-
-  task automatic ring_reset_pulse(int edges);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    repeat (edges) @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    @(negedge ring_clk);
-  endtask
 
   // ---------------------------------------------------------------------------
   // Beam sources
@@ -564,7 +525,6 @@ module lemur_bha_tb;
   int          model_fill [BEAMS];
   bit          model_have_take [BEAMS];
   longint      model_last_take [BEAMS];
-  longint      model_blind_from [BEAMS];
   int          model_cut_count [BEAMS];
   int          model_missing_count [BEAMS];
   logic [21:0] model_last_position [BEAMS];
@@ -802,8 +762,6 @@ module lemur_bha_tb;
       model_synced[b] = 1'b0;
     if (skip)
       model_skipping[b] = 1'b1;
-    if (index != int'(model_fill[b]) - 1 && append)
-      model_fill[b] = model_fill[b];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1026,7 +984,6 @@ module lemur_bha_tb;
   int          dwell_bank_ports [PORTS];
   bit          dwell_quiet [PORTS];
   bit          dwell_first_ready [PORTS];
-  bit          dwell_expect_cut [PORTS];
   bit          dwell_waited [PORTS];
   int          dwell_latency [PORTS];
   longint      bank_busy_until [8];
@@ -1065,7 +1022,6 @@ module lemur_bha_tb;
       dwell_bank_ports[p] = 0;
       dwell_quiet[p] = 1'b0;
       dwell_first_ready[p] = 1'b0;
-      dwell_expect_cut[p] = 1'b0;
       dwell_waited[p] = 1'b0;
       dwell_latency[p] = 0;
     end
@@ -1118,7 +1074,7 @@ module lemur_bha_tb;
       bank_busy_until[dwell_beam[p] / 2] = next_boundary;
     if (dwell_count[p] < dwell_length[p] + dwell_guard[p]) begin
       dwells_cut++;
-      if (!dwell_expect_cut[p] && dwell_length[p] + dwell_guard[p] + 9 <= slot_length && (strict || all_missing))
+      if (dwell_length[p] + dwell_guard[p] + 9 <= slot_length && (strict || all_missing))
         fail($sformatf("port %0d: dwell of H=%0d (beam %0d, D=%0d G=%0d) cut after %0d samples in a slot of %0d cycles",
                        p, dwell_boundary[p], dwell_beam[p], dwell_length[p], dwell_guard[p], dwell_count[p], slot_length));
     end
@@ -1428,7 +1384,6 @@ module lemur_bha_tb;
       dwell_gaps[p] = 0;
       dwell_zeros[p] = 0;
       dwell_either[p] = 0;
-      dwell_expect_cut[p] = 1'b0;
       dwell_waited[p] = 1'b0;
       dwell_boundary[p] = due.at_edge;
       if (!known)
@@ -1520,9 +1475,6 @@ module lemur_bha_tb;
   // Slot k starts at tod negedge slot_tod_origin + floor(k * slot_tod), where
   // tod_slot changes. The schedule can be paused, and single events can be sent.
 
-  bit     tod_request = 1'b0;
-  int     tod_request_slot = 0;
-  bit     tod_request_frame = 1'b0;
   real    slot_tod = 44.0;
   longint slot_tod_origin = 0;
   int     slot_index = 0;
@@ -1530,7 +1482,6 @@ module lemur_bha_tb;
   bit     schedule_on = 1'b0;
   int     schedule_skip_slot = -1;
   int     schedule_bad_frame = -1;
-  int     tod_events_sent = 0;
 
   initial begin
     tod_slot = '0;
@@ -1573,17 +1524,13 @@ module lemur_bha_tb;
       pending.slot = slot;
       pending.frame = frame;
       tod_pending.push_back(pending);
-      tod_events_sent++;
     end
     tod_slot = 8'(slot);
     tod_frame = frame;
   endfunction
 
   always @(negedge tod_clk) begin
-    if (tod_request) begin
-      tod_change(tod_request_slot, tod_request_frame);
-      tod_request = 1'b0;
-    end else if (schedule_on && tod_cycle >= slot_change_negedge(slot_index)) begin
+    if (schedule_on && tod_cycle >= slot_change_negedge(slot_index)) begin
       int slot;
       bit frame;
       slot = slot_index % schedule_frame_length;
@@ -1596,14 +1543,6 @@ module lemur_bha_tb;
       tod_change(slot, frame);
     end
   end
-
-  task automatic tod_send(int slot, bit frame);
-    tod_request_slot = slot;
-    tod_request_frame = frame;
-    tod_request = 1'b1;
-    while (tod_request)
-      @(posedge tod_clk);
-  endtask
 
   // ---------------------------------------------------------------------------
   // Ring master
@@ -1635,7 +1574,6 @@ module lemur_bha_tb;
   int           ring_next_id = 1;
   logic [31:0]  ring_result [int];
   realtime      ring_done_time [int];
-  int           ring_flits_out = 0;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -1679,7 +1617,6 @@ module lemur_bha_tb;
           ring_result[want.id] = ring_out_data;
           ring_done_time[want.id] = $realtime;
         end
-        ring_flits_out++;
       end
     end else if (ring_out_valid && j > 3 && !(ring_in_reset && j >= ring_d1 + 2)) begin
       fail($sformatf("ring: unexpected flit out (kind %0d addr %03h)", ring_out_kind, ring_out_addr));
@@ -1950,13 +1887,6 @@ module lemur_bha_tb;
 
   task automatic wait_slot(int k, int after = 0);
     wait_until(slot_edge(k) + after);
-  endtask
-
-  task automatic wait_boundaries(int count);
-    int target;
-    target = seq_boundaries + count;
-    while (seq_boundaries < target)
-      @(negedge core_clk);
   endtask
 
   // Beam b streams with its slot-k block offered from edge slot_ideal(k) + lead
