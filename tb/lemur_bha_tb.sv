@@ -7,7 +7,7 @@ module lemur_bha_tb;
 
   // Figures of the interface specification
   localparam int BOUNDARY_EDGES = 4;
-  localparam int SEEN_EDGES = 4;
+  localparam int SEEN_EDGES = 6;
   localparam int WRITE_EARLY = 2;
   localparam int WRITE_LATE = 7;
   localparam int STALL_EARLY = 1024;
@@ -677,7 +677,9 @@ module lemur_bha_tb;
           blind_until_late[b].push_back(NEVER);
           blind_open[b] = 1'b1;
         end
+        // a beam back from a stall may be in mid-block: only a slot start begins a block
         model_synced[b] = 1'b0;
+        model_have_last[b] = 1'b0;
         filling[b] = null;
       end else if (gap >= STALL_EARLY && model_have_take[b]) begin
         fail($sformatf("bench: beam %0d gap of %0d cycles leaves the stall undecided", b, gap));
@@ -1315,7 +1317,7 @@ module lemur_bha_tb;
     frame_length = int'(core_frame_minus_one) + 1;
     blocks = (core_blocks == 0) ? 1 : int'(core_blocks);
 
-    // L: the reference beam's latest slot start taken at H - 4 or earlier
+    // L: the reference beam's latest slot start taken at H - 6 or earlier
     for (int i = 0; i < slot_start_edge[core_reference].size(); i++)
       if (slot_start_edge[core_reference][i] <= due.at_edge - SEEN_EDGES && slot_start_edge[core_reference][i] > core_d1) begin
         seq_l = slot_start_number[core_reference][i];

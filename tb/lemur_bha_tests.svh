@@ -567,8 +567,8 @@
     stream_edit(10, k + 10, 0, EDIT_RENUMBER, 20000);
 
     // beam 5 stops after the second block of a slot and comes back in step with the
-    // second block of a later slot, without a slot start: its new number makes that
-    // sample a block start, so the block is the new reference and plays
+    // second block of a later slot, without a slot start: that block is dropped, and
+    // the next one, whose number differs, is the new reference and plays
     resume = k + 1;
     while (resume % 4 != 2)
       resume++;
@@ -578,7 +578,7 @@
     stream_edit(0, k + 14, 0, EDIT_SLOT_AT, -1);
 
     // beam 15, the reference from slot k + 18 to k + 24, offers its slot starts
-    // from H - 1, too late for L
+    // from H - 1, too late for L (H - 6 is the last edge that counts)
     for (int j = k + 16; j < k + 28; j++)
       stream_edit(15, j, 0, EDIT_OFFER_AT, -1);
 
