@@ -603,7 +603,11 @@
     reg_read(12'h008, data);
     if (data[15:0] != 16'h0440)
       fail($sformatf("stall_late: BEAM_STALLED reads %04h during the stall, expected 0440", data[15:0]));
+    // blocks_per_slot 0 counts as 1 at the boundary without a slot start
     wait_slot(k + 13, 60);
+    reg_write(12'h001, {8'h0, 12'd0, 4'd0, 1'b0, 7'd3}, 0);
+    wait_slot(k + 14, 60);
+    reg_write(12'h001, {8'h0, 12'd3, 4'd0, 1'b0, 7'd3}, 0);
     check_status("after the stalls");
     wait_slot(k + 17, 60);
     check_status("after the missing slot start");
