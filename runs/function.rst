@@ -41,3 +41,10 @@ E1 ran ``signoff run --early`` on the database of P1. A first try failed the
 The sign-off configuration now gives each chain's ends the budget of its clock's
 own interface in that mode, and the rerun passed lock, placement (taps), sdc,
 constrained and exceptions (SIGNOFF PARTIAL, as an early run always is).
+
+F2 ran ``signoff run --only lock,design,bench`` and then ``--only mutants`` on a
+clean clone of commit 94c23fe, whose bench no longer misreads wrapped block
+numbers. Lock, design and bench pass (17 of 17 items, the same three figures), the
+mutants' base run passes, and the draw caught 25 of 30 mutants over all modules
+(83%, bar 85%) and 11 of 20 in control logic (55%, bar 70%). The check stays open
+in ``signoff/pending``.

@@ -34,7 +34,7 @@ committed RTL and bench.
 | core_clk flops behind a regional gate | at least 75% | 85.5% of 14,385 (`scripts/gated_share.tcl`) | met before the tree | P2 |
 | SLVT cells | at most 35% | 0 of 89,313 (`scripts/vt_share.tcl`) | met before the tree | P2 |
 | bench, design, lock | pass | pass, 12 runs | met | F1 |
-| mutants | 85% of 30, 70% of 20 in control | 63% and 50%; base run of `test=stall_late` fails on the Yosys-read RTL | open, in `signoff/pending` | F1 and an earlier draw |
+| mutants | 85% of 30, 70% of 20 in control | 83% and 55% | open, in `signoff/pending` | F2 (94c23fe) |
 | coverage | 90% lines and branches | not run (from RTL freeze on) | not run | |
 | uncertainty 28 ps setup, 8 ps hold; port budgets | as in the limits | in `constraints/func.sdc` and `shift.sdc`; `signoff run --early` passes them | met at the early check | E1 (on P1's database) |
 | core_clk insertion, skew, gate spread | 350 ps, 80 ps, 25 ps | no clock tree yet | not run | |
@@ -47,9 +47,8 @@ committed RTL and bench.
 - Placed setup slack is -239 ps against the -47 ps wanted before the clock tree.
   Only the bank's status lookup is that far off: the arbiter's `query_beam`
   register reaches the tag compare through six buffers (`runs/placement_2.rst`).
-- The mutant check's base run of `test=stall_late` fails on a bench misreading of
-  wrapped block numbers, and the last draw caught 63% and 50% of the mutants
-  (`runs/function.rst`, `signoff/pending`).
+- The bench catches 83% of the drawn mutants (bar 85%) and 55% in control logic
+  (bar 70%) (`runs/function.rst`, `signoff/pending`).
 - Coverage joins CI at RTL freeze, which has not been declared.
 - Clock trunk and trees, hold, the shift mode, routing, GDS, IR drop, DRC and LVS
   have not been run, so most of the sign-off checks have not been judged yet.
