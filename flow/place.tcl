@@ -84,9 +84,10 @@ set_max_fanout 32 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Setup repair of the worst paths only
-# The total is left to the repair after the clock tree, so this stays short.
-repair_timing -setup -repair_tns 0 -max_passes 20
+# Setup repair
+# Every failing endpoint gets a few passes here; the rest is left to the
+# repair after the clock tree.
+repair_timing -setup -repair_tns 100 -max_passes 10
 foreach gate [$block getInsts] {
     if {[string match ICG* [[$gate getMaster] getName]]} {
         $gate setPlacementStatus PLACED

@@ -128,57 +128,54 @@ module bha_bank (
   end
 
   // read status
+  // Both beams' status is worked out from their own registers, and query_beam
+  // picks one of the two results at the end, so the one-bit select drives no
+  // tag compare.
   logic [2:0]  query_slot;
-  logic [12:0] slot_tag;
-  logic        slot_valid;
-  logic        slot_good;
-  logic        slot_kept;
-  logic [15:0] query_writer_block;
-  logic [3:0]  query_writer_word;
   logic [15:0] query_later;
-  logic [15:0] distance;
-  logic        tag_hit;
-  logic        tag_later;
-  logic        writer_here;
-  logic        writer_ahead;
-  logic        word_ahead;
+  logic [1:0]  beam_status [2];
   logic [1:0]  status;
 
   assign query_slot = query_block[2:0];
-  assign slot_tag = tag[query_beam][query_slot];
-  assign slot_valid = tag_valid[query_beam][query_slot];
-  assign slot_good = tag_good[query_beam][query_slot];
-  assign slot_kept = kept_good[query_beam][query_slot];
-  assign query_writer_block = writer_block[query_beam];
-  assign query_writer_word = writer_word[query_beam];
   assign query_later = query_block + 16'd8;
 
-  assign distance = query_block - query_writer_block;
-  assign tag_hit = slot_valid & (slot_tag == query_block[15:3]);
-  assign tag_later = slot_valid & (slot_tag == query_later[15:3]);
-  assign word_ahead = query_word >= query_writer_word;
-  assign writer_here = distance == 16'd0;
-  assign writer_ahead = distance[15];
+  for (genvar c = 0; c < 2; c++) begin : lookup
+    logic [15:0] distance;
+    logic        tag_hit;
+    logic        tag_later;
+    logic        writer_here;
+    logic        writer_ahead;
+    logic        word_ahead;
 
-  always_comb begin
-    if (stalled[query_beam] | ~writer_valid[query_beam]) begin
-      status = MISSING;
-    end else if (tag_hit) begin
-      if (~slot_good) begin
-        status = MISSING;
-      end else if (writer_here & word_ahead) begin
-        status = NOT_YET;
+    assign distance = query_block - writer_block[c];
+    assign tag_hit = tag_valid[c][query_slot] & (tag[c][query_slot] == query_block[15:3]);
+    assign tag_later = tag_valid[c][query_slot] & (tag[c][query_slot] == query_later[15:3]);
+    assign word_ahead = query_word >= writer_word[c];
+    assign writer_here = distance == 16'd0;
+    assign writer_ahead = distance[15];
+
+    always_comb begin
+      if (stalled[c] | ~writer_valid[c]) begin
+        beam_status[c] = MISSING;
+      end else if (tag_hit) begin
+        if (~tag_good[c][query_slot]) begin
+          beam_status[c] = MISSING;
+        end else if (writer_here & word_ahead) begin
+          beam_status[c] = NOT_YET;
+        end else begin
+          beam_status[c] = PRESENT;
+        end
+      end else if (~writer_ahead) begin
+        beam_status[c] = NOT_YET;
+      end else if (tag_later & kept_good[c][query_slot] & (writer_block[c] == query_later) & word_ahead) begin
+        beam_status[c] = PRESENT;
       end else begin
-        status = PRESENT;
+        beam_status[c] = MISSING;
       end
-    end else if (~writer_ahead) begin
-      status = NOT_YET;
-    end else if (tag_later & slot_kept & (query_writer_block == query_later) & word_ahead) begin
-      status = PRESENT;
-    end else begin
-      status = MISSING;
     end
   end
+
+  assign status = beam_status[query_beam];
 
   // read register
   always_ff @(posedge clock) begin
