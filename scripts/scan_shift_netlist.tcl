@@ -1,0 +1,3 @@
+# Verilog netlist of a database, for the scan shift simulation
+read_db $::env(DATABASE)
+write_verilog $::env(NETLIST)
