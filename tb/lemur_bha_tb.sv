@@ -1047,6 +1047,11 @@ module lemur_bha_tb;
       return 1'b0;
     if (stream_rate[b] < NOMINAL_RATE * 0.998)
       return 1'b0;
+    // Three ports and two beams above the nominal rate load a bank beyond one
+    // access per cycle, where the window promises nothing.
+    if (dwell_bank_ports[p] == 3 && (stream_on[b & 14] && stream_rate[b & 14] > NOMINAL_RATE * 1.002 ||
+                                     stream_on[b | 1] && stream_rate[b | 1] > NOMINAL_RATE * 1.002))
+      return 1'b0;
     return dwell_lead[p] >= ceil_054(dwell_length[p]) + 6 && dwell_lead[p] <= LEAD_LIMIT;
   endfunction
 

@@ -300,6 +300,9 @@
     lead_target[11] = ceil_054(128) + 6 + 3 + 491 - 64;
     lead_target[13] = 530;
     lead_target[14] = 40;
+    // Block numbers with their high bits set, so that a port that waits on beam 14
+    // and asks again from a wrong block reads it as missing
+    stream_base = 16'hff00;
     window_trace = 1'b1;
     bring_up(3, 0, 3, offsets_default, 1'b0);
     strict_before = dwells_strict;
@@ -310,14 +313,14 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // Plan for the reset runs: pair 3 (beams 12 to 15) idle, port 3 only in slot 2
+  // Plan for the reset runs: pair 3 (beams 12 to 15) idle, port 3 idle in slots 0 and 1
 
   function automatic void plan_reset();
     test_plan.delete();
     test_plan.push_back(plan_entry(4'b0111, four_beams(0, 4, 8, 0), 100, 10));
     test_plan.push_back(plan_entry(4'b0111, four_beams(1, 5, 9, 0), 64, 0));
     test_plan.push_back(plan_entry(4'b1111, four_beams(2, 6, 10, 13), 120, 4));
-    test_plan.push_back(plan_entry(4'b0111, four_beams(3, 7, 11, 0), 77, 3));
+    test_plan.push_back(plan_entry(4'b1111, four_beams(3, 7, 11, 8), 77, 3));
   endfunction
 
   // Streams of pair 3 start at edge first_edge with the first block of slot k
@@ -347,6 +350,12 @@
     // reset in slot 0 of a frame, while ports 0 to 2 play; a swap armed just before
     // it is kept by the ring and taken at the first frame end after it
     k = ((slot_index + 3) / 4) * 4;
+
+    // beam 8 sends nothing from just before the reset until the second block of
+    // slot k + 3, which has no slot start and so must be dropped whole: port 3
+    // reads it in slot k + 3, within 1,024 cycles of the reset
+    stream_edit(8, k + 1, 0, EDIT_GAP, 7);
+
     wait_slot(k, 40);
     reg_write(12'h002, 32'h1, 0);
     wait_slot(k, 150);
@@ -364,7 +373,7 @@
     // every beam offers from edge r1 or before; the first transfer after the reset
     // comes within 3 edges of r1 + 3, the first edge that can see beam_ready
     for (int b = 0; b < BEAMS; b++)
-      if (first_after_reset[b] < core_r1 + 3 || first_after_reset[b] > core_r1 + 6)
+      if (b != 8 && (first_after_reset[b] < core_r1 + 3 || first_after_reset[b] > core_r1 + 6))
         fail($sformatf("reset_core: beam %0d, offering since edge r1 or before, first taken at r1 + %0d",
                        b, first_after_reset[b] - core_r1));
     // the port idle through the reset plays pair 3 in slot 2 of the next frames
@@ -478,10 +487,11 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // conflict: three ports on each bank in turn at the interface rate, four ports on
-  // one bank, one beam on two ports
+  // conflict: three ports on each bank in turn at the nominal rate, four ports on
+  // one bank, one beam on two ports, writes held back by four ports on their bank
 
   task automatic test_conflict();
+    int k;
     offsets_spread();
     test_plan.delete();
     for (int j = 0; j < 8; j++) begin
@@ -492,18 +502,36 @@
       beams[(j + 2) % 4] = 2 * j;
       beams[(j + 3) % 4] = (2 * j + 8) % 16;
       field = four_beams(beams[0], beams[1], beams[2], beams[3]);
+      // slot 5 keeps bank 5 busy on every cycle ahead of its three-port slot
+      if (j == 5)
+        test_plan.push_back(plan_entry(4'hf, four_beams(10, 11, 10, 11), 330, 0));
       test_plan.push_back(plan_entry(4'hf, field, 128, 8));
     end
     test_plan.push_back(plan_entry(4'hf, four_beams(2, 3, 2, 3), 128, 8));
     test_plan.push_back(plan_entry(4'hf, four_beams(13, 12, 13, 12), 128, 8));
     test_plan.push_back(plan_entry(4'hf, four_beams(7, 6, 7, 6), 330, 0));
     test_plan.push_back(plan_entry(4'hf, four_beams(0, 10, 10, 4), 128, 8));
-    full_rate_slots();
+    // slot 13 does the same for bank 0 ahead of slot 0
+    test_plan.push_back(plan_entry(4'hf, four_beams(1, 0, 1, 0), 330, 0));
+    exact_slots(48, 3);
     for (int b = 0; b < BEAMS; b++)
       beam_lead[b] = -460;
     beam_lead[0] = -250;
-    bring_up(12, 0, 3, offsets_default, 1'b0);
-    wait_slot(slot_index + 24, 60);
+    bring_up(14, 0, 3, offsets_default, 1'b0);
+    k = ((slot_index + 13) / 14) * 14;
+
+    // Writes while four ports keep the bank busy wait the longest, and beams 10
+    // and 11 finish their words in the same cycles, so every word of beam 11
+    // waits its full 4 cycles. In slot k + 5 beam 10 also steps back after the
+    // block that slot k + 6 reads second: its next block becomes the reference,
+    // and the two blocks before it must read as missing in slot k + 6.
+    stream_edit(10, k + 6, 1, EDIT_BACK, 8, 3);
+
+    // In slot k + 13 beam 1 has a slot start on the fifth sample of the block that
+    // slot k + 14 reads second, while the write of its first word still waits
+    stream_edit(1, k + 14, 1, EDIT_SLOT_AT, 4);
+
+    wait_slot(k + 28, 60);
     check_status("conflict");
     // the three-port slots and the shared beam, two frames
     expect_strict(70, "conflict");
@@ -647,11 +675,13 @@
   // errors: every beam error on every beam but the reference, read after it came;
   // on beam 6 while a port reads the block, on beam 9 eight blocks later; a lost
   // block whose slot the block 8 later overwrites while a port reads it; a slot
-  // event that disagrees
+  // event that disagrees; a backward step across a nibble of the block number;
+  // cuts in every block slot of every beam
 
   task automatic test_errors();
     int k;
     int lengths [4] = '{128, 128, 128, 128};
+    int wide_lengths [4] = '{256, 256, 256, 256};
     int guards [4] = '{8, 8, 8, 8};
     for (int b = 0; b < BEAMS; b++)
       offsets_default[b] = 0;
@@ -692,7 +722,38 @@
     stream_edit(9, k + 25, 0, EDIT_SKIP, 0);
     stream_edit(9, k + 29, 1, EDIT_SKIP, 0);
     schedule_skip_slot = k + 26;
-    wait_slot(k + 32, 200);
+
+    // beam 0 steps back two blocks from block 1040 (or 1041 where 1040 is in a
+    // slot of its other edits), so the step crosses a boundary of the number's
+    // second nibble
+    begin
+      int position;
+      position = int'(16'h1040 - stream_base);
+      if ((position / 3 - k) % 4 == 0)
+        position = int'(16'h1041 - stream_base);
+      stream_edit(0, position / 3, position % 3, EDIT_BACK, 8, 2);
+    end
+
+    // From k + 32 on every dwell reads four blocks, and every block that a dwell
+    // reads is cut after its first words: in two frames each beam is cut in all
+    // eight block slots of its buffer
+    for (int b = 0; b < BEAMS; b++) begin
+      if (b == 12)
+        continue;
+      for (int f = 8; f < 10; f++) begin
+        int j;
+        j = k + 4 * f + b % 4;
+        stream_edit(b, j, 0, EDIT_SLOT_AT, 20 + b);
+        stream_edit(b, j, 1, EDIT_SLOT_AT, 20 + b);
+        stream_edit(b, j, 2, EDIT_SLOT_AT, 20 + b);
+        stream_edit(b, j + 1, 0, EDIT_SLOT_AT, 20 + b);
+      end
+    end
+    wait_slot(k + 28, 60);
+    plan_rotating(wide_lengths, guards);
+    plan_burst(test_plan, 0);
+    reg_write(12'h002, 32'h1, 0);
+    wait_slot(k + 40, 200);
     check_status("errors");
   endtask
 
