@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
+.PHONY: all synth floorplan pdn place cts grt route clock-record check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -49,6 +49,15 @@ $(STAMPS)/pdn.stamp: $(STAMPS)/floorplan.stamp FORCE
 
 $(STAMPS)/place.stamp: $(STAMPS)/pdn.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/place.tcl flow/scan_chains.tcl flow/report_paths.tcl
+
+$(STAMPS)/cts.stamp: $(STAMPS)/place.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/cts.tcl flow/report_paths.tcl
+
+$(STAMPS)/grt.stamp: $(STAMPS)/cts.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/route.tcl flow/report_paths.tcl
+
+$(STAMPS)/route.stamp: $(STAMPS)/grt.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/detail_route.tcl
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -69,6 +78,19 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.stamp $(BUILD)/2_floorplan.odb
 place: $(BUILD)/4_place.odb
 $(BUILD)/4_place.odb: $(STAMPS)/place.stamp $(BUILD)/3_pdn.odb
 	$(RUN_STAGE) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+# Clock tree, global route, detailed route
+cts: $(BUILD)/5_cts.odb
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.stamp $(BUILD)/4_place.odb
+	$(RUN_STAGE) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+
+grt: $(BUILD)/5_grt.odb
+$(BUILD)/5_grt.odb: $(STAMPS)/grt.stamp $(BUILD)/5_cts.odb
+	$(RUN_STAGE) flow/route.tcl 2>&1 | tee $(LOGS)/5_grt.log
+
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(STAMPS)/route.stamp $(BUILD)/5_grt.odb
+	$(RUN_STAGE) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/4_place.odb
@@ -104,6 +126,17 @@ check-own-bad:
 		$(OPENROAD) -no_init -exit scripts/vt_share.tcl > $(LOGS)/vt_share_bad.log 2>&1
 	grep -q "SLVT SHARE FAIL" $(LOGS)/vt_share_bad.log
 
+# core_clk trunk record at each corner, on the routed database once it exists
+CLOCK_DATABASE ?= $(BUILD)/5_route.odb
+clock-record:
+	mkdir -p $(BUILD)/reports
+	status=0; for corner in SS TT FF; do \
+		DATABASE=$(CLOCK_DATABASE) CORNER=$$corner PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+		REPORT=$(BUILD)/reports/clock_$$corner.txt $(OPENROAD) -no_init -exit scripts/clock_record.tcl \
+		> $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
+		grep "^CLOCK" $(LOGS)/clock_$$corner.log || { echo "clock record at $$corner did not finish"; status=1; }; \
+	done; exit $$status
+
 # Continuous integration: the README's test command
 SIGNOFF_JOBS ?= 8
 ci:
@@ -116,3 +149,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+include scripts/own_sims.mk
+include flow/final.mk

@@ -1,0 +1,34 @@
+# Detailed route
+
+set stage_database $::env(BUILD_DIR)/5_grt.odb
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+
+# Filler and decap
+# They go in before routing, because decap has M1 shapes that wires routed
+# without them would break spacing to.
+set fill_masters {}
+foreach vt $thresholds {
+    set tag [string map {VT ""} $vt]
+    foreach stem {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_masters ${stem}_ASAP7_75t_$tag
+    }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $build/reports/5_route_drc.rpt \
+    -drc_report_iter_step 5 -verbose 1
+
+# Antennas left after routing are repaired and routed once more.
+if {[check_antennas -report_file $build/reports/5_route_antennas.txt]} {
+    repair_antennas
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+        -output_drc $build/reports/5_route_drc.rpt -verbose 1
+    check_antennas -report_file $build/reports/5_route_antennas.txt
+}
+
+write_db $build/5_route.odb
