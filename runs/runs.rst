@@ -39,6 +39,16 @@ are estimates.
      - not run
      - 24,542 um2 of cells, 56.0% start
      - placement_2.rst
+   * - P3
+     - d9d135a, depth 3
+     - placement, 8 threads
+     - -24.8
+     - -0.17
+     - not run
+     - not run
+     - not run
+     - 24,678 um2 of cells and macros, 56.0% start
+     - placement_3.rst
    * - F1
      - a2e3000
      - function checks
