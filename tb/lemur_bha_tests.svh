@@ -723,6 +723,11 @@
     stream_edit(9, k + 29, 1, EDIT_SKIP, 0);
     schedule_skip_slot = k + 26;
 
+    // beam 9 again: a slot start on the third sample cuts the block that takes the
+    // slot of the one read in slot k + 29 before its first word is written, so the
+    // writer moves on to nine blocks ahead of that one, which must read as missing
+    stream_edit(9, k + 31, 2, EDIT_SLOT_AT, 2);
+
     // beam 0 steps back two blocks from block 1040 (or 1041 where 1040 is in a
     // slot of its other edits), so the step crosses a boundary of the number's
     // second nibble
