@@ -48,3 +48,120 @@ numbers. Lock, design and bench pass (17 of 17 items, the same three figures), t
 mutants' base run passes, and the draw caught 25 of 30 mutants over all modules
 (83%, bar 85%) and 11 of 20 in control logic (55%, bar 70%). The check stays open
 in ``signoff/pending``.
+
+F3 ran ``signoff run --only mutants`` on the RTL of d9d135a with the bench of
+94c23fe. The draw caught 24 of 30 over all modules (80%) and 11 of 20 in control
+logic (55%); one more survivor than in F2, because the packer mutant (24) was no
+longer set aside. We answered each survivor from the interface and reran the draw
+on a clean clone of 7c8fb97::
+
+    pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    pass control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+    fail pending/*: nothing fails under the pending row lemur_bha:mutants: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it breaks at the ports
+     - new stimulus (run)
+   * - 9, a bit of the retry position of reader 1
+     - a port that waits on a word asks again from a block 256 away
+     - block numbers from 0xff00, so the wrong block reads missing and plays as
+       zeros (window)
+   * - 22, the cut of block slot 1 of beam 1
+     - a cut block plays stale words
+     - after a plan swap to 256-sample dwells, every block read in the last two
+       frames is cut, so every beam but the reference is cut in all eight block
+       slots (errors)
+   * - 30, one bit of a nibble compare of beam 0
+     - a backward step counts as a jump
+     - beam 0 steps back two blocks from block 1040 (errors, BEAM_ERRORS)
+   * - 27 and 94, the restart flag of beam 10 and the block number of beam 11
+     - a first word after a resynchronization, or the last word of a block,
+       written too late carries the wrong flag or block
+     - a four-port slot on bank 5 ahead of its three-port slot, with beams 10
+       and 11 finishing words in the same cycles, and a backward step of beam 10
+       in it (conflict)
+   * - 99, the cancel of a pending word of beam 1
+     - the first word of a cut block is written after the cut and its block
+       plays stale words
+     - a four-port slot on bank 0 ahead of slot 0, and a slot start on the fifth
+       sample of beam 1 while its first word waits (conflict)
+   * - 96, the reset value of ``have_block`` of beam 8
+     - after a core reset a block without slot start is kept
+     - beam 8 idle from just before the reset until a block without slot start,
+       which port 3 reads (reset_core)
+
+Seven survivors change nothing that the interface lets a testbench see. The
+status request (12) falls one cycle after it rises and comes back with a newer
+snapshot, so the ring takes fresher, still whole snapshots, well within 160 ns.
+The packer (24) only differs once four samples wait behind a pending word, which
+needs a write to wait 8 cycles, while every write is granted within 4 (coverage
+never sees that arm of ``move_packer``). ``write_half`` (91) loaded on every ring
+edge holds the same value at the one edge where the plan RAM writes. The entry
+register taken after a core reset (101), ``command_guard`` loaded one edge early
+(102) and a port's ``active`` flag kept after the guard (103) only move gate
+enables or values that an idle port never uses: the first boundary after a reset
+is idle, and the entry changes three edges after a boundary, never just before
+one. The skipping branch dropped from the cut logic (109) repeats the cut of a
+block already cut, which moves no tag and no writer. The eighth survivor (100)
+marks block X - 8 missing when block X is cut before its first word is written,
+which is what the interface's read table asks for and the RTL does not do, so a
+test of it fails on the RTL.
+
+Two faults came out on the way. Moving the conflict run's plan showed one gap in
+a three-port slot with both beams at 0.5 samples per cycle (port 2, H = 15797).
+The interface promises gap-free dwells at the nominal rate only, and at 0.5
+three ports and two writes load the bank to exactly one access per cycle, so the
+bench was wrong to hold such dwells to the delay window; it no longer does, and
+the conflict run streams at the nominal rate (48 tod cycles a slot). The other is
+the RTL's. In the errors run beam 9, eight blocks early, gets a slot start on the
+third sample of the block that takes the slot of block 106f, which a port reads
+next. The bank only clears the good flag of a slot that holds the cut block
+itself, so 106f keeps playing data::
+
+    BENCH ERROR cycle 16357: port 2: dwell of H=16351 sample 0 is beam 9 block
+    106f sample 0, expected zero (missing word)
+
+The writer stands nine blocks ahead of 106f after the cut, and the read table
+gives missing. By the same cause, when a jump skips block X, the RTL keeps block
+X - 8 present after the writer has moved nine or more blocks past it, where the
+table gives missing; that case was worked through on paper but not run. The test
+stays in (e56bffc), so the errors run fails until the bank is fixed, and with it
+the base runs of the coverage and mutant checks.
+
+On a clean clone of 7c8fb97 all twelve runs pass (``bench`` 17 of 17 items, the
+same three figures, 4.5 s of simulation) and coverage stays where it was before
+this work, above its bars::
+
+    pass lines: 99.149 % (at least 90), 699 of 705 covered
+    pass branches: 98.02 % (at least 90), 297 of 303 covered
+
+On e56bffc and later, ``bench`` fails on the errors run, and ``coverage`` and
+``mutants`` stop at their base runs for the same reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bench of 94c23fe
+     - bench of 7c8fb97
+   * - mutants, all modules
+     - 24 of 30 (80%)
+     - 28 of 30 (93%)
+   * - mutants, control logic
+     - 11 of 20 (55%)
+     - 14 of 20 (70%)
+   * - lines
+     - 99.1%
+     - 99.1%
+   * - branches
+     - 98.0%
+     - 98.0%
+
+Not covered are the tod receiver's waiting event
+(a slot change while a transfer is in flight, which the bench does not drive),
+the zero read of a status register before status valid (reachable only when the
+ring leaves reset while the core is still in it), the packer arm above and the
+saturated write age.
