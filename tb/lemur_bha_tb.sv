@@ -1489,6 +1489,9 @@ module lemur_bha_tb;
   bit     schedule_on = 1'b0;
   int     schedule_skip_slot = -1;
   int     schedule_bad_frame = -1;
+  int     schedule_glitch_slot = -1;
+  longint glitch_from = -1;
+  int     glitch_slot = 0;
 
   initial begin
     tod_slot = '0;
@@ -1546,8 +1549,24 @@ module lemur_bha_tb;
         frame = !frame;
       if (slot_index == schedule_skip_slot)
         slot = (slot + 1) % schedule_frame_length;
+      if (slot_index == schedule_glitch_slot) begin
+        glitch_from = tod_cycle;
+        glitch_slot = slot;
+      end
       slot_index++;
       tod_change(slot, frame);
+    end
+  end
+
+  // Two more changes of tod_slot while the event of a slot change crosses: to
+  // another slot and back. The bench predicts no boundary for either, because
+  // when the waiting event is sent depends on the handshake.
+  always @(negedge tod_clk) begin
+    if (glitch_from >= 0 && tod_cycle == glitch_from + 2)
+      tod_slot = 8'((glitch_slot + 2) % schedule_frame_length);
+    if (glitch_from >= 0 && tod_cycle == glitch_from + 4) begin
+      tod_slot = 8'(glitch_slot);
+      glitch_from = -1;
     end
   end
 

@@ -192,7 +192,7 @@
 
   // ---------------------------------------------------------------------------
   // plan_swap: swaps armed early and in the last slot, writes refused while armed,
-  // slot events that disagree with the count
+  // slot events that disagree with the count, slot changes during a crossing
 
   task automatic test_plan_swap();
     int lengths [4] = '{96, 64, 128, 32};
@@ -200,6 +200,7 @@
     logic [63:0] plan_b [$];
     logic [63:0] plan_c [$];
     int k;
+    int g;
     logic [31:0] data;
     offsets_spread();
     plan_rotating(lengths, guards);
@@ -257,6 +258,36 @@
     if (seq_mismatches != 3)
       fail($sformatf("plan_swap: %0d mismatching slot events seen, expected 3", seq_mismatches));
     check_status("plan_swap");
+
+    // tod_slot moves on, away and back while the slot's event crosses: the later
+    // change replaces the waiting one, so the core sees the same slot again, a
+    // mismatch, and then the next slot in step. blocks_per_slot 0 lets S follow
+    // the reference again at that next slot.
+    reg_write(12'h001, {8'h0, 12'd0, 4'd0, 1'b0, 7'd3}, 0);
+    g = slot_index + 2;
+    while (g % 4 != 1 && g % 4 != 2)
+      g++;
+    schedule_glitch_slot = g;
+    wait_until(slot_boundary(g) + 1);
+    for (int p = 0; p < PORTS; p++)
+      port_state[p] = PORT_ANY;
+    wait_until(slot_boundary(g) + 60);
+    begin
+      boundary_t repeated;
+      repeated.at_edge = cycle;
+      repeated.time_ns = $realtime;
+      repeated.slot = g % 4;
+      repeated.frame = 1'b0;
+      take_boundary(repeated);
+    end
+    for (int p = 0; p < PORTS; p++)
+      port_state[p] = PORT_ANY;
+    wait_slot(g + 2, 60);
+    reg_write(12'h001, {8'h0, 12'd3, 4'd0, 1'b0, 7'd3}, 0);
+    wait_slot(g + 4, 60);
+    if (seq_mismatches != 4)
+      fail($sformatf("plan_swap: %0d mismatching slot events seen, expected 4", seq_mismatches));
+    check_status("after a slot change during a crossing");
     reg_read(12'h002, data);
   endtask
 
