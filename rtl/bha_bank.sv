@@ -145,6 +145,7 @@ module bha_bank (
     logic        tag_later;
     logic        writer_here;
     logic        writer_ahead;
+    logic        writer_past;
     logic        word_ahead;
 
     assign distance = query_block - writer_block[c];
@@ -154,11 +155,15 @@ module bha_bank (
     assign writer_here = distance == 16'd0;
     assign writer_ahead = distance[15];
 
+    // A writer nine or more blocks past the query has skipped the block that
+    // would have taken its slot, so the slot's old tag no longer counts.
+    assign writer_past = distance[15] & ~(&distance[15:3]);
+
     always_comb begin
       if (stalled[c] | ~writer_valid[c]) begin
         beam_status[c] = MISSING;
       end else if (tag_hit) begin
-        if (~tag_good[c][query_slot]) begin
+        if (~tag_good[c][query_slot] | writer_past) begin
           beam_status[c] = MISSING;
         end else if (writer_here & word_ahead) begin
           beam_status[c] = NOT_YET;
