@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn place cts grt route clock-record check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
+.PHONY: all synth floorplan pdn place cts grt route clock-record signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -111,10 +111,11 @@ runs/lemur_bha_place.png: $(BUILD)/4_place.odb scripts/layout_picture.py
 	DEF=$(BUILD)/4_place.def PNG=$@ FLOW_HOME=$(FLOW_HOME) klayout -zz -r scripts/layout_picture.py
 
 # Own checks of targets that signoff does not measure
-check-gated-share: $(BUILD)/4_place.odb
+CHECK_DATABASE ?= $(BUILD)/4_place.odb
+check-gated-share: $(CHECK_DATABASE)
 	DATABASE=$< $(OPENROAD) -no_init -exit scripts/gated_share.tcl
 
-check-vt-share: $(BUILD)/4_place.odb
+check-vt-share: $(CHECK_DATABASE)
 	DATABASE=$< $(OPENROAD) -no_init -exit scripts/vt_share.tcl
 
 # Each own check must fail on its bad input
@@ -136,6 +137,16 @@ clock-record:
 		> $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
 		grep "^CLOCK" $(LOGS)/clock_$$corner.log || { echo "clock record at $$corner did not finish"; status=1; }; \
 	done; exit $$status
+
+# Sign-off of the block: the flow to GDS, the command, and the own checks of
+# what it does not measure. Every part runs even when an earlier one fails.
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	status=0; \
+	signoff run signoff/lemur_bha.toml -j $(SIGNOFF_JOBS) --out build/signoff/lemur_bha || status=1; \
+	$(MAKE) -k own-checks CHECK_DATABASE=$(BUILD)/6_final.odb CLOCK_DATABASE=$(BUILD)/6_final.odb || status=1; \
+	exit $$status
+
+own-checks: check-floorplan check-gated-share check-vt-share clock-record check-scan-shift check-four-state
 
 # Continuous integration: the README's test command
 SIGNOFF_JOBS ?= 8

@@ -4,12 +4,71 @@ set stage_database $::env(BUILD_DIR)/5_cts.odb
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
 
 # Layers
 # Signals stay on M2 to M7 and clocks on M4 to M7; the supply mesh owns M8
 # and M9. The same reduction on every layer leaves room for pin access.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Plan RAM pins under a supply stripe
+# With the plan RAMs turned on their side, a signal pin whose span meets the
+# end of one of the macro's M4 supply stripes has no access point, and the
+# router stops. Those pins (52 of 210 on each RAM) are taken off their nets
+# for routing, and each pin's net is kept on the RAM so that the final stage
+# joins them again. Those connections stay open in the layout.
+proc supply_spans {master} {
+    set spans {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend spans [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    return $spans
+}
+
+proc under_supply {mterm spans} {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            foreach span $spans {
+                if {[$box yMin] < [lindex $span 1] && [$box yMax] > [lindex $span 0]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set unrouted_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "fakeregfile_128x64" || [$inst getOrient] in {R0 MX MY R180}} {
+        continue
+    }
+    set spans [supply_spans $master]
+    set unrouted {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[under_supply [$iterm getMTerm] $spans]} {
+            lappend unrouted [[$iterm getMTerm] getName] [$net getName]
+            $iterm disconnect
+            incr unrouted_count
+        }
+    }
+    odb::dbStringProperty_create $inst unrouted_pins $unrouted
+}
+puts "Plan RAM pins off their nets for routing: $unrouted_count"
+
 pin_access
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build/reports/5_route_congestion.rpt
