@@ -125,11 +125,12 @@ itself, so 106f keeps playing data::
     106f sample 0, expected zero (missing word)
 
 The writer stands nine blocks ahead of 106f after the cut, and the read table
-gives missing. By the same cause, when a jump skips block X, the RTL keeps block
-X - 8 present after the writer has moved nine or more blocks past it, where the
-table gives missing; that case was worked through on paper but not run. The test
-stays in (e56bffc), so the errors run fails until the bank is fixed, and with it
-the base runs of the coverage and mutant checks.
+gives missing. By the same cause, when a jump skips block X, we expect the RTL to keep
+block X - 8 present once the writer has moved nine blocks past it. A try with
+beam 9 at a lead of 8.7 blocks read that block too close to the jump for the
+bench to decide either way, so this case stays unshown. The test stays in
+(e56bffc), so the errors run fails until the bank is fixed, and with it the base
+runs of the coverage and mutant checks.
 
 On a clean clone of 7c8fb97 all twelve runs pass (``bench`` 17 of 17 items, the
 same three figures, 4.5 s of simulation) and coverage stays where it was before
@@ -138,8 +139,27 @@ this work, above its bars::
     pass lines: 99.149 % (at least 90), 699 of 705 covered
     pass branches: 98.02 % (at least 90), 297 of 303 covered
 
-On e56bffc and later, ``bench`` fails on the errors run, and ``coverage`` and
-``mutants`` stop at their base runs for the same reason.
+The plan_swap run (483632d) now also changes ``tod_slot`` twice while a slot
+event crosses, away and back. The later change must replace the waiting one, so
+the core sees the same slot again as one mismatch and then the next slot in
+step; a copy of the tod receiver that keeps the earliest change fails it. This
+covers the receiver's waiting event. On a clone of 483632d without the one
+failing line of the errors run, the draw is unchanged and coverage rises::
+
+    pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    pass control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+    pass lines: 100 % (at least 90), 705 of 705 covered
+    pass branches: 99.01 % (at least 90), 300 of 303 covered; not
+    rtl/bha_bank_arbiter.sv:106 (else), rtl/bha_beam_in.sv:279 (cond_then),
+    rtl/bha_ring_node.sv:159 (cond_then)
+
+The first two branches are the packer's arm for a full packer and the saturated
+write age, and both need a write that waits longer than the 4 cycles the arbiter
+allows. The third is the zero read of a status register before status valid,
+which only a ring that leaves reset while the core is still in reset can show; no
+run drives that. On e56bffc and later, with the failing line in, ``bench`` fails
+on the errors run, and ``coverage`` and ``mutants`` stop at their base runs for
+the same reason.
 
 .. list-table::
    :header-rows: 1
@@ -147,21 +167,20 @@ On e56bffc and later, ``bench`` fails on the errors run, and ``coverage`` and
    * - figure
      - bench of 94c23fe
      - bench of 7c8fb97
+     - bench of 483632d without the failing line
    * - mutants, all modules
      - 24 of 30 (80%)
+     - 28 of 30 (93%)
      - 28 of 30 (93%)
    * - mutants, control logic
      - 11 of 20 (55%)
      - 14 of 20 (70%)
+     - 14 of 20 (70%)
    * - lines
      - 99.1%
      - 99.1%
+     - 100%
    * - branches
      - 98.0%
      - 98.0%
-
-Not covered are the tod receiver's waiting event
-(a slot change while a transfer is in flight, which the bench does not drive),
-the zero read of a status register before status valid (reachable only when the
-ring leaves reset while the core is still in it), the packer arm above and the
-saturated write age.
+     - 99.0%
