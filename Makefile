@@ -153,7 +153,8 @@ SIGNOFF_JOBS ?= 8
 ci:
 	mkdir -p $(LOGS)
 	$(PYTHON) -m pytest -q model
-	signoff run signoff/lemur_bha.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	signoff run signoff/lemur_bha.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	$(MAKE) check-four-state check-four-state-bad
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-bad check-gated-share check-vt-share check-own-bad
 	signoff run signoff/lemur_bha.toml --early $(BUILD)/4_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
