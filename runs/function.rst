@@ -106,9 +106,9 @@ enables or values that an idle port never uses: the first boundary after a reset
 is idle, and the entry changes three edges after a boundary, never just before
 one. The skipping branch dropped from the cut logic (109) repeats the cut of a
 block already cut, which moves no tag and no writer. The eighth survivor (100)
-marks block X - 8 missing when block X is cut before its first word is written,
-which is what the interface's read table asks for and the RTL does not do, so a
-test of it fails on the RTL.
+marks block X - 8 missing when block X is cut before its first word is written.
+That is what the interface's read table asks for, and the RTL did not do it
+(below); since the bank's fix both answer missing there.
 
 Two faults came out on the way. Moving the conflict run's plan showed one gap in
 a three-port slot with both beams at 0.5 samples per cycle (port 2, H = 15797).
@@ -118,56 +118,51 @@ bench was wrong to hold such dwells to the delay window; it no longer does, and
 the conflict run streams at the nominal rate (48 tod cycles a slot). The other is
 the RTL's. In the errors run beam 9, eight blocks early, gets a slot start on the
 third sample of the block that takes the slot of block 106f, which a port reads
-next. The bank only clears the good flag of a slot that holds the cut block
-itself, so 106f keeps playing data::
+next. The bank cleared only the good flag of a slot that held the cut block
+itself, so 106f kept playing data::
 
     BENCH ERROR cycle 16357: port 2: dwell of H=16351 sample 0 is beam 9 block
     106f sample 0, expected zero (missing word)
 
 The writer stands nine blocks ahead of 106f after the cut, and the read table
-gives missing. By the same cause, when a jump skips block X, we expect the RTL to keep
-block X - 8 present once the writer has moved nine blocks past it. A try with
-beam 9 at a lead of 8.7 blocks read that block too close to the jump for the
-bench to decide either way, so this case stays unshown. The test stays in
-(e56bffc), so the errors run fails until the bank is fixed, and with it the base
-runs of the coverage and mutant checks.
+gives missing. The test went in with e56bffc, and the bank was then changed
+(3e510a3) so that a writer nine or more blocks past a block makes it read
+missing whatever tag its slot keeps. That also covers a jump over block X, which
+leaves block X - 8 behind in the same way; a try with beam 9 at a lead of 8.7
+blocks read that block too close to the jump for the bench to decide, so the
+jump case stays unshown. Between e56bffc and 3e510a3 the errors run failed, and
+the coverage and mutant checks stopped at their base runs.
 
-On a clean clone of 7c8fb97 all twelve runs pass (``bench`` 17 of 17 items, the
-same three figures, 4.5 s of simulation) and coverage stays where it was before
-this work, above its bars::
+The plan_swap run (483632d) also changes ``tod_slot`` twice while a slot event
+crosses, away and back. The later change must replace the waiting one, so the
+core sees the same slot again as one mismatch and then the next slot in step; a
+copy of the tod receiver that keeps the earliest change fails it.
 
-    pass lines: 99.149 % (at least 90), 699 of 705 covered
-    pass branches: 98.02 % (at least 90), 297 of 303 covered
+On a clean clone of 502dce4 (this bench, the bank of 3e510a3) lock, design and
+bench pass (17 of 17 items, the same three figures, 4.5 s of simulation), and::
 
-The plan_swap run (483632d) now also changes ``tod_slot`` twice while a slot
-event crosses, away and back. The later change must replace the waiting one, so
-the core sees the same slot again as one mismatch and then the next slot in
-step; a copy of the tod receiver that keeps the earliest change fails it. This
-covers the receiver's waiting event. On a clone of 483632d without the one
-failing line of the errors run, the draw is unchanged and coverage rises::
-
-    pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
-    pass control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
     pass lines: 100 % (at least 90), 705 of 705 covered
     pass branches: 99.01 % (at least 90), 300 of 303 covered; not
     rtl/bha_bank_arbiter.sv:106 (else), rtl/bha_beam_in.sv:279 (cond_then),
     rtl/bha_ring_node.sv:159 (cond_then)
+    pass all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+    pass control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
 
-The first two branches are the packer's arm for a full packer and the saturated
-write age, and both need a write that waits longer than the 4 cycles the arbiter
-allows. The third is the zero read of a status register before status valid,
-which only a ring that leaves reset while the core is still in reset can show; no
-run drives that. On e56bffc and later, with the failing line in, ``bench`` fails
-on the errors run, and ``coverage`` and ``mutants`` stop at their base runs for
-the same reason.
+The packer mutant (24) is now proved equivalent and replaced by its twin in
+``move_word`` of beam 12 (31), which survives for the same reason: a word only
+completes 8 cycles after the one before it, and that one is written within 4.
+The first two uncovered branches are the packer's arm for a full packer and the
+saturated write age, which need the same long wait. The third is the zero read
+of a status register before status valid, which only a ring that leaves reset
+while the core is still in reset can show; no run drives that.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - bench of 94c23fe
-     - bench of 7c8fb97
-     - bench of 483632d without the failing line
+     - bench of 94c23fe, RTL of d9d135a
+     - bench of 7c8fb97, RTL of d9d135a
+     - bench of 502dce4, RTL of 3e510a3
    * - mutants, all modules
      - 24 of 30 (80%)
      - 28 of 30 (93%)
