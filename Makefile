@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn place cts grt route clock-record signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
+.PHONY: all synth floorplan pdn place cts grt route clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -147,6 +147,16 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	exit $$status
 
 own-checks: check-floorplan check-gated-share check-vt-share clock-record check-scan-shift check-four-state
+
+# The record must fail on a tree whose port gate 0 output is eight buffers late
+check-clock-record-bad:
+	mkdir -p $(LOGS) $(BUILD)/reports
+	DATABASE=$(BUILD)/5_cts.odb OUTPUT=$(BUILD)/bad_clock.odb FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -no_init -exit tests/cases/clock_record/break.tcl > $(LOGS)/clock_bad_break.log 2>&1
+	! DATABASE=$(BUILD)/bad_clock.odb CORNER=FF PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+		REPORT=$(BUILD)/reports/clock_bad.txt $(OPENROAD) -no_init -exit scripts/clock_record.tcl \
+		> $(LOGS)/clock_bad.log 2>&1
+	grep "^CLOCK FF GATE_SPREAD FAIL" $(LOGS)/clock_bad.log
 
 # Continuous integration: the README's test command
 SIGNOFF_JOBS ?= 8

@@ -66,7 +66,14 @@ foreach name {clock_trunk_root clock_trunk_hub clock_trunk_west clock_trunk_east
     puts $report [format "%-44s %8.1f" $name/Y [expr {[late_arrival [pin_of [$inst findITerm Y]]] - $source}]]
 }
 set gate_arrivals {}
-foreach inst [lsort [lmap i [$block getInsts] {expr {[string match ICG* [[$i getMaster] getName]] ? $i : [continue]}}]] {
+set gates [dict create]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set gates [$inst getName] $inst
+    }
+}
+foreach name [lsort [dict keys $gates]] {
+    set inst [dict get $gates $name]
     set arrival [expr {[late_arrival [pin_of [$inst findITerm GCLK]]] - $source}]
     lappend gate_arrivals $arrival
     puts $report [format "%-44s %8.1f" [$inst getName]/GCLK $arrival]
