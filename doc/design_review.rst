@@ -6,8 +6,9 @@ concrete cases through it: area and pins against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below comes with the case that shows it, and the plan and the
 interface now carry each fix. A second pass over the plan and the first interface
-found five more cases (R15 to R19). The last column names the testbench run
-(``+test=`` name) or other run that shows the fix.
+found five more cases (R15 to R19), and R20 came from the first routing of the
+layout. The last column names the testbench run (``+test=`` name) or other run
+that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +196,21 @@ found five more cases (R15 to R19). The last column names the testbench run
        expects; on "not yet" the reader asks again from that word, and the later
        responses in flight are dropped.
      - test=window (lead below the window); test=conflict
+   * - R20
+     - Plan RAMs turned on their side (R90 and MYR90) along the east end of the
+       central band. Their M4 supply stripes then run north and south, and the
+       detailed router finds no access point on any signal pin whose span meets
+       the end of a stripe, 52 of the 210 pins on each RAM (``rdata_out[0]``,
+       ``rdata_out[5]``, ``rdata_out[8]`` and so on), so it stops with DRT-0073.
+       Moving a RAM by a track or turning it to MXR90 or R270 does not help.
+     - high
+     - Both plan RAMs stand upright in the gap between the north pairs, level
+       with the SRAM row, their pins facing each other across an 18 um channel
+       (MY and R0). M4 then reaches every pin from the pin edge. Their supply
+       stripes join the core's M5 straps as the SRAMs' do, and the central
+       band's density cap runs to the east end of the SRAM rows.
+     - Run P4 (placement_4.rst): pin access on the clock-tree database with
+       every plan RAM pin on its net; ``make check-floorplan``
 
 Checked and held: port and bus widths, the 8-bit bank address, the four-phase
 crossings under one-sided resets, beam acceptance of one sample every two cycles

@@ -269,7 +269,9 @@ A larger cell area makes the core wider, never taller, so the floorplan script
 checks the aspect and the utilization. Across the width, the west band takes about
 30 um, each bank pair 2 x 16.72 + 18 (channel) = 51.4 um, and the east band 18 um,
 which leaves 168 - 30 - 2 x 51.4 - 18 = 17 um for the gap between the pairs of a row
-(the clock trunk runs through the south one) and the halos.
+(the clock trunk runs through the south one, the plan RAMs stand in the north one)
+and the halos. The synthesized cells take about 12,450 um2, so the built core is
+214 um wide and the gap is 55 um between the halos.
 
 * West band: the 16 beam inputs in pin order, beam 0 at the north, with the
   capture and ready flops within a few um of their pins.
@@ -280,9 +282,17 @@ which leaves 168 - 30 - 2 x 51.4 - 18 = 17 um for the gap between the pairs of a
   about 18 x 80 um. The rows are flipped so that each SRAM's address pins face the
   central band, where the arbiters sit at the channel mouths.
 * Central band, 32 um: arbiters, port readers and crossbar in the middle, the
-  sequencer and the two plan RAMs toward the east. The plan RAMs are 33.6 um tall
-  upright, so they lie turned (R90, which their LEF allows) along the band. The
-  1,024-bit crossbar converges here, so the band is kept below 50% cell density.
+  sequencer toward the east. The 1,024-bit crossbar converges here, so the band is
+  kept below 50% cell density as far east as the SRAM rows reach.
+* Plan RAMs: both stand upright in the gap between the north pairs, level with the
+  SRAM row, and face each other across an 18 um channel (copy 0 on the west in MY,
+  copy 1 on the east in R0). Together with the channel they need
+  2 x 8.36 + 18 = 34.7 um of the gap, and the floorplan script stops when the gap
+  is narrower. Turned on their side they would fit along the band, but then their
+  M4 supply stripes run north and south, and the detailed router finds no access
+  point on a pin whose span meets the end of a stripe (52 of the 210 pins on each
+  RAM). Upright, M4 runs along the pins' rows and reaches every pin from the pin
+  edge.
 * East band, 18 um: the 4 output ports in pin order, port 0 at the north.
 * South edge: clock, resets, tod, ring and scan pins; the ring node and the tod
   receiver sit in the gap between the south pairs.
@@ -453,9 +463,9 @@ Power and IR drop
 
 The block is flat, so the whole 3% belongs to its own grid from the feed points
 down to the rails. The rails are on M1 and M2, straps on M5 and M6 as the platform
-sets them and over the SRAMs (whose supply pins are on M4), straps on M7, and a
-mesh on M8 and M9 that carries power only. The block is fed from bump sites above
-it on M9. A single feed point per bump gives about 3.5%; several feed points on the
+sets them and over the SRAMs and plan RAMs (whose supply pins are on M4), straps on
+M7, and a mesh on M8 and M9 that carries power only. The block is fed from bump
+sites above it on M9. A single feed point per bump gives about 3.5%; several feed points on the
 straps under each bump's pad keep the drop within 3% (review finding R14), and the
 sign-off configuration names them.
 

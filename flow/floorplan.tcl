@@ -70,9 +70,7 @@ set sram_height [um [$sram_master getHeight]]
 set core_height [expr {2 * $sram_height + $central_band + 2 * $macro_halo}]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set pair_width [expr {2 * $sram_width + $pair_channel}]
-set plan_master [$db findMaster fakeregfile_128x64]
-set plan_length [um [$plan_master getHeight]]
-set plan_depth [um [$plan_master getWidth]]
+set plan_width [um [[$db findMaster fakeregfile_128x64] getWidth]]
 
 # Bank pairs
 # Pair 0 and 1 (banks 0 to 3) form the north row, pairs 2 and 3 the south
@@ -80,14 +78,16 @@ set plan_depth [um [$plan_master getWidth]]
 # channel, and the north row is flipped so that every SRAM has its address
 # and control pins at the central band.
 # Plan RAMs
-# Both copies lie across the east end of the central band, one against each
-# SRAM row, with their pins facing the sequencer between them.
+# Both copies stand upright in the gap between the north pairs, level with
+# the SRAM row, and face each other across a channel as wide as a pair's.
+# Turned on their side, they left the detailed router no access point on the
+# pins that meet the ends of their M4 supply stripes.
 proc place_macros {} {
     global block core_left core_bottom core_right core_top west_band east_band macro_halo
-    global sram_width sram_height pair_width pair_channel plan_length plan_depth
+    global sram_width sram_height pair_width pair_channel plan_width
     set west_pair_x [expr {$core_left + $west_band + $macro_halo}]
     set east_pair_x [expr {$core_right - $east_band - $macro_halo - $pair_width}]
-    set plan_x [expr {$core_right - $east_band - $macro_halo - $plan_length}]
+    set gap_middle [expr {($west_pair_x + $pair_width + $east_pair_x) / 2}]
     foreach macro [$block getInsts] {
         if {[[$macro getMaster] isBlock]} {
             $macro setPlacementStatus UNPLACED
@@ -111,13 +111,13 @@ proc place_macros {} {
             }
         } elseif {$master eq "fakeregfile_128x64"} {
             regexp {plan_copy\\?\[(\d+)} [$macro getName] -> copy
-            set x $plan_x
+            set y [expr {$core_top - $sram_height}]
             if {$copy == 0} {
-                set y [expr {$core_top - $sram_height - $macro_halo - $plan_depth}]
-                set orientation R90
+                set x [expr {$gap_middle - $pair_channel / 2 - $plan_width}]
+                set orientation MY
             } else {
-                set y [expr {$core_bottom + $sram_height + $macro_halo}]
-                set orientation MYR90
+                set x [expr {$gap_middle + $pair_channel / 2}]
+                set orientation R0
             }
         } else {
             continue
@@ -203,6 +203,9 @@ if {$aspect > $max_aspect} {
 set trunk_gap [expr {$core_width - $west_band - $east_band - 2 * $pair_width - 4 * $macro_halo}]
 if {$trunk_gap < 4 * $macro_halo} {
     error [format "the gap between the bank pairs is %.2f um, too narrow for the clock trunk" $trunk_gap]
+}
+if {$trunk_gap < 2 * $plan_width + $pair_channel} {
+    error [format "the gap between the north pairs is %.2f um, too narrow for the plan RAMs" $trunk_gap]
 }
 
 # Pins

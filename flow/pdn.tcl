@@ -37,16 +37,9 @@ define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # Plan RAMs
-# Turned on their side, their M4 supply stripes run north and south, parallel
-# to M5, one every 0.384 um with VSS and VDD alternating. Each RAM gets M5
-# straps centred on every other pair of them. Both turns keep the stripes'
-# places across the macro. The grid has no halo, because with one the core
-# straps stopped short of the rails in the pair channel below.
-define_pdn_grid -name plan -macro -cells fakeregfile_128x64 -orient {R90 MYR90} \
-    -voltage_domains CORE -halo {0.0 0.0 0.0 0.0} -starts_with POWER
-add_pdn_stripe -grid plan -layer M5 -width 0.12 -spacing 0.264 -pitch 1.536 -offset 0.084
+# They stand upright like the SRAMs, with the same M4 supply stripes.
+define_pdn_grid -name plan -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid plan -layers {M4 M5}
-add_pdn_connect -grid plan -layers {M5 M6}
 
 pdngen
 

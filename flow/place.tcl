@@ -62,9 +62,7 @@ puts [format "Trunk: x %.2f um, band middle %.2f um" [um $trunk_x] [um $band_mid
 # lives only as long as global placement.
 set band_bottom [expr {[$box(4) yMax] + [dbu $macro_halo]}]
 set band_top [expr {[$box(0) yMin] - [dbu $macro_halo]}]
-set plan_west [[$block findInst {plan_copy\[0\].plan_ram.register_file}] getBBox]
-set band [odb::dbBlockage_create $block [[$block getCoreArea] xMin] $band_bottom \
-    [expr {[$plan_west xMin] - [dbu $macro_halo]}] $band_top]
+set band [odb::dbBlockage_create $block [[$block getCoreArea] xMin] $band_bottom $east_end $band_top]
 $band setMaxDensity [expr {100.0 * $central_band_density}]
 
 # Global placement

@@ -49,6 +49,16 @@ are estimates.
      - not run
      - 24,678 um2 of cells and macros, 56.0% start
      - placement_3.rst
+   * - P4
+     - d9d135a, depth 3, plan RAMs upright
+     - clock tree and pin access, 4 threads
+     - -9.3 placed, -49.3 after the tree
+     - -0.10 placed, -0.065 after the tree
+     - +4.6 ps after the tree, 5,704 hold buffers
+     - not run
+     - not run
+     - 24,699 um2 of cells and macros placed, 56.0% start
+     - placement_4.rst
    * - F1
      - a2e3000
      - function checks

@@ -18,6 +18,7 @@ MAX_ASPECT = 1.3
 CHAINS = {chain: "core_clk" for chain in range(16)} | {16: "tod_clk", 17: "ring_clk"}
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}}
 SRAM_ORIENTATIONS = {"north": ("R180", "MX"), "south": ("MY", "R0")}
+PLAN_ORIENTATIONS = ("MY", "R0")
 
 
 def settings():
@@ -86,17 +87,16 @@ def check_keepouts(block, flow, check):
 
 
 def check_band(block, flow, check):
-    """Cell density in the central band, between the SRAM rows' halos and west of the plan RAMs."""
+    """Cell density in the central band, between the SRAM rows' halos and as far east as the rows reach."""
     halo = round(flow["macro_halo"] * block.getDb().getTech().getDbUnitsPerMicron())
     srams = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x128"]
-    plans = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "fakeregfile_128x64"]
     middle = (block.getCoreArea().yMin() + block.getCoreArea().yMax()) / 2
-    if not check.expect(srams and plans, "band: the macros that bound the central band are missing"):
+    if not check.expect(srams, "band: the SRAMs that bound the central band are missing"):
         return
     bottom = max(box.yMax() for box in srams if box.yMax() < middle) + halo
     top = min(box.yMin() for box in srams if box.yMin() > middle) - halo
     left = block.getCoreArea().xMin()
-    right = min(box.xMin() for box in plans) - halo
+    right = max(box.xMax() for box in srams) + halo
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
              and inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED")]
     if not cells or all(inst.getMaster().getName().startswith("TAPCELL") for inst in cells):
@@ -178,20 +178,29 @@ def check_macros(block, flow, check):
             data_y = pin_centre(inst, "rd_out[0]")[1]
             check.expect((address_y - data_y) * (1 if row == "south" else -1) > 0,
                          f"macros: {inst.getName()} has its address pins away from the central band")
-    band_bottom = srams[4].getBBox().yMax()
-    band_top = srams[0].getBBox().yMin()
-    plans = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeregfile_128x64"]
-    check.expect(len(plans) == 2, f"macros: {len(plans)} plan RAMs")
-    east_end = max(inst.getBBox().xMax() for inst in srams.values())
-    for plan in plans:
+    plans = {sram_index(inst, "plan_copy"): inst for inst in block.getInsts()
+             if inst.getMaster().getName() == "fakeregfile_128x64"}
+    if not check.expect(sorted(plans) == [0, 1], f"macros: plan RAM copies found: {sorted(plans)}"):
+        return
+    halo = flow["macro_halo"] * dbu
+    gap_left = srams[1].getBBox().xMax() + halo
+    gap_right = srams[2].getBBox().xMin() - halo
+    row_bottom = srams[0].getBBox().yMin()
+    for copy, side in ((0, 1), (1, -1)):
+        plan = plans[copy]
         box = plan.getBBox()
-        check.expect(band_bottom <= box.yMin() and box.yMax() <= band_top,
-                     f"macros: {plan.getName()} is not in the central band")
-        check.expect(east_end - box.xMax() < dbu, f"macros: {plan.getName()} is not at the east end of the band")
-        pin_y = pin_centre(plan, "rdata_out[0]")[1]
-        centre_y = (box.yMin() + box.yMax()) / 2
-        check.expect((pin_y - centre_y) * ((band_bottom + band_top) / 2 - centre_y) > 0,
-                     f"macros: {plan.getName()} has its pins away from the middle of the band")
+        check.expect(plan.getOrient() == PLAN_ORIENTATIONS[copy],
+                     f"macros: plan RAM {copy} is {plan.getOrient()}, not {PLAN_ORIENTATIONS[copy]}")
+        check.expect(gap_left <= box.xMin() and box.xMax() <= gap_right,
+                     f"macros: plan RAM {copy} is not in the gap between the north pairs")
+        check.expect(abs(box.yMin() - row_bottom) < 0.1 * dbu,
+                     f"macros: plan RAM {copy} is not level with the north SRAM row")
+        pin_x = pin_centre(plan, "rdata_out[0]")[0]
+        centre_x = (box.xMin() + box.xMax()) / 2
+        check.expect((pin_x - centre_x) * side > 0, f"macros: plan RAM {copy} has its pins away from the channel")
+    channel = (plans[1].getBBox().xMin() - plans[0].getBBox().xMax()) / dbu
+    check.expect(abs(channel - flow["pair_channel"]) < 0.1,
+                 f"macros: the channel between the plan RAMs is {channel:.2f} um, not {flow['pair_channel']}")
 
 
 def clock_root(net, seen=None):

@@ -1,4 +1,4 @@
-# A copy of the placed database with four floorplan faults, which the floorplan check must report
+# A copy of the placed database with five floorplan faults, which the floorplan check must report
 
 read_db $::env(BUILD_DIR)/4_place.odb
 set block [ord::get_db_block]
@@ -8,19 +8,24 @@ set sram [$block findInst {bank_slice\[1\].bank.memory.memory}]
 $sram setPlacementStatus PLACED
 $sram setOrient R180
 
+# Plan RAM 1 turned on its side
+set plan [$block findInst {plan_copy\[1\].plan_ram.register_file}]
+$plan setPlacementStatus PLACED
+$plan setOrient R90
+
 # Beam 0's valid pin on the east edge
 set die [$block getDieArea]
 place_pin -pin_name {beam_valid[0]} -layer M4 \
     -location [list [ord::dbu_to_microns [$die xMax]] 100.0] -pin_size {0.2 0.024} -force_to_die_boundary
 
-# Twenty thousand cells packed into the central band
+# Thirty thousand cells packed into the central band
 set south [[$block findInst {bank_slice\[4\].bank.memory.memory}] getBBox]
 set step 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [incr step] > 20000} {
+    if {[[$inst getMaster] isBlock] || [incr step] > 30000} {
         continue
     }
-    $inst setLocation [expr {[$south xMin] + ($step % 200) * 300}] [expr {[$south yMax] + 2500 + ($step / 200) * 270}]
+    $inst setLocation [expr {[$south xMin] + ($step % 300) * 300}] [expr {[$south yMax] + 2500 + ($step / 300) * 270}]
 }
 
 # Scan chain 3 cut after its scan input
