@@ -1,0 +1,89 @@
+First full pass
+===============
+
+R1 takes the placed database of P3 (RTL d9d135a, 89,803 cells after synthesis)
+through the clock trunk and trees, global and detailed routing, fill and GDS,
+and then the whole sign-off run. It is the first time every class of check has
+been judged, and it was run knowing that two faults would show, both described
+below. Thread counts were 12 for the flow stages and 8 for sign-off.
+
+Clock tree (stage ``cts``)
+--------------------------
+
+The stage builds the core_clk trunk of the plan by hand: an LVT ``BUFx16f``
+beside the south pin, a second at the hub in the middle of the central band,
+three ``BUFx12f`` branch buffers (west pair gates, east pair gates, port gates)
+and one for the ungated tap, on a double-width, double-spacing rule. The eight
+regional gates are swapped from ``ICGx1`` to ``ICGx5`` LVT, because the small
+gate took 75 to 90 ps to drive its tree root. The tool then builds one tree
+below each gate, one below the tap, and one each for tod_clk and ring_clk.
+Each tree is built on its own, so the small port trees came out about 100 ps
+early. Delay buffers at their roots bring every tree's mean leaf arrival within
+10 ps of the latest (31 buffers). The SRAM and plan RAM clock pins are hung on
+the nearest register leaf after the tree is built, so they are not clocked
+ahead of their registers.
+
+The stage also removes 18 buffers and a tie cell that synthesis left on the
+scan outputs: after stitching they still drove nets named after the ports,
+which a written netlist shorts to the chain ends (found by the scan shift
+simulation on the placed netlist).
+
+=============================  ===========================================
+after the tree                 figure
+=============================  ===========================================
+setup before repair            -99.0 ps, 1,115 endpoints
+setup after repair             -6.0 ps, TNS -8.9 ps
+hold repair                    2,262 endpoints, 5,470 buffers
+hold after repair              +1.05 ps
+area                           25,274 um2, 58%
+=============================  ===========================================
+
+The trunk record (``make clock-record`` on this database, estimated wires):
+
+=====================  ========  ========  ========  =========
+figure                 SS        TT        FF        limit
+=====================  ========  ========  ========  =========
+insertion              455.7     355.4     299.7     350 ps
+skew                   95.8      84.4      78.9      80 ps
+gate output spread     14.4      13.7      13.2      25 ps
+gated share            85.5%     85.5%     85.5%     75%
+=====================  ========  ========  ========  =========
+
+At SS the gate outputs arrive 178 to 192 ps after the trunk's input pin, and
+the trees below them take another 260 ps or so: the pair trees span their two
+banks and reach their beam inputs in the west band, and come out four or five
+buffers deep. Insertion misses its limit by 106 ps and skew by 16 ps at SS.
+
+Global route (stage ``grt``)
+----------------------------
+
+The first try stopped in pin access::
+
+    [ERROR DRT-0073] No access point for plan_copy\[0\].plan_ram.register_file/rdata_out[0] (fakeregfile_128x64).
+
+With the plan RAMs turned on their side (R90 and MYR90), a signal pin whose
+span meets the end of one of the RAM's M4 supply stripes has no access point.
+Moving the RAMs by a track, or turning them to MXR90 or R270, changed nothing,
+while R0 and MX passed. The pattern repeats every 0.384 um, so 52 of the 210
+signal pins of each RAM are hit. For this pass the route stage takes those 104
+pins off their nets and the final stage joins them again, so the layout keeps
+104 open connections. The fix is a floorplan with the RAMs upright, which is
+run separately.
+
+Global routing then converged after 24 of its 50 extra iterations, with no
+overflow (28% of the derated resources in use, M2 and M3 the busiest at 44%
+and 45%, 1,054 mm of wire). With routed parasitics setup fell to -340 ps and
+hold to -62 ps; repair buffered 567 nets for slew and brought setup to
+-39.2 ps at one endpoint (a bank's writer position).
+Hold repair then added 1,993 buffers. After the incremental route of the
+repaired cells the stage ended at:
+
+=============================  ===========================================
+after global route and repair  figure
+=============================  ===========================================
+setup                          -39.3 ps at one endpoint, TNS -47 ps
+worst path                     port reader to a bank's writer position
+hold                           -5.8 ps
+area                           25,656 um2, 59%
+overflow                       0
+=============================  ===========================================
