@@ -98,18 +98,18 @@ foreach inst [$block getInsts] {
 # Trunk buffers, LVT
 set trunk_master BUFx16f_ASAP7_75t_L
 set branch_master BUFx12f_ASAP7_75t_L
-set spine [new_clock_net clock_trunk_spine]
-set hub_net [new_clock_net clock_trunk_hub]
+set spine [new_clock_net clock_spine]
+set hub_net [new_clock_net clock_hub]
 new_buffer clock_trunk_root $trunk_master $trunk_x [expr {[[$block getCoreArea] yMin] + [dbu 0.3]}] $core_clk $spine
 new_buffer clock_trunk_hub $trunk_master $trunk_x $band_middle $spine $hub_net
 
 set branch_nets {}
 foreach branch {west east ports} {
-    set net [new_clock_net clock_trunk_$branch]
+    set net [new_clock_net clock_branch_$branch]
     set branch_net($branch) $net
     lappend branch_nets $net
 }
-set tap_net [new_clock_net clock_tap_core]
+set tap_net [new_clock_net clock_tap]
 
 # Each branch buffer sits just off its gates' centre, on the band's middle row.
 set west_x [expr {([$box(0) xMax] + [$box(1) xMin]) / 2 + [dbu 3.0]}]
@@ -166,7 +166,7 @@ foreach inst [$block getInsts] {
 }
 
 # Trees below the gates, the tap and the two slow clocks
-set tree_nets [list clock_tap_core tod_clk ring_clk]
+set tree_nets [list clock_tap tod_clk ring_clk]
 foreach gate $gates {
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }

@@ -18,6 +18,13 @@ foreach inst [$block getInsts] {
     odb::dbProperty_destroy $property
 }
 
+# A net may not share its name with an instance in the written netlist.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+    }
+}
+
 global_connect
 report_design_area
 

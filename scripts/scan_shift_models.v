@@ -16,6 +16,16 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & open;
 endmodule
 
+// The clock-tree stage swaps the regional gates for a stronger LVT gate.
+module ICGx5_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
 // The SRAMs hold no scan flop, so their outputs are tied low to stay known.
 module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
   output [127:0] rd_out;
