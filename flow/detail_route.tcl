@@ -19,14 +19,14 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
     -output_drc $build/reports/5_route_drc.rpt \
     -drc_report_iter_step 5 -verbose 1
 
 # Antennas left after routing are repaired and routed once more.
 if {[check_antennas -report_file $build/reports/5_route_antennas.txt]} {
     repair_antennas
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route \
         -output_drc $build/reports/5_route_drc.rpt -verbose 1
     check_antennas -report_file $build/reports/5_route_antennas.txt
 }
