@@ -79,3 +79,13 @@ are estimates.
      - 
      - 
      - function.rst
+   * - F3
+     - 3e510a3 (bench 502dce4)
+     - function checks: bench 17 of 17, coverage 100% lines and 99.0% branches, mutants 28 of 30 and 14 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function.rst
