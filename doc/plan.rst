@@ -342,6 +342,16 @@ feed the sequencer, the arbiters, the port readers, the crossbar, the reset stag
 and a small branch in the west band for the 16 wake flops. The tool builds and
 balances the tree below each gate and each ungated tap.
 
+In the flow the trunk is four levels of buffers: a ``BUFx16f`` beside the pin, a
+second at the hub in the middle of the central band, and ``BUFx12f`` branch
+buffers for the west pair gates, the east pair gates, the port gates and the
+ungated tap. The regional gates are ``ICGx5`` in the layout, because the smallest
+gate took 75 to 90 ps to drive its tree. The tool builds each tree on its own,
+so the small port trees come out early, and delay buffers at their roots bring
+every tree's mean leaf arrival to within 10 ps of the latest. The SRAM and plan
+RAM clock pins are hung on the nearest register leaf once the trees exist, so a
+macro is not clocked ahead of the registers around it.
+
 The trunk, the gates and all clock buffers are LVT, and the flops stay RVT. The
 trunk runs on M5 to M7 with double width and spacing. With RVT clock cells the
 farthest sink, a pair-1 beam input about 290 um of clock wire from the pin, counts
@@ -357,7 +367,7 @@ the wide trunk bring under it.
      - estimate
    * - insertion delay to every ``core_clk`` sink
      - 350 ps
-     - under 350 ps with LVT
+     - under 350 ps with LVT; 455.7 ps at SS in run R1 (``runs/clock_trunk.rst``)
    * - skew between any two ``core_clk`` sinks
      - 80 ps
      -
