@@ -89,3 +89,13 @@ are estimates.
      - 
      - 
      - function.rst
+   * - P5
+     - 3e510a3 (frozen), depth 3, plan RAMs upright; clean clone of 07b3597 in CI
+     - placement, 8 threads
+     - -54.6 (a scan output; functional paths within -22.6)
+     - -0.19
+     - not run
+     - not run
+     - not run
+     - 24,748 um2 of cells and macros, 56.0% start
+     - placement_5.rst
