@@ -86,11 +86,14 @@ set trunk_x [$pin_box xMin]
 
 # Regional gates
 # Synthesis maps the wrapper to the smallest gate, which drives each region's
-# tree root slowly; a stronger LVT gate takes its place.
+# tree root slowly; a stronger LVT gate takes its place. The gates are fixed
+# at their taps again, because the legalizer otherwise moved the larger gate
+# up to 50 um away from its branch buffer (run R1).
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         $inst swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+        $inst setPlacementStatus FIRM
         lappend gates $inst
     }
 }
