@@ -1129,7 +1129,8 @@ module lemur_bha_tb;
     if (p == debug_port && n >= debug_from && n <= debug_to)
       $display("debug %0d port %0d valid %0d start %0d %s count %0d", n, p, v, s, sample_name(value), dwell_count[p]);
 
-    if (core_in_reset || n < core_d1 + 3)
+    // Nothing is promised at the ports before the first core reset.
+    if (core_in_reset || core_d1 < 0 || n < core_d1 + 3)
       return;
     if (!v && (s || value != 0))
       fail($sformatf("port %0d: hop_iq %08h slot_start %0d while hop_valid is 0", p, value, s));
