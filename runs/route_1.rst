@@ -87,3 +87,32 @@ hold                           -5.8 ps
 area                           25,656 um2, 59%
 overflow                       0
 =============================  ===========================================
+
+Detailed route (stage ``route``)
+--------------------------------
+
+The first detailed route stopped at once on a flag the router no longer takes::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+Run again without it, the router went from 28,550 markers after the first
+iteration to 3,961, 1,470 (about) and 822 after the fifth, and then stood at
+about 790 for five more iterations. All but about 20 of those markers lay at
+the two turned plan RAMs (M4 spacing, end-of-line and cut spacing between the
+wires into neighbouring pins, for example ``plan_copy[1].plan_ram.read_data[17]``
+against ``[18]``). At five minutes an iteration the router's 64 would have taken
+four more hours, so the stage now takes its iteration count from
+``ROUTE_ITERATIONS`` and R1 was routed again with 5 (six iterations, 41 minutes
+on 14 threads, 19 GB at the peak). It ended with 816 markers::
+
+    Viol/Layer          M4     V4     M5     M6     M7
+    CutSpcTbl            0    110      0      0      0
+    EOL                 96      0     25      0      0
+    Metal Spacing      101      0     58      0      0
+    Rect Only           18      0     24      3      3
+    Short               10      1      1      0      0
+    eolKeepOut         338      0     28      0      0
+
+The routed wire is 874 mm (M2 185 mm, M3 309 mm) with 1.05 million vias. Filler
+and decap went in before the route (141,418 cells), and the final stage joined
+the 104 plan RAM pins to their nets again, unrouted.
