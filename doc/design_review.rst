@@ -6,7 +6,7 @@ concrete cases through it: area and pins against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each fault below comes with the case that shows it, and the plan and the
 interface now carry each fix. A second pass over the plan and the first interface
-found five more cases (R15 to R19), and R20 came from the first routing of the
+found five more cases (R15 to R19), and R20 and R21 came from the first routing of the
 layout. The last column names the testbench run (``+test=`` name) or other run
 that shows the fix.
 
@@ -211,6 +211,17 @@ that shows the fix.
        band's density cap runs to the east end of the SRAM rows.
      - Run P4 (placement_4.rst): pin access on the clock-tree database with
        every plan RAM pin on its net; ``make check-floorplan``
+   * - R21
+     - The core_clk trunk on a non-default rule of double width. In the kit a
+       wide wire may not bend, a vertical M4 segment may not be an even
+       multiple of the minimum width, and wide wires must stay rectangles; R1's
+       trunk broke M4.W.3 (9), M5.AUX.3 (2), M6.W.3 (2), M7.AUX.3 (2) and the
+       router's Rect_Only rule (45) at its jogs.
+     - medium
+     - The trunk keeps double spacing on M4 to M7 at the default width. The
+       trunk is short (about 100 um of spine and 80 um of branch), so the
+       width costs little of its delay.
+     - Run R1 (route_1.rst): the drc and routing checks of the next pass
 
 Checked and held: port and bus widths, the 8-bit bank address, the four-phase
 crossings under one-sided resets, beam acceptance of one sample every two cycles
