@@ -5,10 +5,10 @@ The core_clk trunk runs from the south pin through an LVT root buffer to a hub
 in the middle of the central band, and from there through three branch buffers
 to the eight regional gates and through a fourth to the ungated tap. The table
 gives the arrival at each trunk buffer output and gate output, in ps after the
-trunk's input pin, measured by ``scripts/clock_record.tcl`` (``make
-clock-record``) with one corner loaded at a time. The figures below are from the
-clock-tree database of run R1 (``5_cts.odb`` of P3's placement) with wires
-estimated on M5; the routed figures follow in the record of R1.
+trunk's input pin, as ``scripts/clock_record.tcl`` (``make clock-record``)
+measured it on the routed database of run R1 (``6_final.odb``) with the
+parasitics that sign-off extracted from it, one corner loaded at a time. The
+port adds about 26 ps at SS ahead of the trunk input.
 
 .. list-table::
    :header-rows: 1
@@ -18,64 +18,65 @@ estimated on M5; the routed figures follow in the record of R1.
      - TT
      - FF
    * - ``clock_trunk_root/Y``
-     - 34.3
-     - 23.4
-     - 17.2
+     - 32.3
+     - 22.0
+     - 16.2
    * - ``clock_trunk_hub/Y``
-     - 92.9
-     - 71.1
-     - 58.6
+     - 83.6
+     - 64.0
+     - 52.7
    * - ``clock_trunk_west/Y``
-     - 131.6
-     - 100.2
-     - 82.6
+     - 119.1
+     - 91.4
+     - 75.9
    * - ``clock_trunk_east/Y``
-     - 138.8
-     - 107.4
-     - 89.8
+     - 127.9
+     - 100.2
+     - 84.5
    * - ``clock_trunk_ports/Y``
-     - 141.0
-     - 109.3
-     - 91.6
+     - 132.6
+     - 103.9
+     - 87.8
    * - ``clock_tap_core/Y``
-     - 118.5
-     - 90.1
-     - 74.1
+     - 107.4
+     - 81.8
+     - 67.0
    * - ``pair_region[0].pair_gate.gate/GCLK``
-     - 177.7
-     - 138.3
-     - 115.8
+     - 165.4
+     - 130.0
+     - 109.9
    * - ``pair_region[1].pair_gate.gate/GCLK``
-     - 192.0
-     - 151.9
-     - 129.0
+     - 181.2
+     - 145.1
+     - 124.5
    * - ``pair_region[2].pair_gate.gate/GCLK``
-     - 179.3
-     - 139.2
-     - 116.2
+     - 167.0
+     - 130.9
+     - 110.4
    * - ``pair_region[3].pair_gate.gate/GCLK``
-     - 192.0
-     - 151.9
-     - 129.0
+     - 179.1
+     - 143.2
+     - 122.6
    * - ``port_region[0].port_gate.gate/GCLK``
-     - 187.4
-     - 147.8
-     - 125.5
+     - 178.8
+     - 142.4
+     - 121.7
    * - ``port_region[1].port_gate.gate/GCLK``
-     - 185.5
-     - 146.0
-     - 123.7
+     - 177.2
+     - 140.8
+     - 120.0
    * - ``port_region[2].port_gate.gate/GCLK``
-     - 180.9
-     - 141.4
-     - 119.0
+     - 174.3
+     - 138.0
+     - 117.4
    * - ``port_region[3].port_gate.gate/GCLK``
-     - 182.2
-     - 142.9
-     - 120.5
+     - 175.2
+     - 139.0
+     - 118.4
 
-The figures over all 14,395 core_clk register clock pins (14,385 flops and the
-ten macro clock pins on core_clk):
+Over all 14,395 core_clk register clock pins (14,385 flops and the ten macro
+clock pins on core_clk), routed, and in brackets the same figure on the
+clock-tree database with wires estimated on M5:
 
 .. list-table::
    :header-rows: 1
@@ -86,27 +87,31 @@ ten macro clock pins on core_clk):
      - FF
      - limit
    * - insertion (ps)
-     - 455.7 (fail)
-     - 355.4 (fail)
-     - 299.7 (pass)
+     - 452.0 fail (455.7)
+     - 354.2 fail (355.4)
+     - 299.5 pass (299.7)
      - at most 350 ps
    * - skew, latest less earliest (ps)
-     - 95.8 (fail)
-     - 84.4 (fail)
-     - 78.9 (pass)
+     - 110.8 fail (95.8)
+     - 97.2 fail (84.4)
+     - 90.2 fail (78.9)
      - at most 80 ps
    * - gate output spread (ps)
-     - 14.4 (pass)
-     - 13.7 (pass)
-     - 13.2 (pass)
+     - 15.8 pass (14.4)
+     - 15.1 pass (13.7)
+     - 14.5 pass (13.2)
      - at most 25 ps
    * - flops behind a gate (%)
-     - 85.5 (pass)
-     - 85.5 (pass)
-     - 85.5 (pass)
+     - 85.5 pass (85.5)
+     - 85.5 pass (85.5)
+     - 85.5 pass (85.5)
      - at least 75%
 
-Insertion misses its limit at SS by 106 ps and at TT by 5 ps, and skew misses
-at SS and TT. The trunk and gates take about 190 ps at SS; the trees below the
-pair gates, which span two banks and reach their beam inputs in the west band,
-take about 260 ps more.
+Insertion misses its limit at SS by 102 ps and at TT by 4 ps, and skew misses
+at every corner. The trunk and gates take 165 to 181 ps at SS, and the trees
+below the gates about 270 ps more. Two causes are known. The gates, swapped to
+``ICGx5`` in the tree stage, were legalized as placed cells and ended 25 to
+50 um from their taps, which put a long wire between each branch buffer and its
+gate; the stage now fixes them at their taps. And each pair tree spans its two
+banks and reaches its beam inputs in the west band, so it is four or five
+buffers deep. Skew grew from 96 ps to 111 ps at SS with routed wires.
