@@ -116,3 +116,70 @@ on 14 threads, 19 GB at the peak). It ended with 816 markers::
 The routed wire is 874 mm (M2 185 mm, M3 309 mm) with 1.05 million vias. Filler
 and decap went in before the route (141,418 cells), and the final stage joined
 the 104 plan RAM pins to their nets again, unrouted.
+
+Sign-off
+--------
+
+``signoff run signoff/lemur_bha.toml -j 14 --record`` ran on the final database
+(fill in, the 104 plan RAM pins joined again), its GDS and P3's synthesized
+netlist, with the RTL and bench of the time (after the bank fix of 3e510a3).
+It took 41 minutes and ended ``SIGNOFF FAIL``: 18 checks passed, 10 failed and
+6 had nothing to judge.
+
+Passed: lock, size, placement, structure, design, bench, grid, coverage, equiv,
+macros, corners, mutants, power (87.5 mW at TT), ir, exceptions, constrained,
+sdc and goals. The static drop is 2.00% on VDD and 2.01% on VSS (14 mV), fed at
+the 20 bump sites a rail that the configuration names.
+
+Timing after extraction, worst slack and total of the failing endpoints:
+
+=====  ======  ===================  ===================
+mode   corner  setup (ps)           hold (ps)
+=====  ======  ===================  ===================
+func   SS      -25.9, TNS -82.3     -6.4, TNS -14.5
+func   TT      +180.3               -2.1, TNS -3.8
+func   FF      +252.5               -24.6, TNS -978.9
+shift  SS      +604.3               -6.4, TNS -14.5
+shift  TT      +730.0               -2.1, TNS -3.8
+shift  FF      +793.5               -24.6, TNS -979.0
+=====  ======  ===================  ===================
+
+The setup misses (11 endpoints) run from a bank's read register into a hop
+port FIFO entry. The hold misses at FF (194 endpoints) are mostly scan inputs,
+and at SS and TT inputs from the ``beam_seq`` pins. Hold was repaired against
+estimated wires only.
+
+Violations by class:
+
+===========  ==========================================================
+check        what failed
+===========  ==========================================================
+routing      57 open nets; 816 router markers (CutSpcTbl 110, EolKeepOut
+             366, SpacingEndOfLine 121, Metal_Spacing 159, Rect_Only 48,
+             Cut_Short 1 and others), all but about 20 at the turned plan
+             RAMs or on the double-width trunk
+lvs          57 opens and 7 shorts, at the turned plan RAMs
+parasitics   the same 57 nets with partial parasitics at every corner
+drc          15 markers in M4.W.3, M6.W.3, M5.AUX.3 and M7.AUX.3, on the
+             double-width trunk's bends (93 of 462 windows checked)
+slack        as in the table above
+clocks       149 register clock pins over the 60 ps clock slew at TT; one
+             port register 0.2 ps outside its skew window at FF
+electrical   275 pins over the 320 ps slew limit at SS, 32 at TT, 1 at FF;
+             248 input ports reach logic without a buffer
+rtl          136 read-status registers differ from the frozen RTL (the
+             layout predates the bank fix)
+gatesim      24 of 24 items: the netlists predate the bank fix, and the
+             bench checked the hop ports before the first reset (fixed in
+             the bench since)
+crossings    531 crossings with no entry; listed since, and
+             ``--only crossings`` then passes on this netlist
+===========  ==========================================================
+
+The own checks on the final database: the SLVT share is 0 of 99,916 cells, 85.5%
+of the 14,385 core_clk flops sit behind a regional gate, the scan shift passes
+through all 18 chains (15,276 flops) of ``6_final.v``, and the trunk record
+(``runs/clock_trunk.rst``) misses insertion at SS and TT and skew at every
+corner.
+
+Not run on R1: the hand-off views, and a hold repair on the routed database.
