@@ -99,3 +99,13 @@ are estimates.
      - not run
      - 24,748 um2 of cells and macros, 56.0% start
      - placement_5.rst
+   * - R1
+     - d9d135a (P3's placement), plan RAMs turned; flow of 5a20905 to 07b3597
+     - clock tree, route, GDS, full sign-off (SIGNOFF FAIL, 18 passed, 10 failed)
+     - -25.9 at SS (func); +180 TT, +253 FF
+     - -0.082 at SS
+     - -24.6 at FF (194 endpoints), -6.4 at SS
+     - 0 at global route
+     - 816 router markers, 57 opens; 15 DRC markers
+     - 25,656 um2 of cells and macros after routing, 59%
+     - route_1.rst
