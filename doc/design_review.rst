@@ -215,8 +215,8 @@ that shows the fix.
      - The core_clk trunk on a non-default rule of double width. In the kit a
        wide wire may not bend, a vertical M4 segment may not be an even
        multiple of the minimum width, and wide wires must stay rectangles; R1's
-       trunk broke M4.W.3 (9), M5.AUX.3 (2), M6.W.3 (2), M7.AUX.3 (2) and the
-       router's Rect_Only rule (45) at its jogs.
+       trunk broke M4.AUX.3 (6), M4.W.3 (9), M5.AUX.3 (2), M6.W.3 (2), M7.AUX.3
+       (2) and the router's Rect_Only rule (48) at its jogs.
      - medium
      - The trunk keeps double spacing on M4 to M7 at the default width. The
        trunk is short (about 100 um of spine and 80 um of branch), so the

@@ -146,7 +146,7 @@ global_connect
 
 # Trunk wires at double spacing
 # At double width the trunk's jogs and bends broke the kit's rules in R1
-# (M4.W.3, M5.AUX.3, M7.AUX.3 and Rect_Only on M4 to M6), so the wires keep
+# (M4.AUX.3, M4.W.3, M5.AUX.3, M6.W.3, M7.AUX.3 and Rect_Only on M4 to M6), so the wires keep
 # the default width and only their spacing is doubled.
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net [concat [list $core_clk $spine $hub_net] $branch_nets] {

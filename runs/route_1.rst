@@ -147,7 +147,7 @@ shift  FF      +793.5               -24.6, TNS -979.0
 The setup misses (11 endpoints) run from a bank's read register into a hop
 port FIFO entry. The hold misses at FF (194 endpoints) are mostly scan inputs,
 and at SS and TT inputs from the ``beam_seq`` pins. Hold was repaired against
-estimated wires only.
+global-route parasitics only.
 
 Violations by class:
 
@@ -160,8 +160,9 @@ routing      57 open nets; 816 router markers (CutSpcTbl 110, EolKeepOut
              RAMs or on the double-width trunk
 lvs          57 opens and 7 shorts, at the turned plan RAMs
 parasitics   the same 57 nets with partial parasitics at every corner
-drc          15 markers in M4.W.3, M6.W.3, M5.AUX.3 and M7.AUX.3, on the
-             double-width trunk's bends (93 of 462 windows checked)
+drc          21 markers in M4.AUX.3 (6), M4.W.3 (9), M5.AUX.3, M6.W.3
+             and M7.AUX.3 (2 each), on the double-width trunk's bends
+             (93 of 462 windows checked)
 slack        as in the table above
 clocks       149 register clock pins over the 60 ps clock slew at TT; one
              port register 0.2 ps outside its skew window at FF

@@ -44,7 +44,7 @@ Each figure names the run that gave it; `runs/runs.rst` lists the runs and
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| cells after synthesis | plan 48,000; size check 144,000 | 90,205 at `OUT_FIFO_DEPTH` 3 (first count 87,096 at 4, 86,766 at 3) | 1.9 times the plan, inside the size check | RTL freeze (P1) |
+| cells after synthesis | plan 48,000; size check 144,000 | 90,205 at `OUT_FIFO_DEPTH` 3 (first count 87,096 at 4, 86,766 at 3) | 1.9 times the plan, inside the size check | freeze synthesis (first counts: P1) |
 | starting utilization | 56% | 56.0% | met | P4 |
 | aspect | at most 1.3 | 1.05 | met | P4 |
 | setup WNS at SS after placement (ideal clocks, 28 ps) | no worse than -47 ps | -24.8 ps (P4: -9.3 ps) | met | P3, P4 |
@@ -66,8 +66,8 @@ Each figure names the run that gave it; `runs/runs.rst` lists the runs and
 | static IR drop | 3% per rail | 2.00% on VDD, 2.01% on VSS (14 mV) at 87.5 mW, TT, fed at 20 bumps a rail | met | R1 |
 | routing | no marker, no open | 816 router markers, 57 open nets (turned plan RAMs, trunk wires) | missed | R1 |
 | LVS | clean | 57 opens, 7 shorts at the turned plan RAMs | missed | R1 |
-| DRC | no class beyond a stock block's | 15 markers in 5 rules on the double-width trunk | missed | R1 |
-| scan shift through every chain | pass | 18 chains, 15,276 flops, pass on R1's clock-tree netlist | met | R1 |
+| DRC | no class beyond a stock block's | 21 markers in 5 rules (M4.AUX.3, M4.W.3, M5.AUX.3, M6.W.3, M7.AUX.3) on the double-width trunk | missed | R1 |
+| scan shift through every chain | pass | 18 chains, 15,276 flops, pass on R1's final netlist | met | R1 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | `make check-four-state` |
 
 ## Open items
@@ -83,7 +83,7 @@ says otherwise. All figures are from R1 unless named.
 - Setup misses by 25.9 ps at SS in the functional mode (11 endpoints, a bank's
   read register into a hop port FIFO), and hold by 24.6 ps at FF (194
   endpoints, mostly scan inputs) and by 6.4 ps at SS (inputs from the beam
-  pins). The flow repaired hold against estimated wires only; the routed
+  pins). The flow repaired hold against global-route parasitics only; the routed
   database needs a repair stage of its own.
 - 149 register clock pins have more than the 60 ps clock slew at TT (bank read
   registers), and one hop port register lies 0.2 ps outside its port skew
@@ -94,8 +94,8 @@ says otherwise. All figures are from R1 unless named.
   (110.8 ps against 80). The regional gates drifted 25 to 50 um from their
   taps, which the tree stage now prevents, and the pair trees are four or five
   buffers deep.
-- The double-width trunk broke the kit's rules on wide wires at its bends (15
-  DRC markers, 45 router markers); the trunk now keeps double spacing at the
+- The double-width trunk broke the kit's rules on wide wires at its bends (21
+  DRC markers, 48 router markers); the trunk now keeps double spacing at the
   default width (review row R21).
 - R1's layout is of the RTL before freeze, so the rtl check finds the bank fix
   missing and gate-level runs fail the errors run. The next pass builds the
