@@ -238,8 +238,12 @@ outside the specified window on both sides.
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze from the utilization. The two SRAM rows set the
-height and the area sets the width.
+The outline was fixed once, at RTL freeze (3e510a3), from the freeze synthesis at
+the specification's 56% starting utilization. ``flow/settings.tcl`` gives the
+resulting core and die as numbers, and the floorplan stage builds them as given: a
+later change of synthesis or Vt settings moves the starting utilization (which the
+stage records and the floorplan check holds to 56% within 0.5 points), never the
+die. The two SRAM rows set the height and the area set the width.
 
 .. list-table::
    :header-rows: 1
@@ -252,26 +256,31 @@ height and the area sets the width.
    * - ``fakeregfile_128x64``
      - 8.36 x 33.6 um; 2 of them 562 um2
    * - macros
-     - 11,800 um2
-   * - standard cells after synthesis (estimate at depth 4)
-     - 7,400 um2
-   * - core area at 56% utilization
-     - (7,400 + 11,800) / 0.56 = 34,290 um2
-   * - height
-     - 2 x 84 (rows) + 32 (central band) + 2 x 2 (halos on the band side of each
-       row) = 204 um
-   * - width
-     - 34,290 / 204 = 168 um
+     - 11,798 um2
+   * - standard cells, freeze synthesis with the flops swapped to their scan
+       twins (floorplan stage log)
+     - 12,502 um2
+   * - taps (one every 25 um of row, rows cut around the macros)
+     - 236 um2
+   * - height: 2 x 84 (rows) + 32 (central band) + 2 x 2 (halos on the band side of
+       each row), rounded up to whole 0.27 um rows
+     - 204.12 um (756 rows)
+   * - core area at 56%
+     - (12,502 + 236 + 11,798) / 0.56 = 43,814 um2
+   * - width: 43,814 / 204.12, rounded up to whole 0.054 um sites
+     - 214.65 um (3,975 sites)
+   * - die: core plus a 2.16 um margin on each side
+     - 218.97 x 208.44 um = 45,642 um2 (the specification's goal: at most 45,643)
    * - aspect
-     - 204 / 168 = 1.21, within 1.3
+     - 218.97 / 208.44 = 1.05, within 1.3
 
-A larger cell area makes the core wider, never taller, so the floorplan script
-checks the aspect and the utilization. Across the width, the west band takes about
-30 um, each bank pair 2 x 16.72 + 18 (channel) = 51.4 um, and the east band 18 um,
-which leaves 168 - 30 - 2 x 51.4 - 18 = 17 um for the gap between the pairs of a row
-(the clock trunk runs through the south one, the plan RAMs stand in the north one)
-and the halos. The synthesized cells take about 12,450 um2, so the built core is
-214 um wide and the gap is 55 um between the halos.
+The first estimate, made before the RTL, took 7,400 um2 of cells and gave a core
+168 um wide; the freeze synthesis has 1.7 times that area (see "Planned size"),
+which is why the core is 214.65 um wide. Across the width, the west band takes
+30 um, each bank pair 2 x 16.72 + 18 (channel) = 51.44 um, and the east band 18 um,
+which leaves 214.65 - 30 - 2 x 51.44 - 18 - 4 x 2 (halos) = 54.8 um for the gap
+between the pairs of a row (the clock trunk runs through the south one, the plan
+RAMs stand in the north one).
 
 * West band: the 16 beam inputs in pin order, beam 0 at the north, with the
   capture and ready flops within a few um of their pins.

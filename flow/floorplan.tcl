@@ -46,10 +46,10 @@ foreach flop [$block getInsts] {
 puts "Scan flops: $swapped"
 
 # Outline
-# The two SRAM rows, the central band and their halos set the height; the
-# width follows from the cell, tap and macro area at the starting
-# utilization. The tap count is only known once the macros cut the rows, so
-# a first pass measures it and the second builds the floorplan.
+# The outline is fixed at RTL freeze (settings.tcl). The two SRAM rows, the
+# central band and their halos set the height, which the script checks; the
+# width came from the freeze synthesis at the starting utilization. The
+# utilization that this netlist starts at is recorded, not used.
 set row_height 0.27
 set site_width 0.054
 set cell_area 0.0
@@ -67,8 +67,6 @@ foreach inst [$block getInsts] {
 set sram_master [$db findMaster fakeram_256x128]
 set sram_width [um [$sram_master getWidth]]
 set sram_height [um [$sram_master getHeight]]
-set core_height [expr {2 * $sram_height + $central_band + 2 * $macro_halo}]
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set pair_width [expr {2 * $sram_width + $pair_channel}]
 set plan_width [um [[$db findMaster fakeregfile_128x64] getWidth]]
 
@@ -154,39 +152,36 @@ proc put_pins_on_tracks {macro} {
     $macro setLocation [expr {$x - $dx}] [expr {$y - $dy}]
 }
 
+set rows_height [expr {2 * $sram_height + $central_band + 2 * $macro_halo}]
+set rows_height [expr {ceil($rows_height / $row_height - 1e-6) * $row_height}]
+if {abs($rows_height - $core_height) > 1e-6} {
+    error [format "the SRAM rows and the band need a core %.2f um high, not the frozen %.2f" $rows_height $core_height]
+}
+if {abs($die_width - $core_width - 2 * $core_margin) > 1e-6 || abs($die_height - $core_height - 2 * $core_margin) > 1e-6} {
+    error "the frozen die is not the frozen core with its margins"
+}
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+place_macros
+
+# Taps: the rows are cut a halo's width around every macro.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
 set tap_area 0.0
-foreach pass {sizing final} {
-    set core_width [expr {($cell_area + $tap_area + $macro_area) / ($core_utilization * $core_height)}]
-    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-    set die_width [expr {$core_width + 2 * $core_margin}]
-    set die_height [expr {$core_height + 2 * $core_margin}]
-    set core_left $core_margin
-    set core_bottom $core_margin
-    set core_right [expr {$core_margin + $core_width}]
-    set core_top [expr {$core_margin + $core_height}]
-    initialize_floorplan -site asap7sc7p5t \
-        -die_area [list 0 0 $die_width $die_height] \
-        -core_area [list $core_left $core_bottom $core_right $core_top]
-    source $platform/openRoad/make_tracks.tcl
-    place_macros
-
-    # Taps: the rows are cut a halo's width around every macro.
-    tapcell -distance 25 \
-        -tapcell_master TAPCELL_ASAP7_75t_R \
-        -endcap_master TAPCELL_ASAP7_75t_R \
-        -halo_width_x $macro_halo \
-        -halo_width_y $macro_halo
-
-    set tap_area 0.0
-    foreach tap [$block getInsts] {
-        set master [$tap getMaster]
-        if {[$master getName] ne "TAPCELL_ASAP7_75t_R"} {
-            continue
-        }
+foreach tap [$block getInsts] {
+    set master [$tap getMaster]
+    if {[$master getName] eq "TAPCELL_ASAP7_75t_R"} {
         set tap_area [expr {$tap_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-        if {$pass eq "sizing"} {
-            odb::dbInst_destroy $tap
-        }
     }
 }
 

@@ -1,9 +1,16 @@
 # Floorplan and scan settings, read by the stages and by scripts/check_floorplan.py
 
 # Outline
+# Fixed at RTL freeze (3e510a3) from the freeze synthesis at 56% starting
+# utilization; doc/plan.rst derives the numbers. A later change of synthesis
+# or Vt settings moves the utilization, never the die.
 set core_utilization 0.56
 set max_aspect 1.3
 set core_margin 2.16
+set core_width 214.65
+set core_height 204.12
+set die_width 218.97
+set die_height 208.44
 
 # Bands and channels, in um
 set macro_halo 2.0

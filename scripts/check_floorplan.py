@@ -63,6 +63,11 @@ def check_outline(block, flow, check):
     die, core = block.getDieArea(), block.getCoreArea()
     aspect = max(die.dx() / die.dy(), die.dy() / die.dx())
     check.expect(aspect <= MAX_ASPECT, f"outline: die aspect {aspect:.3f} is over {MAX_ASPECT}")
+    for name, box in (("die", die), ("core", core)):
+        size = (micron(block, box.dx()), micron(block, box.dy()))
+        frozen = (flow[f"{name}_width"], flow[f"{name}_height"])
+        check.expect(all(abs(a - b) < 1e-3 for a, b in zip(size, frozen)),
+                     f"outline: {name} is {size[0]:.2f} x {size[1]:.2f} um, not the frozen {frozen[0]:.2f} x {frozen[1]:.2f}")
     check.expect(flow["core_utilization"] == START_UTILIZATION,
                  f"outline: the flow sizes the core for {flow['core_utilization']}, not {START_UTILIZATION}")
     start = odb.dbDoubleProperty_find(block, "start_utilization")

@@ -107,3 +107,11 @@ min = 0.5
 [[goal]]
 figure = "bench_hop_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: the frozen RTL's synthesized, scan and tap
+# area with the macros at 56% starting utilization gives a core of
+# 214.65 x 204.12 um and a die of 218.97 x 208.44 um (45,642.1 um2).
+
+[[goal]]
+figure = "die_area_um2"
+max = 45643
