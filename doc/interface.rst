@@ -682,8 +682,9 @@ the pin low be d1, and the first one that samples it high again be r1.
        copies keep their contents.
      - ``beam_ready`` is 0 at every edge from d1 + 3 to r1 + 2, so no sample is
        taken while the logic behind it is in reset. ``hop_valid``,
-       ``hop_iq`` and ``hop_slot_start`` are 0 from edge d1 + 3 until the first
-       dwell after the reset. Samples taken at d1 + 2 or earlier may be lost.
+       ``hop_iq`` and ``hop_slot_start`` are 0 from edge d1 + 4 (their flops are
+       cleared at d1 + 3) until the first dwell after the reset. Samples taken at
+       d1 + 2 or earlier may be lost.
      - The ring keeps its last status until the core sends again, then sees the
        reset values: active copy 0, counts 0. An arm still pending is kept by
        the ring and completes at the first frame end after the reset; otherwise
@@ -692,8 +693,8 @@ the pin low be d1, and the first one that samples it high again be r1.
        resynchronizes.
    * - tod
      - The tod receiver forgets its last slot and any event in flight.
-     - Changes of ``tod_slot`` captured up to edge r1 give no event; every change
-       captured from r1 + 1 on gives one.
+     - Changes of ``tod_slot`` captured from edge d1 + 1 to r1 give no event; every
+       change captured from r1 + 1 on gives one.
      - No boundaries come during the reset, so a dwell in play runs to its end
        and then the ports are idle. The first event after the reset is usually a
        mismatch and is counted. One event in flight at the reset can be lost.
@@ -701,8 +702,9 @@ the pin low be d1, and the first one that samples it high again be r1.
      - ``CONTROL``, ``OFFSET``, ``ARM`` and ``REFUSED_WRITES`` return to 0, status
        valid is 0, and the shadow copy is locked until a status transfer arrives.
      - Flits presented at edges d1 + 1 to r1 + 1 are dropped without a response,
-       including those for other nodes; ``ring_out_valid`` is 0 from edge d1 + 2
-       to r1 + 2. Flits from edge r1 + 2 on are handled.
+       including those for other nodes; ``ring_out_valid`` is 0 from edge d1 + 3
+       to r1 + 3 (its flop is loaded with 0 from d1 + 2 to r1 + 2). Flits from
+       edge r1 + 2 on are handled.
      - The core keeps its last configuration during the reset and then receives
        the reset values within 160 ns, so software must write the configuration
        again. An arm that had not been taken is cancelled. The plan copies keep

@@ -8,6 +8,7 @@ module bha_beam_in (
   input  logic         clock,
   input  logic         free_clock,
   input  logic         reset,
+  input  logic         reset_early,
   input  logic         beam_valid,
   input  logic [31:0]  beam_iq,
   input  logic         beam_slot_start,
@@ -102,12 +103,21 @@ module bha_beam_in (
   assign room = ~write_pending | ({1'b0, lane_count} + {3'd0, sample_taken | beam_ready} <= 4'd3);
   assign ready_next = wake & room & ~(beam_ready & beam_valid);
 
+  // Ready falls on the edge where the region's reset stage rises, one cycle
+  // ahead of the rest of the input, so no sample is taken while the input is
+  // in reset.
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset | reset_early) begin
       beam_ready <= 1'b0;
-      sample_taken <= 1'b0;
     end else begin
       beam_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      sample_taken <= 1'b0;
+    end else begin
       sample_taken <= beam_valid & beam_ready;
     end
   end

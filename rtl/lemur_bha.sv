@@ -320,6 +320,7 @@ module lemur_bha #(
       .clock           (pair_clock[b / 4]),
       .free_clock      (core_clk),
       .reset           (pair_reset[b / 4]),
+      .reset_early     (core_reset),
       .beam_valid      (beam_valid[b]),
       .beam_iq         (beam_iq[32*b +: 32]),
       .beam_slot_start (beam_slot_start[b]),

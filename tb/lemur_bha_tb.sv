@@ -144,8 +144,8 @@ module lemur_bha_tb;
   tod_event_t tod_formed[$];
   boundary_t  boundary_due[$];
 
-  // A change captured at T0 gives an event when the receiver is out of reset at
-  // T0, that is when T0 is r1 + 1 or later.
+  // A change captured at T0 gives no event when T0 is from d1 + 1 to r1, that is
+  // when the edge before T0 sampled the reset pin low.
   bit tod_high_before = 1'b0;
 
   always @(posedge tod_clk) begin
@@ -157,7 +157,7 @@ module lemur_bha_tb;
       tod_in_reset = 1'b0;
     end
     for (int i = 0; i < tod_pending.size(); i++)
-      if (tod_pending[i].t1_edge == tod_cycle + 1 && !(tod_rst_n && tod_high_before))
+      if (tod_pending[i].t1_edge == tod_cycle + 1 && !tod_high_before)
         tod_pending[i].t1_edge = -1;
     tod_high_before = tod_rst_n;
     while (tod_pending.size() > 0 && tod_pending[0].t1_edge <= tod_cycle) begin
@@ -253,6 +253,7 @@ module lemur_bha_tb;
   bit     ring_in_reset = 1'b0;
   realtime ring_r1_time = 0;
   realtime core_r1_time = 0;
+  bit     hop_quiet = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Beam sources
@@ -448,7 +449,7 @@ module lemur_bha_tb;
       ready_now = beam_ready[b];
 
       // no transfer while the logic behind the beam is in reset
-      if (transfer && n >= core_d1 + 4 && n <= core_r1 + 2)
+      if (transfer && n >= core_d1 + 3 && (core_in_reset || n <= core_r1 + 2))
         fail($sformatf("beam %0d took a sample at edge %0d during core reset", b, n));
 
       if (transfer) begin
@@ -1416,6 +1417,12 @@ module lemur_bha_tb;
       end
     end
 
+    // the first boundary after a core reset is idle, so the hop outputs stay quiet
+    if (!mismatch)
+      for (int p = 0; p < PORTS; p++)
+        if (port_state[p] != PORT_IDLE)
+          hop_quiet = 1'b0;
+
     // the following fetch, at H + 1
     seq_fetch_slot = (seq_count >= frame_length - 1) ? 0 : seq_count + 1;
     seq_fetch_swap = 1'b0;
@@ -1444,6 +1451,7 @@ module lemur_bha_tb;
       sequencer_reset(core_d1);
       for (int p = 0; p < PORTS; p++)
         port_state[p] = PORT_IDLE;
+      hop_quiet = 1'b1;
     end
     for (int p = 0; p < PORTS; p++)
       port_step(p);
@@ -1461,20 +1469,27 @@ module lemur_bha_tb;
     reset_checks();
   end
 
-  // Control outputs after the core reset has acted
+  // Ports at the edges of a core reset
+  //
+  // A value at edge e is the one that e captures, which the falling edge before it
+  // shows, so the checks at the falling edge after edge n are of edge n + 1. The
+  // hop outputs stay 0 until the first dwell after the reset.
+
   function automatic void reset_checks();
-    longint n;
-    n = cycle;
-    if (n >= core_d1 + 3 && (core_in_reset || n <= core_r1 + 1)) begin
-      if (beam_ready != 0)
-        fail($sformatf("beam_ready %04h during core reset", beam_ready));
-      if (hop_valid != 0 || hop_slot_start != 0 || hop_iq != 0)
-        fail("hop outputs not 0 during core reset");
-    end
-    if (n > core_d1 + 3 && !core_in_reset) begin
+    longint e;
+    e = cycle + 1;
+    if (e >= core_d1 + 3 && (core_in_reset || e <= core_r1 + 2) && beam_ready != 0)
+      fail($sformatf("beam_ready %04h at edge d1 + %0d of the core reset", beam_ready, e - core_d1));
+    if (hop_quiet && e >= core_d1 + 4 && (hop_valid != 0 || hop_slot_start != 0 || hop_iq != 0))
+      fail($sformatf("hop outputs not 0 at edge d1 + %0d, before the first dwell after the core reset", e - core_d1));
+    if (e > core_d1 + 4 && !core_in_reset) begin
       if ($isunknown(beam_ready) || $isunknown(hop_valid) || $isunknown(hop_slot_start))
         fail("unknown control output after reset");
     end
+    if (core_d1 > 100 && (e >= core_d1 + 2 && e <= core_d1 + 4 || !core_in_reset && e >= core_r1 + 2 && e <= core_r1 + 4))
+      $display("core reset edge %s + %0d: beam_ready %04h transfers %04h hop_valid %04b hop_slot_start %04b hop_iq nonzero %0d",
+               core_in_reset ? "d1" : "r1", core_in_reset ? e - core_d1 : e - core_r1, beam_ready,
+               beam_valid & beam_ready, hop_valid, hop_slot_start, hop_iq != 0);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1648,8 +1663,13 @@ module lemur_bha_tb;
     end else if (ring_out_valid && j > 3 && !(ring_in_reset && j >= ring_d1 + 2)) begin
       fail($sformatf("ring: unexpected flit out (kind %0d addr %03h)", ring_out_kind, ring_out_addr));
     end
-    if (j >= ring_d1 + 2 && j <= ring_r1 + 1 && ring_out_valid)
-      fail("ring: ring_out_valid during ring reset");
+    // ring_out_valid as edge j + 1 captures it: its flop is cleared from d1 + 2 to r1 + 2
+    if (j + 1 >= ring_d1 + 3 && (ring_in_reset || j + 1 <= ring_r1 + 3) && ring_out_valid)
+      fail($sformatf("ring: ring_out_valid at edge d1 + %0d of the ring reset", j + 1 - ring_d1));
+    if (ring_d1 > 100 && (j + 1 >= ring_d1 + 1 && j + 1 <= ring_d1 + 3 || !ring_in_reset && j + 1 >= ring_r1 + 2 &&
+                          j + 1 <= ring_r1 + 4))
+      $display("ring reset edge %s + %0d: ring_out_valid %0d", ring_in_reset ? "d1" : "r1",
+               ring_in_reset ? j + 1 - ring_d1 : j + 1 - ring_r1, ring_out_valid);
 
     // next flit
     if (ring_queue.size() > 0) begin

@@ -344,11 +344,12 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // Plan for the reset runs: pair 3 (beams 12 to 15) idle, port 3 idle in slots 0 and 1
+  // Plan for the reset runs: pair 3 (beams 12 to 15) idle, port 3 idle in slots 0 and 1.
+  // The dwells of slot 0 still play data when the core reset comes.
 
   function automatic void plan_reset();
     test_plan.delete();
-    test_plan.push_back(plan_entry(4'b0111, four_beams(0, 4, 8, 0), 100, 10));
+    test_plan.push_back(plan_entry(4'b0111, four_beams(0, 4, 8, 0), 144, 10));
     test_plan.push_back(plan_entry(4'b0111, four_beams(1, 5, 9, 0), 64, 0));
     test_plan.push_back(plan_entry(4'b1111, four_beams(2, 6, 10, 13), 120, 4));
     test_plan.push_back(plan_entry(4'b1111, four_beams(3, 7, 11, 8), 77, 3));
@@ -403,10 +404,18 @@
       fail("bench: core reset release edge");
     // every beam offers from edge r1 or before; the first transfer after the reset
     // comes within 3 edges of r1 + 3, the first edge that can see beam_ready
-    for (int b = 0; b < BEAMS; b++)
-      if (b != 8 && (first_after_reset[b] < core_r1 + 3 || first_after_reset[b] > core_r1 + 6))
-        fail($sformatf("reset_core: beam %0d, offering since edge r1 or before, first taken at r1 + %0d",
-                       b, first_after_reset[b] - core_r1));
+    begin
+      longint first;
+      first = NEVER;
+      for (int b = 0; b < BEAMS; b++) begin
+        if (b != 8 && (first_after_reset[b] < core_r1 + 3 || first_after_reset[b] > core_r1 + 6))
+          fail($sformatf("reset_core: beam %0d, offering since edge r1 or before, first taken at r1 + %0d",
+                         b, first_after_reset[b] - core_r1));
+        if (b != 8 && first_after_reset[b] >= 0 && first_after_reset[b] < first)
+          first = first_after_reset[b];
+      end
+      $display("reset_core: first transfer after the reset at edge r1 + %0d", first - core_r1);
+    end
     // the port idle through the reset plays pair 3 in slot 2 of the next frames
     wait_slot(k + 12, 100);
     check_status("reset_core");
@@ -431,8 +440,8 @@
       beam_streams[b] = 1'b0;
     bring_up(4, 0, 3, offsets_default, 1'b1);
 
-    // tod reset over the change of slot k: no event comes from that change, and the
-    // change captured at r1 + 1 gives one, a mismatch
+    // tod reset over the change of slot k: no event comes from that change or from
+    // one captured at r1, and the change captured at r1 + 1 gives one, a mismatch
     k = slot_index + 2;
     while (tod_cycle < slot_change_negedge(k) - 8)
       @(negedge tod_clk);
@@ -442,6 +451,7 @@
     tod_change(k % 4, (k % 4) == 0);
     repeat (12) @(negedge tod_clk);
     tod_rst_n = 1'b1;
+    tod_change((k + 2) % 4, ((k + 2) % 4) == 0);
     @(negedge tod_clk);
     if (tod_r1 != tod_cycle)
       fail("bench: tod reset release edge");
@@ -461,6 +471,13 @@
     reg_write(12'h002, 32'h1, 0);
     wait_slot(k, 120);
     seq_uncertain = 1'b1;
+
+    // flits captured at d1, whose response leaves at d1 + 1, and at d1 + 1, which is dropped
+    while (ring_queue.size() > 0 || ring_expect.size() > 0)
+      @(negedge ring_clk);
+    @(posedge ring_clk);
+    ids.push_back(ring_post(2'd1, 4'd0, 12'h000, 32'h0));
+    ids.push_back(ring_post(2'd1, 4'd0, 12'h000, 32'h0));
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     repeat (2) @(negedge ring_clk);
@@ -484,19 +501,21 @@
       ring_wait(ids[i], data);
       responses.push_back(data);
     end
-    for (int i = 0; i < 5; i++)
+    if (responses[0] != 32'h4c42_0001)
+      fail($sformatf("reset_tod_ring: ID read captured at d1 gave %08h", responses[0]));
+    for (int i = 1; i < 7; i++)
       if (responses[i] != 32'hdead_0000)
-        fail($sformatf("reset_tod_ring: flit %0d, captured before r1 + 2, was answered", i));
-    if (responses[5] != 32'h4c42_0001)
-      fail($sformatf("reset_tod_ring: ID read captured at r1 + 2 gave %08h", responses[5]));
-    if (!responses[6][2] && responses[6] != 32'h2)
-      fail($sformatf("reset_tod_ring: STATUS reads %08h before the first status transfer", responses[6]));
-    if (!responses[8][2] && !responses[7][0])
+        fail($sformatf("reset_tod_ring: flit %0d, captured from d1 + 1 to r1 + 1, was answered", i));
+    if (responses[7] != 32'h4c42_0001)
+      fail($sformatf("reset_tod_ring: ID read captured at r1 + 2 gave %08h", responses[7]));
+    if (!responses[8][2] && responses[8] != 32'h2)
+      fail($sformatf("reset_tod_ring: STATUS reads %08h before the first status transfer", responses[8]));
+    if (!responses[10][2] && !responses[9][0])
       fail("reset_tod_ring: plan write done before any status transfer arrived");
-    if (responses[7][0] && refused_model < 16'hffff)
+    if (responses[9][0] && refused_model < 16'hffff)
       refused_model++;
-    if (responses[9] != 32'h0)
-      fail($sformatf("reset_tod_ring: CONTROL reads %08h after the ring reset", responses[9]));
+    if (responses[11] != 32'h0)
+      fail($sformatf("reset_tod_ring: CONTROL reads %08h after the ring reset", responses[11]));
 
     // refused until status valid, then done
     wait_status_valid();
