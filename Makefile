@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn place cts grt route clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
+.PHONY: all synth floorplan pdn gpl place cts grt route clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -47,11 +47,14 @@ $(STAMPS)/floorplan.stamp: $(STAMPS)/synth.stamp FORCE
 $(STAMPS)/pdn.stamp: $(STAMPS)/floorplan.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/pdn.tcl
 
-$(STAMPS)/place.stamp: $(STAMPS)/pdn.stamp FORCE
-	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/place.tcl flow/scan_chains.tcl flow/report_paths.tcl
+$(STAMPS)/gpl.stamp: $(STAMPS)/pdn.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/global_place.tcl flow/scan_chains.tcl
+
+$(STAMPS)/place.stamp: $(STAMPS)/gpl.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/place.tcl flow/report_paths.tcl
 
 $(STAMPS)/cts.stamp: $(STAMPS)/place.stamp FORCE
-	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/cts.tcl flow/report_paths.tcl
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/cts.tcl flow/scan_regions.tcl flow/report_paths.tcl
 
 $(STAMPS)/grt.stamp: $(STAMPS)/cts.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/route.tcl flow/report_paths.tcl
@@ -75,8 +78,12 @@ pdn: $(BUILD)/3_pdn.odb
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.stamp $(BUILD)/2_floorplan.odb
 	$(RUN_STAGE) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
 
+gpl: $(BUILD)/4_gpl.odb
+$(BUILD)/4_gpl.odb: $(STAMPS)/gpl.stamp $(BUILD)/3_pdn.odb
+	$(RUN_STAGE) flow/global_place.tcl 2>&1 | tee $(LOGS)/4_gpl.log
+
 place: $(BUILD)/4_place.odb
-$(BUILD)/4_place.odb: $(STAMPS)/place.stamp $(BUILD)/3_pdn.odb
+$(BUILD)/4_place.odb: $(STAMPS)/place.stamp $(BUILD)/4_gpl.odb
 	$(RUN_STAGE) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 
 # Clock tree, global route, detailed route
@@ -92,14 +99,15 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(STAMPS)/route.stamp $(BUILD)/5_grt.odb
 	$(RUN_STAGE) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/4_place.odb
+# Floorplan and scan targets, on the placed design or another of the flow
+FLOORPLAN_DATABASE ?= $(BUILD)/4_place.odb
+check-floorplan: $(FLOORPLAN_DATABASE)
 	$(PYTHON) scripts/check_floorplan.py $<
 
 # The check must fail on a copy of the placed design with floorplan faults,
 # and name each fault that tests/cases/bad_floorplan/expected.txt lists
-check-floorplan-bad: $(BUILD)/4_place.odb
-	$(STAGE_ENV) $(OPENROAD) -no_init -exit tests/cases/bad_floorplan/break.tcl > $(LOGS)/bad_floorplan.log 2>&1
+check-floorplan-bad: $(FLOORPLAN_DATABASE)
+	DATABASE=$< $(STAGE_ENV) $(OPENROAD) -no_init -exit tests/cases/bad_floorplan/break.tcl > $(LOGS)/bad_floorplan.log 2>&1
 	! $(PYTHON) scripts/check_floorplan.py $(BUILD)/bad_floorplan.odb > $(LOGS)/bad_floorplan_check.log
 	while read -r fault; do \
 		grep -F -q -- "$$fault" $(LOGS)/bad_floorplan_check.log || { echo "not reported: $$fault"; exit 1; }; \
@@ -165,9 +173,10 @@ ci:
 	$(PYTHON) -m pytest -q model
 	signoff run signoff/lemur_bha.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	$(MAKE) check-four-state check-four-state-bad
-	$(MAKE) place
-	$(MAKE) check-floorplan check-floorplan-bad check-gated-share check-vt-share check-own-bad
-	signoff run signoff/lemur_bha.toml --early $(BUILD)/4_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
+	$(MAKE) gpl
+	$(MAKE) check-floorplan check-floorplan-bad check-gated-share check-vt-share check-own-bad \
+		FLOORPLAN_DATABASE=$(BUILD)/4_gpl.odb CHECK_DATABASE=$(BUILD)/4_gpl.odb
+	signoff run signoff/lemur_bha.toml --early $(BUILD)/4_gpl.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early
 
 clean:
 	rm -rf $(BUILD)

@@ -3,20 +3,7 @@
 set stage_database $::env(BUILD_DIR)/5_route.odb
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 
-# Plan RAM pins back on their nets (left open by routing)
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    set property [odb::dbStringProperty_find $inst unrouted_pins]
-    if {$property eq "NULL"} {
-        continue
-    }
-    set pairs [$property getValue]
-    foreach {pin net} $pairs {
-        [$inst findITerm $pin] connect [$block findNet $net]
-    }
-    puts "[$inst getName]: [expr {[llength $pairs] / 2}] pins joined to their nets, unrouted"
-    odb::dbProperty_destroy $property
-}
 
 # A net may not share its name with an instance in the written netlist.
 foreach net [$block getNets] {

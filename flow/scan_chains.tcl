@@ -109,6 +109,36 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 puts "Scan chain $tod_chain: [stitch $tod_chain [serpentine [dict get $domain_flops tod_clk] 8]] tod_clk flops"
 puts "Scan chain $ring_chain: [stitch $ring_chain [serpentine [dict get $domain_flops ring_clk] 8]] ring_clk flops"
 
+# Scan output tie-offs
+# Synthesis tied every scan output low through a buffer of its own. The chain
+# ends drive the ports now, but the buffers still drive nets named after the
+# ports, which a written netlist would short to them. Buffers whose net has no
+# load go, and then any tie cell left without a load.
+foreach net [$block getNets] {
+    if {![string match scan_out* [$net getName]] || [llength [$net getBTerms]]} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        set input [[$driver findITerm A] getNet]
+        puts "Removing [$driver getName], which drove the unused net [$net getName]"
+        odb::dbInst_destroy $driver
+        if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
+            set tie [[lindex [$input getITerms] 0] getInst]
+            if {[string match TIE* [[$tie getMaster] getName]]} {
+                puts "Removing [$tie getName], which drove nothing else"
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $input
+            }
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
 # Drivers that only tied the scan outputs low are gone now.
 foreach inst [$block getInsts] {
     if {[string match TIE* [[$inst getMaster] getName]]} {

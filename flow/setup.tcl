@@ -6,7 +6,7 @@ set project $::env(PROJECT_ROOT)
 set build $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set thresholds {RVT LVT}
+set thresholds {RVT LVT SLVT}
 source $platform/liberty_suppressions.tcl
 
 # Slow and fast corners

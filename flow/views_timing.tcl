@@ -10,7 +10,7 @@ source $platform/liberty_suppressions.tcl
 # One corner a session
 # With several corners loaded, the fast view takes the slow corner's clock
 # to output. The macros have only a typical view, which serves every corner.
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz

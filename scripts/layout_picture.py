@@ -7,7 +7,7 @@ import pya
 # Cell sizes from the LEFs, in um
 lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 sizes = {}
-for name in ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+for name in ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
              "fakeram_256x128.lef", "fakeregfile_128x64.lef"):
     text = open(os.path.join(lef, name)).read()
     for master, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):

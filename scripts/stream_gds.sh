@@ -20,6 +20,7 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
         "$platform/lef/asap7_tech_1x_201209.lef" \
         "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
         "$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
+        "$platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
         "$platform/lef/fakeram_256x128.lef" \
         "$platform/lef/fakeregfile_128x64.lef"
 
@@ -29,7 +30,7 @@ status=0
 GDS_ALLOW_EMPTY='fake.*' klayout -zz \
     -rd design_name=lemur_bha \
     -rd in_def="$definition" \
-    -rd in_files="$platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds" \
+    -rd in_files="$platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
     -rd seal_file= \
     -rd out_file="$stream" \
     -rd tech_file="$layout_tech" \

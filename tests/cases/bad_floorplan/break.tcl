@@ -1,6 +1,6 @@
-# A copy of the placed database with five floorplan faults, which the floorplan check must report
+# A copy of a placed database with five floorplan faults, which the floorplan check must report
 
-read_db $::env(BUILD_DIR)/4_place.odb
+read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
 # Bank 1 turned so that its pins leave the channel
