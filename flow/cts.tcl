@@ -38,36 +38,6 @@ proc new_clock_net {name} {
     return $net
 }
 
-# Scan output tie-offs
-# Synthesis tied every scan output low through a buffer of its own. The chain
-# ends now drive the ports, but the buffers still drive nets named after the
-# ports, which a written netlist would short to them. Buffers whose net has no
-# load go, and then any tie cell left without a load.
-foreach net [$block getNets] {
-    if {![string match scan_out* [$net getName]] || [llength [$net getBTerms]]} {
-        continue
-    }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-    if {[llength $loads]} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        set input [[$driver findITerm A] getNet]
-        puts "Removing [$driver getName], which drove the unused net [$net getName]"
-        odb::dbInst_destroy $driver
-        if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
-            set tie [[lindex [$input getITerms] 0] getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} {
-                puts "Removing [$tie getName], which drove nothing else"
-                odb::dbInst_destroy $tie
-                odb::dbNet_destroy $input
-            }
-        }
-    }
-    odb::dbNet_destroy $net
-}
-
 # Trunk geometry
 # The core_clk pin sits on the south edge between the two middle bank pairs.
 # The trunk rises from it to a hub in the middle of the central band, which
@@ -86,21 +56,24 @@ set trunk_x [$pin_box xMin]
 
 # Regional gates
 # Synthesis maps the wrapper to the smallest gate, which drives each region's
-# tree root slowly; a stronger LVT gate takes its place. The gates are fixed
+# tree root slowly; a stronger SLVT gate takes its place. The gates are fixed
 # at their taps again, because the legalizer otherwise moved the larger gate
 # up to 50 um away from its branch buffer (run R1).
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        $inst swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+        $inst swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
         $inst setPlacementStatus FIRM
         lappend gates $inst
     }
 }
 
-# Trunk buffers, LVT
-set trunk_master BUFx16f_ASAP7_75t_L
-set branch_master BUFx12f_ASAP7_75t_L
+# Trunk buffers
+# Every clock cell is SLVT. With LVT the pair trees reached 456 ps at SS after
+# the tree stage against the 350 ps limit (run P4); the few hundred clock
+# cells are far inside the 35% SLVT share.
+set trunk_master BUFx16f_ASAP7_75t_SL
+set branch_master BUFx12f_ASAP7_75t_SL
 set spine [new_clock_net clock_spine]
 set hub_net [new_clock_net clock_hub]
 new_buffer clock_trunk_root $trunk_master $trunk_x [expr {[[$block getCoreArea] yMin] + [dbu 0.3]}] $core_clk $spine
@@ -171,17 +144,91 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Trees below the gates, the tap and the two slow clocks
-set tree_nets [list clock_tap tod_clk ring_clk]
-foreach gate $gates {
-    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+# Regional trees in two parts
+# A region's registers often lie in two groups far apart: a pair's bank read
+# registers sit by the output ports and its beam inputs in the west band. One
+# H-tree then reaches the far group through a branch point near the other and
+# back (P4: 150 um of detour, the latest sinks at 357 ps at SS). Each group
+# gets a tree of its own below a buffer at the gate output. The groups come
+# from a two-means split of the register locations.
+proc split_groups {sinks} {
+    set xs [lsort -integer -index 1 $sinks]
+    set centres [list [lrange [lindex $xs 0] 1 2] [lrange [lindex $xs end] 1 2]]
+    for {set round 0} {$round < 20} {incr round} {
+        set groups {{} {}}
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            set distances {}
+            foreach centre $centres {
+                lassign $centre cx cy
+                lappend distances [expr {abs($x - $cx) + abs($y - $cy)}]
+            }
+            set group [expr {[lindex $distances 1] < [lindex $distances 0]}]
+            lset groups $group [concat [lindex $groups $group] [list $sink]]
+        }
+        set centres {}
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                incr sum_x [lindex $sink 1]
+                incr sum_y [lindex $sink 2]
+            }
+            set count [expr {max(1, [llength $group])}]
+            lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+    return [list $groups $centres]
 }
+
+proc split_tree {net driver label} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    lassign [split_groups $sinks] groups centres
+    lassign $centres first second
+    set apart [expr {(abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])) / 1000.0}]
+    set sizes [lmap group $groups {llength $group}]
+    puts [format "%s: groups of %d and %d registers, %.0f um apart" [$net getName] {*}$sizes $apart]
+    if {$apart < 50 || [tcl::mathfunc::min {*}$sizes] < 30} {
+        return [list [$net getName]]
+    }
+    set x [expr {[[$driver getBBox] xMax] + [dbu 0.216]}]
+    set y [[$driver getBBox] yMin]
+    set width [[[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] getWidth]
+    set parts {}
+    foreach group $groups part {0 1} {
+        set part_net [new_clock_net ${label}_part$part]
+        new_buffer ${label}_part$part BUFx16f_ASAP7_75t_SL [expr {$x + $part * ($width + [dbu 0.216])}] $y $net $part_net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        lappend parts [$part_net getName]
+    }
+    return $parts
+}
+
+set core_tree_nets [split_tree $tap_net [$block findInst clock_tap_core] clock_tap]
+foreach gate $gates {
+    regexp {^(pair|port)_region\\?\[(\d+)} [$gate getName] -> kind index
+    set core_tree_nets [concat $core_tree_nets [split_tree [[$gate findITerm GCLK] getNet] $gate clock_${kind}_$index]]
+}
+
+# Trees below the parts and the two slow clocks
+# Clusters of 40 registers within 60 um gave the earliest latest register in
+# trials on P4's placement (318 ps at SS, against 341 ps at 30 and 40 um).
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [join $tree_nets " "] \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+clock_tree_synthesis -clk_nets [join [concat $core_tree_nets tod_clk ring_clk] " "] \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
     -sink_clustering_enable \
-    -sink_clustering_size 30 \
+    -sink_clustering_size 40 \
     -sink_clustering_max_diameter 60 \
     -balance_levels \
     -apply_ndr none
@@ -239,16 +286,103 @@ foreach entry $macro_clock_pins {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
 }
 
-# Propagated clocks
-# The port budgets follow the tree, so the constraints are read again now.
+# Clock slew
+# Leaves of 40 registers spread over 60 um carry so much wire that their clock
+# slew reaches 110 ps at TT against the 60 ps limit (P4 trials). A leaf with a
+# register over the limit is split in two by location, and the far group gets
+# a copy of the leaf buffer, fed from the same net, so no stage is added. Slew
+# at SS is held to 55 ps, which covers TT.
 set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
 estimate_parasitics -placement
+set slew_limit 55.0
+set clones 0
+for {set round 0} {$round < 3} {incr round} {
+    set slow_leaves {}
+    set pending {}
+    foreach root [concat $core_tree_nets tod_clk ring_clk] {
+        lappend pending [$block findNet $root]
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set slow 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } elseif {[get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max] > $slew_limit} {
+                set slow 1
+            }
+        }
+        set driver [$net getFirstDriverInst]
+        if {$slow && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+            lappend slow_leaves $net
+        }
+    }
+    if {![llength $slow_leaves]} {
+        break
+    }
+    foreach net $slow_leaves {
+        set driver [$net getFirstDriverInst]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        lassign [split_groups $sinks] groups centres
+        if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+            continue
+        }
+        set clone_net [new_clock_net clock_leaf_$clones]
+        set clone [odb::dbInst_create $block [$driver getMaster] clock_leaf_$clones]
+        [$clone findITerm A] connect [[$driver findITerm A] getNet]
+        [$clone findITerm Y] connect $clone_net
+        lassign [lindex $centres 1] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        lassign [lindex $centres 0] x y
+        $driver setLocation $x $y
+        foreach sink [lindex $groups 1] {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        incr clones
+    }
+    estimate_parasitics -placement
+    puts "Clock slew: round $round, [llength $slow_leaves] leaves over $slew_limit ps at SS split"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Scan chains inside the regional trees
+# Chains stitched by location hopped between regional trees 1,524 times in
+# P4, and each hop took the skew between two trees into its hold check.
+source $project/flow/scan_regions.tcl
+
+estimate_parasitics -placement
 
 # Balance of the core_clk trees
-# Each tree below a gate or the tap is built on its own, so the small port
-# trees arrive early. Delay buffers go in at the roots of the early trees until
-# each tree's mean leaf arrival is within 10 ps of the latest.
+# Skew is closed by delaying early subtrees, never the latest, so that the
+# insertion stays that of the latest register. From each part buffer down, a
+# subtree whose earliest register is more than the window ahead of the
+# block's latest gets SLVT delay buffers at its input, as long as its own
+# latest register stays behind the block's; otherwise its branches are
+# treated alike. The window leaves room for the skew that routing adds
+# (15 ps in R1) within the 80 ps limit.
+set balance_window 50.0
 proc late_arrival {pin} {
     sta::redirect_string_begin
     report_arrival -scene slow $pin
@@ -259,65 +393,125 @@ proc late_arrival {pin} {
     return $value
 }
 
-proc tree_leaves {root} {
-    set leaves {}
-    set pending [list $root]
+proc pin_of {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [string match SDF* [$master getName]] || [string match DFF* [$master getName]]}]
+}
+
+proc driver_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [late_arrival [pin_of $iterm]]
+        }
+    }
+    error "clock net [$net getName] has no driver"
+}
+
+# Earliest and latest register below a net. A net's registers are kept as
+# offsets from its driver's output, which a delay buffer further up leaves
+# unchanged.
+proc subtree_range {net} {
+    global leaf_offset
+    set early 1e9
+    set late -1e9
+    set pending [list $net]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        set sinks 0
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-                continue
+        set name [$net getName]
+        if {![info exists leaf_offset($name)]} {
+            set arrivals {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+                    lappend arrivals [late_arrival [pin_of $iterm]]
+                }
             }
+            set leaf_offset($name) {}
+            if {[llength $arrivals]} {
+                set base [driver_arrival $net]
+                set leaf_offset($name) [list [expr {[tcl::mathfunc::min {*}$arrivals] - $base}] [expr {[tcl::mathfunc::max {*}$arrivals] - $base}]]
+            }
+        }
+        if {[llength $leaf_offset($name)]} {
+            set base [driver_arrival $net]
+            set early [expr {min($early, $base + [lindex $leaf_offset($name) 0])}]
+            set late [expr {max($late, $base + [lindex $leaf_offset($name) 1])}]
+        }
+        foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output
                 }
-            } else {
-                incr sinks
             }
         }
-        if {$sinks && $driver ne ""} {
-            lappend leaves [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    }
+    return [list $early $late]
+}
+
+proc pad_subtree {buffer} {
+    global latest balance_window pad_count
+    set net [[$buffer findITerm Y] getNet]
+    lassign [subtree_range $net] early late
+    if {$early > $late} {
+        return
+    }
+    set step 25.0
+    lassign [$buffer getLocation] x y
+    while {$early < $latest - $balance_window && $late + 1.2 * $step <= $latest} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$buffer getName]/A] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
+        incr pad_count
+        lassign [subtree_range $net] new_early late
+        set step [expr {max(1.0, $new_early - $early)}]
+        set early $new_early
+    }
+    if {$early < $latest - $balance_window} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                pad_subtree $inst
+            }
         }
     }
-    return $leaves
 }
 
-proc tree_mean {root} {
-    set total 0.0
-    set leaves [tree_leaves [[ord::get_db_block] findNet $root]]
-    foreach pin $leaves {
-        set total [expr {$total + [late_arrival $pin]}]
-    }
-    return [expr {$total / [llength $leaves]}]
+set latest -1e9
+set earliest 1e9
+foreach root $core_tree_nets {
+    lassign [subtree_range [$block findNet $root]] early late
+    set latest [expr {max($latest, $late)}]
+    set earliest [expr {min($earliest, $early)}]
 }
-
-set core_roots [lsearch -all -inline -not [lrange $tree_nets 0 end] {*_clk}]
-set latest 0.0
-foreach root $core_roots {
-    set mean($root) [tree_mean $root]
-    set latest [expr {max($latest, $mean($root))}]
-}
-set delay_count 0
-foreach root $core_roots {
+puts [format "Before balance: registers from %.1f to %.1f ps at SS" $earliest $latest]
+set pad_count 0
+foreach root $core_tree_nets {
     set driver [[$block findNet $root] getFirstDriverInst]
-    lassign [$driver getLocation] x y
-    while {$mean($root) < $latest - 10.0} {
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $root] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name clock_delay_$delay_count
-        incr delay_count
-        set mean($root) [tree_mean $root]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+        pad_subtree $driver
+    } else {
+        foreach iterm [[$block findNet $root] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                pad_subtree $inst
+            }
+        }
     }
-    puts [format "Tree %s: mean leaf arrival %.1f ps" $root $mean($root)]
 }
-puts "Balance: $delay_count delay buffers, latest tree at [format %.1f $latest] ps"
+set latest -1e9
+set earliest 1e9
+foreach root $core_tree_nets {
+    lassign [subtree_range [$block findNet $root]] early late
+    set latest [expr {max($latest, $late)}]
+    set earliest [expr {min($earliest, $early)}]
+}
+puts [format "Balance: %d delay buffers, registers from %.1f to %.1f ps at SS" $pad_count $earliest $latest]
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency
