@@ -355,17 +355,62 @@ In the flow the trunk is four levels of buffers: a ``BUFx16f`` beside the pin, a
 second at the hub in the middle of the central band, and ``BUFx12f`` branch
 buffers for the west pair gates, the east pair gates, the port gates and the
 ungated tap. The regional gates are ``ICGx5`` in the layout, because the smallest
-gate took 75 to 90 ps to drive its tree. The tool builds each tree on its own,
-so the small port trees come out early, and delay buffers at their roots bring
-every tree's mean leaf arrival to within 10 ps of the latest. The SRAM and plan
-RAM clock pins are hung on the nearest register leaf once the trees exist, so a
-macro is not clocked ahead of the registers around it.
+gate took 75 to 90 ps to drive its tree. The SRAM and plan RAM clock pins are hung
+on the nearest register leaf once the trees exist, so a macro is not clocked ahead
+of the registers around it. The trunk nets are routed on M4 to M7 at the default
+width with double spacing (review finding R21).
 
-The trunk, the gates and all clock buffers are LVT, and the flops stay RVT. The
-trunk runs on M5 to M7 with double width and spacing. With RVT clock cells the
-farthest sink, a pair-1 beam input about 290 um of clock wire from the pin, counts
-to 345 to 390 ps against the 350 ps limit (review finding R5), which LVT cells and
-the wide trunk bring under it.
+The first routed pass (R1) missed insertion by about 100 ps, with every clock cell
+LVT. We planned the tree again from its figures and from trials of the tree stage
+on P4's placement (``runs/clock_trials.rst``), all at SS and measured from the
+trunk's input pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - tree
+     - gate outputs
+     - below the gate
+     - latest register
+     - earliest register
+   * - LVT, one tree a region (P4 as built)
+     - 178 to 192
+     - 140 to 265
+     - 456
+     - 319
+   * - SLVT, one tree a region
+     - 137 to 151
+     - 100 to 220
+     - 357
+     - 198
+   * - SLVT, each region in two parts
+     - 132 to 145
+     - 80 to 180
+     - 318
+     - 197
+
+Three changes come out of this. First, the trunk, the gates and the tree buffers
+are SLVT. That takes 40 ps off the gate outputs and 60 ps off the trees, for a few
+hundred cells against the 35% SLVT allowance. Second, a region's registers often
+form two groups far apart. A pair's bank read registers sit near the output ports,
+140 um east of the pair, and its beam inputs in the west band. One H-tree then
+reaches the far group through a branch point near the other group and back, which
+made the latest register in P4, so each region with two groups more than 50 um
+apart gets one tree per group below its gate. Third, skew is closed by delaying
+the early subtrees and never the latest one, so insertion stays that of the latest
+register. From the top of each tree, a subtree whose earliest register is more
+than 50 ps ahead of the block's latest gets SLVT delay buffers at its input, as
+long as its own latest register stays behind the block's. Otherwise its branches
+are treated the same way. The 50 ps leave 30 ps for routing, which added 15 ps of
+skew in R1.
+
+The budget at SS is then 145 ps to the gate outputs and 175 ps below them, which
+gives 320 ps against the 350 ps limit. The window is 50 ps against 80. Leaves of
+40 registers within 60 um had the earliest latest register among the clusterings
+tried. A few registers hang far from their net's driver and would break the 60 ps
+clock slew limit at TT, so each such group gets a buffer beside it. The flops stay
+RVT.
 
 .. list-table::
    :header-rows: 1
@@ -373,19 +418,19 @@ the wide trunk bring under it.
 
    * - target
      - limit
-     - estimate
+     - plan
    * - insertion delay to every ``core_clk`` sink
      - 350 ps
-     - under 350 ps with LVT; 455.7 ps at SS in run R1 (``runs/clock_trunk.rst``)
+     - 320 ps at SS
    * - skew between any two ``core_clk`` sinks
      - 80 ps
-     -
+     - 50 ps after the tree stage, 65 ps routed
    * - spread of the 8 gate output arrivals
      - 25 ps
-     -
+     - 13 ps (trials)
    * - ``core_clk`` flops behind a regional gate
      - at least 75%
-     - (12,300 - 1,000) / 12,300 = 92%
+     - 85.5% in R1
 
 The ungated flops are the sequencer, arbiters, port readers, crossbar steering,
 wake flops and reset stages, about 1,000 of the 12,300 ``core_clk`` flops.
@@ -488,31 +533,124 @@ sites above it on M9. A single feed point per bump gives about 3.5%; several fee
 straps under each bump's pad keep the drop within 3% (review finding R14), and the
 sign-off configuration names them.
 
-Size
-----
+Planned size
+------------
+
+The specification planned about 48,000 cells, and our first estimate, made before
+the RTL, was about 40,000 cells at FIFO depth 4 with about 12,900 flops and
+7,400 um2 of cells. The frozen RTL (3e510a3, ``OUT_FIFO_DEPTH`` 3) synthesizes with
+the flow's settings to 90,205 cells, 15,276 of them flops, and 11,148 um2 of cells
+(12,502 um2 once the flops are scan flops). The planned size is therefore 90,205
+cells, 1.9 times the specification's figure. The specification's locked cell
+count is 96,000, twice its plan, because synthesis settings alone move the count
+by half, and the size check allows 1.5 times that (144,000).
+
+The table below splits the frozen RTL's cells by unit. It is generated by
+``scripts/unit_size.py --revision 3e510a3``, which runs a second synthesis of the
+same RTL through OpenROAD-flow-scripts with the same settings (``read_slang``, the
+SS RVT and LVT libraries, the flow's list of cells not to use and ABC's area script
+at 941.176 ps) but keeps the hierarchy. ``synth`` runs without ``-flatten``, ABC maps
+each module on its own, and the script sums ``stat``'s counts of every module over
+its instances. The total comes out 13,064 cells (14.5%) and 5 flops above the flat
+count, because the flat synthesis optimizes across the units: it removes logic
+whose inputs are constant or whose outputs go unused at a unit's boundary, and it
+merges equal logic of different units. The table shows the counts as synthesized,
+with nothing added or removed.
+
+.. Generated by scripts/unit_size.py from 3e510a3
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 38 30 8 12 12
 
-   * - item
-     - estimate
-     - limit
-   * - flops
-     - about 12,900 (12,300 on ``core_clk``)
+   * - unit
+     - module
+     - count
+     - cells
+     - flops
+   * - beam input
+     - ``bha_beam_in``
+     - 16
+     - 30,976
+     - 7,152
+   * - beam bank with its SRAM
+     - ``bha_bank``
+     - 8
+     - 35,141
+     - 3,424
+   * - bank arbiter
+     - ``bha_bank_arbiter``
+     - 8
+     - 3,317
+     - 608
+   * - port reader
+     - ``bha_port_reader``
+     - 4
+     - 4,004
+     - 324
+   * - read crossbar
+     - ``bha_crossbar``
+     - 1
+     - 8,632
+     - 0
+   * - output port
+     - ``bha_hop_port``
+     - 4
+     - 9,815
+     - 1,920
+   * - time-plan sequencer
+     - ``bha_sequencer``
+     - 1
+     - 3,792
+     - 409
+   * - plan RAM
+     - ``bha_plan_ram``
+     - 2
+     - 2
+     - 0
+   * - tod receiver and its core side
+     - ``bha_tod_rx``, ``bha_event_rx``
+     - 1
+     - 238
+     - 52
+   * - ring node, configuration and status crossings
+     - ``bha_ring_node``, ``bha_config_rx``, ``bha_status_tx``
+     - 1
+     - 7,186
+     - 1,369
+   * - regional clock gate
+     - ``bha_clock_gate``
+     - 8
+     - 8
+     - 0
+   * - reset synchronizer
+     - ``bha_reset_sync``
+     - 3
+     - 9
+     - 6
+   * - top level (reset stages, gate enables)
+     - ``lemur_bha``
+     - 1
+     - 149
+     - 17
+   * - total
      -
-   * - cells after synthesis
-     - about 40,000 at depth 4, 1,400 more per entry (measured: 87,096 at depth 4,
-       86,766 at depth 3)
-     - plan 48,000
-   * - SLVT cells
-     - only where repair needs them
-     - at most 35%
+     -
+     - 103,269
+     - 15,281
 
-The specification's locked cell count is 96,000, twice the plan, because synthesis
-settings alone move the count by half; the size check allows 1.5 times that.
-Figures that rest on the typical-only SRAM views (the SRAM read time and power) are
-estimates.
+The flops came out 18% above the estimate (15,276 against 12,900), but most of the
+difference is the logic between them. The estimate allowed about two other cells
+per flop (27,100 for 12,900 flops), while the freeze synthesis has 4.9 (74,919
+cells besides the flops and the ten macros). Two units take most of it. The banks,
+whose tags and per-word status answer every read (review findings R3 and R16), have
+about 9 other cells per flop, and the beam inputs, with their sequence checks and
+packers, about 3.3. Together they hold 66,117 cells, 64% of the hierarchical total.
+The crossbar adds 8,632 cells of multiplexers without a flop.
+
+We use SLVT cells only where repair needs them, against the specification's limit
+of 35% of cells. Figures that rest on the typical-only SRAM views (the SRAM read
+time and power) are estimates.
 
 Verification
 ------------

@@ -5,7 +5,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS)/lemur_bha_%.spef)
 VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS)/lemur_bha_%.lib)
 
-.PHONY: final gds views picture-route
+.PHONY: final gds views check-views check-views-bad picture-route
 
 # Content stamps
 $(STAMPS)/final.stamp: $(STAMPS)/route.stamp FORCE
@@ -34,6 +34,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.stamp $(BUILD)/6_final.def
 # Hand-off views
 views: $(VIEWS)/lemur_bha.gds $(VIEWS)/lemur_bha.v $(VIEWS)/lemur_bha.lef $(VIEW_SPEFS) $(VIEW_LIBS) \
 	$(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+	$(MAKE) --no-print-directory check-views VIEWS_FOLDER=$(VIEWS)
 
 $(VIEWS)/lemur_bha.gds: $(BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
@@ -53,6 +54,37 @@ $(VIEWS)/lemur_bha.lef $(VIEW_SPEFS) &: $(STAMPS)/views_physical.stamp $(BUILD)/
 # One session a corner
 $(VIEWS)/lemur_bha_%.lib: $(VIEWS)/lemur_bha_%.spef $(STAMPS)/views_timing.stamp
 	export VIEW_CORNER=$* && $(RUN_STAGE) flow/views_timing.tcl 2>&1 | tee $(LOGS)/6_views_$*.log
+
+# Every view present and not empty, and every timing model with the block's
+# cell and its arcs
+VIEWS_FOLDER ?= $(VIEWS)
+VIEW_FILES := lemur_bha.gds lemur_bha.v lemur_bha.lef $(VIEW_CORNERS:%=lemur_bha_%.spef) \
+	$(VIEW_CORNERS:%=lemur_bha_%.lib) func.sdc shift.sdc
+check-views:
+	status=0; \
+	for view in $(VIEW_FILES); do \
+		[ -s $(VIEWS_FOLDER)/$$view ] || { echo "missing or empty: $(VIEWS_FOLDER)/$$view"; status=1; }; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+		model=$(VIEWS_FOLDER)/lemur_bha_$$corner.lib; \
+		[ -s $$model ] || continue; \
+		grep -Eq '^\s*cell\s*\(\s*"?lemur_bha"?\s*\)' $$model || { echo "no cell lemur_bha in $$model"; status=1; }; \
+		grep -Eq '^\s*timing\s*\(' $$model || { echo "no timing arcs in $$model"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "VIEWS PASS: $(words $(VIEW_FILES)) views in $(VIEWS_FOLDER)"; \
+	else echo "VIEWS FAIL: $(VIEWS_FOLDER)"; fi; \
+	exit $$status
+
+# The check must fail on a folder of empty views whose TT model has the cell
+# but no arcs
+check-views-bad:
+	rm -rf $(BUILD)/bad_views && mkdir -p $(BUILD)/bad_views $(LOGS)
+	cd $(BUILD)/bad_views && touch $(VIEW_FILES)
+	printf 'library (lemur_bha_TT) {\n  cell (lemur_bha) {\n    area : 1.0;\n  }\n}\n' > $(BUILD)/bad_views/lemur_bha_TT.lib
+	! $(MAKE) --no-print-directory check-views VIEWS_FOLDER=$(BUILD)/bad_views > $(LOGS)/bad_views.log 2>&1
+	grep -q "missing or empty: .*/lemur_bha.gds" $(LOGS)/bad_views.log
+	grep -q "no timing arcs in .*/lemur_bha_TT.lib" $(LOGS)/bad_views.log
+	grep -q "VIEWS FAIL" $(LOGS)/bad_views.log
 
 # Routed layout picture
 # The picture script would draw filler and decap as logic, so they are left
