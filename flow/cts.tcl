@@ -153,7 +153,11 @@ foreach inst [$block getInsts] {
 # from a two-means split of the register locations.
 proc split_groups {sinks} {
     set xs [lsort -integer -index 1 $sinks]
-    set centres [list [lrange [lindex $xs 0] 1 2] [lrange [lindex $xs end] 1 2]]
+    set ys [lsort -integer -index 2 $sinks]
+    set x_extent [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
+    set y_extent [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]
+    set ends [expr {$x_extent >= $y_extent ? $xs : $ys}]
+    set centres [list [lrange [lindex $ends 0] 1 2] [lrange [lindex $ends end] 1 2]]
     for {set round 0} {$round < 20} {incr round} {
         set groups {{} {}}
         foreach sink $sinks {
@@ -276,14 +280,26 @@ proc nearest_leaf {root x y} {
     return $best
 }
 
+# Each macro clock pin gets a copy of the nearest leaf buffer beside it, fed
+# from the leaf buffer's own input. Hung on the leaf itself, an SRAM clock pin
+# at the end of a long wire came 35 ps after the latest register.
+set macro_leaves 0
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
     set pin_box [$iterm getBBox]
     set x [$pin_box xCenter]
     set y [$pin_box yCenter]
     set leaf [nearest_leaf [$block findNet $root_name] $x $y]
-    $iterm connect $leaf
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+    set driver [$leaf getFirstDriverInst]
+    set net [new_clock_net clock_macro_$macro_leaves]
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_macro_$macro_leaves]
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    $iterm connect $net
+    incr macro_leaves
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a copy of [$driver getName]"
 }
 
 # Clock slew
@@ -373,6 +389,8 @@ estimate_parasitics -placement
 source $project/flow/scan_regions.tcl
 
 estimate_parasitics -placement
+
+write_db $build/5_cts_tree.odb
 
 # Balance of the core_clk trees
 # Skew is closed by delaying early subtrees, never the latest, so that the
@@ -475,42 +493,47 @@ proc pad_subtree {buffer} {
     if {$early < $latest - $balance_window} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                && [[$inst findITerm Y] getNet] ne "NULL"} {
                 pad_subtree $inst
             }
         }
     }
 }
 
-set latest -1e9
-set earliest 1e9
+# The tops of the trees are found before any delay buffer goes in.
+set tops {}
 foreach root $core_tree_nets {
-    lassign [subtree_range [$block findNet $root]] early late
-    set latest [expr {max($latest, $late)}]
-    set earliest [expr {min($earliest, $early)}]
-}
-puts [format "Before balance: registers from %.1f to %.1f ps at SS" $earliest $latest]
-set pad_count 0
-foreach root $core_tree_nets {
-    set driver [[$block findNet $root] getFirstDriverInst]
+    set net [$block findNet $root]
+    set driver [$net getFirstDriverInst]
     if {[string match BUF* [[$driver getMaster] getName]]} {
-        pad_subtree $driver
+        lappend tops $driver
     } else {
-        foreach iterm [[$block findNet $root] getITerms] {
+        foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                pad_subtree $inst
+                lappend tops $inst
             }
         }
     }
 }
-set latest -1e9
-set earliest 1e9
-foreach root $core_tree_nets {
-    lassign [subtree_range [$block findNet $root]] early late
-    set latest [expr {max($latest, $late)}]
-    set earliest [expr {min($earliest, $early)}]
+proc block_range {tops} {
+    set latest -1e9
+    set earliest 1e9
+    foreach top $tops {
+        lassign [subtree_range [[$top findITerm Y] getNet]] early late
+        set latest [expr {max($latest, $late)}]
+        set earliest [expr {min($earliest, $early)}]
+    }
+    return [list $earliest $latest]
 }
+lassign [block_range $tops] earliest latest
+puts [format "Before balance: registers from %.1f to %.1f ps at SS" $earliest $latest]
+set pad_count 0
+foreach top $tops {
+    pad_subtree $top
+}
+lassign [block_range $tops] earliest latest
 puts [format "Balance: %d delay buffers, registers from %.1f to %.1f ps at SS" $pad_count $earliest $latest]
 detailed_placement
 estimate_parasitics -placement
