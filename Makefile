@@ -136,10 +136,13 @@ check-own-bad:
 	grep -q "SLVT SHARE FAIL" $(LOGS)/vt_share_bad.log
 
 # core_clk trunk record at each corner, on the routed database once it exists
+# With CLOCK_SPEF_DIR set (sign-off's parasitics folder), each corner reads its SPEF.
 CLOCK_DATABASE ?= $(BUILD)/5_route.odb
+CLOCK_SPEF_DIR ?=
 clock-record:
 	mkdir -p $(BUILD)/reports
 	status=0; for corner in SS TT FF; do \
+		$(if $(CLOCK_SPEF_DIR),SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef) \
 		DATABASE=$(CLOCK_DATABASE) CORNER=$$corner PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
 		REPORT=$(BUILD)/reports/clock_$$corner.txt $(OPENROAD) -no_init -exit scripts/clock_record.tcl \
 		> $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
@@ -150,8 +153,9 @@ clock-record:
 # what it does not measure. Every part runs even when an earlier one fails.
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	status=0; \
-	signoff run signoff/lemur_bha.toml -j $(SIGNOFF_JOBS) --out build/signoff/lemur_bha || status=1; \
-	$(MAKE) -k own-checks CHECK_DATABASE=$(BUILD)/6_final.odb CLOCK_DATABASE=$(BUILD)/6_final.odb || status=1; \
+	signoff run signoff/lemur_bha.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/lemur_bha || status=1; \
+	$(MAKE) -k own-checks CHECK_DATABASE=$(BUILD)/6_final.odb CLOCK_DATABASE=$(BUILD)/6_final.odb \
+		CLOCK_SPEF_DIR=build/signoff/lemur_bha/parasitics || status=1; \
 	exit $$status
 
 own-checks: check-floorplan check-gated-share check-vt-share clock-record check-scan-shift check-four-state
@@ -168,6 +172,7 @@ check-clock-record-bad:
 
 # Continuous integration: the README's test command
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 ci:
 	mkdir -p $(LOGS)
 	$(PYTHON) -m pytest -q model

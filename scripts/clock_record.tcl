@@ -101,8 +101,28 @@ proc behind_gate {net} {
     return $behind($name)
 }
 
+# Region of a clock net: the regional gate above it, or the ungated tap
+proc region_of {net} {
+    global region
+    set name [$net getName]
+    if {![info exists region($name)]} {
+        set region($name) "ungated taps"
+        set inst [$net getFirstDriverInst]
+        if {$inst ne "NULL"} {
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set region($name) [string map {\\ {}} [lindex [split [$inst getName] .] 0]]
+            } elseif {[string match BUF* $master]} {
+                set region($name) [region_of [[$inst findITerm A] getNet]]
+            }
+        }
+    }
+    return $region($name)
+}
+
 # Register clock pins of core_clk, macros included
 set arrivals {}
+array set region_arrivals {}
 set flops 0
 set gated 0
 foreach inst [$block getInsts] {
@@ -120,7 +140,9 @@ foreach inst [$block getInsts] {
     if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
         continue
     }
-    lappend arrivals [expr {[late_arrival $pin] - $source}]
+    set arrival [expr {[late_arrival $pin] - $source}]
+    lappend arrivals $arrival
+    lappend region_arrivals([region_of [$clock_pin getNet]]) $arrival
     if {[string match SDF* $master] || [string match DFF* $master]} {
         incr flops
         incr gated [behind_gate [$clock_pin getNet]]
@@ -136,6 +158,13 @@ set gate_arrivals [lsort -real $gate_arrivals]
 set spread [expr {[lindex $gate_arrivals end] - [lindex $gate_arrivals 0]}]
 set share [expr {100.0 * $gated / $flops}]
 
+puts $report ""
+puts $report [format "%-24s %8s %10s %8s %8s" region pins insertion earliest skew]
+foreach name [lsort [array names region_arrivals]] {
+    set sorted [lsort -real $region_arrivals($name)]
+    puts $report [format "%-24s %8d %10.1f %8.1f %8.1f" $name [llength $sorted] [lindex $sorted end] [lindex $sorted 0] \
+        [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
 puts $report ""
 puts $report "[llength $arrivals] core_clk register clock pins, $flops of them flops"
 set failed 0
