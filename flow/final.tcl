@@ -5,10 +5,15 @@ source $::env(PROJECT_ROOT)/flow/setup.tcl
 
 set block [ord::get_db_block]
 
-# A net may not share its name with an instance in the written netlist.
+# A net may not share its name with an instance or a port in the written
+# netlist. Repair buffers on the first scan chain ends kept the names of the
+# scan output nets after the chains were stitched again, and a netlist reader
+# joins such a net to the port (R2: nine scan outputs with two drivers).
 foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
+    set name [$net getName]
+    set port [$block findBTerm $name]
+    if {[$block findInst $name] ne "NULL" || ($port ne "NULL" && [$port getNet] ne $net)} {
+        $net rename "${name}_net"
     }
 }
 

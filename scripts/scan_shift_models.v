@@ -16,8 +16,18 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & open;
 endmodule
 
-// The clock-tree stage swaps the regional gates for a stronger LVT gate.
+// Stronger gates of other thresholds
 module ICGx5_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+// The clock-tree stage swaps the regional gates for a stronger SLVT gate.
+module ICGx5_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
   output GCLK;
   input  ENA;
   input  SE;
