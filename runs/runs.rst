@@ -109,3 +109,33 @@ are estimates.
      - 816 router markers, 57 opens; 15 DRC markers
      - 25,656 um2 of cells and macros after routing, 59%
      - route_1.rst
+   * - C1 to C8
+     - d9d135a (P4's placement)
+     - clock tree trials, 3 threads
+     - -0.06 to +0.11 after the whole stage (C7, C8)
+     -
+     - +4.5 ps after the whole stage
+     - not run
+     - not run
+     -
+     - clock_trials.rst
+   * - CI
+     - bebd7ee, clean clone of 61ac952, empty HOME
+     - .ci/run through global placement and ``signoff run --early``: pass in 53.5 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R2
+     - bebd7ee (frozen RTL with the beam ready fix), plan RAMs upright, outline fixed; flow of 61ac952, final stage 882b45c
+     - clock tree, route, GDS, full sign-off (SIGNOFF FAIL, 19 passed; slack, electrical, clocks, gatesim open)
+     - -39.1 at SS (func); 8 endpoints
+     - -0.123 at SS
+     - -18.1 at FF (123 endpoints), -13.2 at TT, -5.8 at SS
+     - 0 at global route
+     - no router marker, no open; DRC and LVS pass
+     - 13,210 um2 of cells after routing, 58%
+     - route_2.rst

@@ -8,116 +8,132 @@ active time plan gives, with every dwell starting on a slot boundary. It is buil
 flat in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) with eight 256 x 128 beam-buffer
 SRAMs and two 128 x 64 plan SRAMs.
 
-![Routed layout](runs/lemur_bha_route.png)
+![Routed layout of run R2](runs/lemur_bha_route.png)
 
-The block is **not signed off**. The first full pass (run R1) took the placed
-design of run P3 through the clock tree, routing, fill and GDS and ran the whole
-sign-off in both modes at SS, TT and FF: `SIGNOFF FAIL`, with 18 checks passed
-and gatesim, rtl, crossings, routing, drc, lvs, parasitics, slack, clocks and
-electrical failed. The crossings are listed in the configuration since and pass
-on R1's netlist; every other miss stands in `signoff/pending` and in the table
-below. R1's layout predates two changes that
-are now on main: the bank fix that came with RTL freeze, and the floorplan with
-the plan RAMs upright (run P4), without which 104 plan RAM pins could not be
-routed. The next pass builds the frozen RTL on that floorplan.
+The picture shows run R2's routed block, 218.97 x 208.44 um: logic in blue, flops
+in green, the SRAMs and plan RAMs in grey and the eight regional clock gates in
+red.
+
+The block is **not signed off**. Run R2 took the frozen RTL through the whole
+flow to GDS and ran the full sign-off in both modes at SS, TT and FF:
+`SIGNOFF FAIL`, with 19 checks passed. Routing, DRC, LVS, parasitics and rtl also
+passed; they were reported failed only because their R1 rows were still in
+`signoff/pending`, and those rows are gone now. Four checks stay open: slack,
+electrical, clocks and gatesim. Each stands in `signoff/pending` with R2's figure
+and in the table below.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3e510a3. Later RTL changes need a reason from a
-report, a review or a failing test. Synthesized with the flow's settings, the
-frozen RTL gives:
+The RTL was frozen at commit 3e510a3. One change came after the freeze, with a
+failing simulation as its reason: in bebd7ee `beam_ready` falls with the
+synchronized core reset, one stage ahead of the region's reset stage, because a
+sample offered at edge d1 + 3 of a core reset was accepted while the input was
+already in reset, and lost. The outline was fixed at freeze and did not move.
 
-| figure | value |
-|---|---|
-| cells after synthesis | 90,205 (plan 48,000; the size check allows 144,000) |
-| standard-cell area after synthesis | 11,148 um2 (12,502 um2 once the flops are scan flops) |
-| macro area | 11,798 um2 (8 x 1,404.5 um2 SRAM, 2 x 280.9 um2 plan RAM) |
-| tap cells | 236 um2 |
-| utilization of the core | 56.0% |
-| core | 214.65 x 204.12 um |
-| die | 218.97 x 208.44 um (aspect 1.05) |
+| figure | freeze (3e510a3) | R2 (bebd7ee) |
+|---|---|---|
+| cells after synthesis | 90,205 | 90,427 (plan 48,000; the size check allows 144,000) |
+| standard-cell area after synthesis | 11,148 um2 (12,502 um2 with scan flops) | 11,190 um2 (12,543 um2 with scan flops) |
+| macro area | 11,798 um2 | 11,798 um2 |
+| starting utilization | 56.0% | 56.1% |
+| core | 214.65 x 204.12 um | 214.65 x 204.12 um |
+| die | 218.97 x 208.44 um (45,642 um2, aspect 1.05) | the same |
 
 ## Targets and measured results
 
-Each figure names the run that gave it; `runs/runs.rst` lists the runs and
-`runs/` keeps their records.
+Each figure names the run that gave it. `runs/runs.rst` lists the runs and
+`runs/` keeps their records. R2 is of RTL bebd7ee with the flow of 61ac952 (final
+stage of 882b45c).
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| cells after synthesis | plan 48,000; size check 144,000 | 90,205 at `OUT_FIFO_DEPTH` 3 (first count 87,096 at 4, 86,766 at 3) | 1.9 times the plan, inside the size check | freeze synthesis (first counts: P1) |
-| starting utilization | 56% | 56.0% | met | P4 |
-| aspect | at most 1.3 | 1.05 | met | P4 |
-| setup WNS at SS after placement (ideal clocks, 28 ps) | no worse than -47 ps | -24.8 ps (P4: -9.3 ps) | met | P3, P4 |
-| hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | F3 |
-| beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | F3 |
-| hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | F3 |
-| bench, design, lock | pass | pass, 12 runs | met | F3 |
-| mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 70% (14 of 20) | met | F3 |
-| coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | met | F3 |
-| core_clk insertion | at most 350 ps | 452.0 ps at SS, 354.2 at TT, 299.5 at FF (routed, `runs/clock_trunk.rst`) | missed | R1 |
-| core_clk skew | at most 80 ps | 110.8 ps at SS, 97.2 at TT, 90.2 at FF | missed | R1 |
-| clock slew at the registers, port register skew | 60 ps; the port window | 149 pins over at TT (worst 149 ps); one hop port register 0.2 ps outside the window at FF | missed | R1 |
-| gate output spread | within 25 ps | 15.8 ps at SS | met | R1 |
-| core_clk flops behind a regional gate | at least 75% | 85.5% of 14,385 | met | R1 |
-| SLVT cells | at most 35% | 0 of 99,916 cells (`scripts/vt_share.tcl` on the final database) | met | R1 |
-| setup, func mode | 0 ps | -25.9 ps at SS (11 endpoints, TNS -82 ps); +180 ps at TT, +253 ps at FF | missed at SS | R1 |
-| hold, func and shift modes | 0 ps | -24.6 ps at FF (194 endpoints, TNS -979 ps), -6.4 ps at SS, -2.1 ps at TT | missed | R1 |
-| setup, shift mode (100 MHz) | 0 ps | +604 ps at SS | met | R1 |
-| static IR drop | 3% per rail | 2.00% on VDD, 2.01% on VSS (14 mV) at 87.5 mW, TT, fed at 20 bumps a rail | met | R1 |
-| routing | no marker, no open | 816 router markers, 57 open nets (turned plan RAMs, trunk wires) | missed | R1 |
-| LVS | clean | 57 opens, 7 shorts at the turned plan RAMs | missed | R1 |
-| DRC | no class beyond a stock block's | 21 markers in 5 rules (M4.AUX.3, M4.W.3, M5.AUX.3, M6.W.3, M7.AUX.3) on the double-width trunk | missed | R1 |
-| scan shift through every chain | pass | 18 chains, 15,276 flops, pass on R1's final netlist | met | R1 |
+| cells after synthesis | plan 48,000; size check 144,000 | 90,427 | 1.9 times the plan, inside the size check | R2 |
+| die area | at most 45,643 um2 | 45,642 um2 | met | R2 |
+| starting utilization | 56% | 56.1% | met | R2 |
+| aspect | at most 1.3 | 1.05 | met | R2 |
+| hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | R2 |
+| beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R2 |
+| hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | R2 |
+| bench, design, lock, coverage, mutants | pass | pass | met | R2 |
+| gate-level simulation | pass | final netlist: every test stops at the power-up reset (seed 2); synthesized netlist: two tests fail (seed 3) | missed | R2 |
+| core_clk insertion | at most 350 ps | 317.3 ps at SS, 264.5 at TT, 239.2 at FF (routed, sign-off parasitics) | met | R2 |
+| core_clk skew | at most 80 ps | 59.2 ps at SS, 58.4 at TT, 63.8 at FF | met | R2 |
+| gate output spread | within 25 ps | 13.1 ps at SS | met | R2 |
+| core_clk flops behind a regional gate | at least 75% | 85.5% of 14,385 | met | R2 |
+| clock slew at the registers | 60 ps at TT | 36 of 15,276 pins over (worst 79.0 ps) | missed | R2 |
+| port register windows | sign-off's | pass | met | R2 |
+| SLVT cells | at most 35% | 928 of 95,501 (1.0%) | met | R2 |
+| setup, func mode | 0 ps | -39.1 ps at SS (8 endpoints, TNS -123 ps) | missed at SS | R2 |
+| hold, func and shift modes | 0 ps | -5.8 ps at SS, -13.2 at TT, -18.1 at FF (123 endpoints, TNS -287 ps) | missed | R2 |
+| slew, capacitance, port buffers | Liberty's and 320 ps | 123 pins over 320 ps at SS (worst 378 ps); 9 scan outputs without a buffer | missed | R2 |
+| static IR drop | 3% per rail | 2.72% on VDD (19.1 mV), 2.25% on VSS at 89.0 mW, TT | met | R2 |
+| routing | no marker, no open | none | met | R2 |
+| LVS | clean | clean | met | R2 |
+| DRC | no class beyond a stock block's | pass | met | R2 |
+| scan shift through every chain | pass | 18 chains, 15,276 flops | met | R2 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | `make check-four-state` |
+| CI time | aim 20 minutes, limit 180 | 53.5 minutes on a clean clone of 61ac952, machine shared with a detailed route | over the aim | CI |
 
 ## Open items
 
 Every item below stands in `signoff/pending` with its figure, except where it
-says otherwise. All figures are from R1 unless named.
+says otherwise. All figures are from R2.
 
-- The plan RAMs lay on their side in R1, and the router could not reach 104 of
-  their pins, so R1 has 57 open nets, 7 shorts and most of its 816 router
-  markers there (review row R20). The floorplan on main stands them upright
-  (P4, P5), where every pin is reached; it has been placed and given a clock
-  tree, not yet routed.
-- Setup misses by 25.9 ps at SS in the functional mode (11 endpoints, a bank's
-  read register into a hop port FIFO), and hold by 24.6 ps at FF (194
-  endpoints, mostly scan inputs) and by 6.4 ps at SS (inputs from the beam
-  pins). The flow repaired hold against global-route parasitics only; the routed
-  database needs a repair stage of its own.
-- 149 register clock pins have more than the 60 ps clock slew at TT (bank read
-  registers), and one hop port register lies 0.2 ps outside its port skew
-  window at FF.
-- 275 pins break the 320 ps slew limit at SS, and 248 input ports reach logic
-  without a buffer; the placement stage buffers no ports yet.
-- The clock trunk misses insertion (452.0 ps at SS against 350) and skew
-  (110.8 ps against 80). The regional gates drifted 25 to 50 um from their
-  taps, which the tree stage now prevents, and the pair trees are four or five
-  buffers deep.
-- The double-width trunk broke the kit's rules on wide wires at its bends (21
-  DRC markers, 48 router markers); the trunk now keeps double spacing at the
-  default width (review row R21).
-- R1's layout is of the RTL before freeze, so the rtl check finds the bank fix
-  missing and gate-level runs fail the errors run. The next pass builds the
-  frozen RTL.
-- In P5, CI's placement of the frozen RTL, one scan output misses its
-  functional-mode budget by 7.6 ps (-54.6 ps against the -47 ps wanted before
-  the tree): chains end where the serpentine ends, far from the scan pins.
-- CI takes about 80 minutes, most of it the placement, against the 20 aimed at.
-- The hand-off views have not been written from a routed database.
-- The synthesized design has 1.9 times the planned 48,000 cells, mostly flops
-  (15,276) with the crossbar and tag logic.
+- Setup misses by 39.1 ps at SS in the functional mode (8 endpoints, a bank's
+  read status register into a hop port FIFO write enable), and hold by 18.1 ps
+  at FF, 13.2 ps at TT and 5.8 ps at SS, first at the beam sequence inputs. The
+  routed database had no repair of its own in R2. `flow/eco.tcl` is that stage
+  now (extraction, repair, legalization of the changed cells, routing of the
+  changed nets); its first run on R2's database is not finished, and its
+  detailed route stopped once on a pin without an access point (DRT-1231) in a
+  trial copy.
+- 123 pins exceed the 320 ps slew limit at SS (worst 378 ps), and nine scan
+  outputs are driven straight from the last flop of their chain. The scan stitch
+  and the ECO stage now buffer every output port that lacks a buffer; the slew
+  misses are for the ECO stage's repair.
+- 36 register clock pins are over the 60 ps clock slew limit at TT after
+  routing (worst 79.0 ps), though none was over 52 ps on the tree database.
+- Gate-level simulation: on the final netlist every test stops at the power-up
+  reset, where the bench requires the hop outputs to be 0 from edge d1 + 4 and
+  random initial values leave them otherwise; on the synthesized netlist the
+  window and conflict tests fail with seed 3. The causes are under study.
+- R2 was built stage by stage in one checkout, at 8 to 12 threads, not by one
+  `make signoff` from a clean checkout at a fixed thread count.
+- CI takes 53.5 minutes against the 20 aimed at; global placement alone takes
+  35 minutes of it.
+- The synthesized design has 1.9 times the planned 48,000 cells (see
+  `doc/plan.rst`, "Planned size").
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`. It hands over run R2 (RTL
+bebd7ee, flow of 61ac952 with the final stage of 882b45c), the best routed
+database so far, and it is **not signed off**: R2's verdict is `SIGNOFF FAIL`,
+with slack, electrical, clocks and gatesim open as listed above and in
+`signoff/pending`. Because checks remain open, `signoff run
+signoff/lemur_bha.toml --release` was not run. The own checks on R2 pass: the
+trunk record at SS, TT and FF, the gated share, the SLVT share, the scan shift
+through all 18 chains, the four-state check and the floorplan check.
+
+The views were written from R2's final database and pass `make check-views`:
+lemur_bha.gds, lemur_bha.lef, lemur_bha.v, lemur_bha_SS.lib, lemur_bha_TT.lib,
+lemur_bha_FF.lib, lemur_bha_SS.spef, lemur_bha_TT.spef, lemur_bha_FF.spef,
+func.sdc and shift.sdc. The flow on this commit differs from R2's in two places
+that no complete routed run has used yet: the routed-database repair stage
+(`flow/eco.tcl`), which the final stage now reads, and the buffer before every
+scan output in the scan stitch. A rebuild from this commit therefore does not
+give R2's layout.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants`; the four-state reset check and its failing input; the flow through placement; the floorplan, scan, gated-share and SLVT checks with their failing inputs; and `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stage by stage; each saves its database in `build/lemur_bha/` and runs again only when the content of its inputs changes |
-| `make signoff` | the flow to GDS, then `signoff run signoff/lemur_bha.toml` and every own check below; each part runs even when another fails |
-| `make views` | the hand-off views (below) |
-| `make clock-record`, `make check-clock-record-bad` | the core_clk trunk record at SS, TT and FF (insertion, skew, gate spread, gated share), and its failing input |
-| `make check-scan-shift NETLIST=...`, `make check-scan-shift-bad` | a shift through every scan chain of a netlist in Icarus, and its two failing inputs |
+| `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants`; the four-state reset check and its failing input; the flow through global placement; the floorplan, scan, gated-share and SLVT checks with their failing inputs; and `signoff run --early` on the globally placed database |
+| `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stage by stage; each saves its database in `build/lemur_bha/` and runs again only when the content of its inputs changes |
+| `make signoff` | the flow to GDS, then `signoff run signoff/lemur_bha.toml` (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) and every own check below with sign-off's parasitics; each part runs even when another fails |
+| `make views`, `make check-views`, `make check-views-bad` | the hand-off views (below), the check that each is there and not empty, and its failing input |
+| `make clock-record`, `make check-clock-record-bad` | the core_clk trunk record at SS, TT and FF (trunk and gate arrivals, insertion and skew overall and per region, gate spread, gated share), and its failing input |
+| `make check-scan-shift NETLIST=...`, `make check-scan-shift-bad` | a shift through every scan chain of a netlist in Icarus, and its failing inputs |
 | `make check-four-state`, `make check-four-state-bad` | no control output unknown after reset, in a four-state simulation of the RTL |
 | `make check-floorplan`, `check-gated-share`, `check-vt-share` | floorplan and scan targets, the gated share and the SLVT share on a database |
 | `make picture`, `make picture-route` | the placed and the routed layout pictures in `runs/` |
@@ -134,11 +150,12 @@ listed in `signoff/pending`.
 
 `make views` writes the block's views for chip integration into
 `build/lemur_bha/views/`, from the routed and filled database (`make final`, then
-`make gds`).
+`make gds`), and checks them with `make check-views`. R2's views were written
+from R2's final database and pass that check.
 
 | file | content |
 |---|---|
-| lemur_bha.gds | layout, streamed by KLayout from 6_final.def with the kit's RVT and LVT cell layouts |
+| lemur_bha.gds | layout, streamed by KLayout from 6_final.def with the kit's RVT, LVT and SLVT cell layouts |
 | lemur_bha.lef | abstract (write_abstract_lef) |
 | lemur_bha_SS.lib, _TT.lib, _FF.lib | timing model of the functional mode, one per corner |
 | lemur_bha_SS.spef, _TT.spef, _FF.spef | parasitics extracted with the kit's rules |
@@ -152,8 +169,9 @@ timing model is written in its own session with only that corner's Liberty
 loaded, from the functional constraints without set_driving_cell, because a
 driving cell on the clock port would otherwise be counted into every arc. The
 models keep the constraints' derates, and their SRAM timing rests on a
-typical-only view, so figures from them are estimates. The views have not been
-written from a routed database yet.
+typical-only view, so figures from them are estimates. `doc/integration.rst`
+gives the pins, budgets, clocks, resets, supply and scan chains for the chip
+team.
 
 ## Layout of the repository
 
@@ -166,6 +184,6 @@ written from a routed database yet.
 | `flow/` | synthesis settings and the Tcl stages from floorplan to the final database, the GDS and the views |
 | `scripts/` | own checks for what `signoff` does not measure, and helpers of the flow |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
-| `doc/` | the plan, the interface specification and the design review |
+| `doc/` | the plan, the interface specification, the integration notes and the design review |
 | `runs/` | the run table, run records and layout pictures |
 | `tests/cases/` | inputs that the project's own checks are shown failing on |
