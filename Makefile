@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn gpl place cts grt route clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
+.PHONY: all synth floorplan pdn gpl place cts grt route eco clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -61,6 +61,9 @@ $(STAMPS)/grt.stamp: $(STAMPS)/cts.stamp FORCE
 
 $(STAMPS)/route.stamp: $(STAMPS)/grt.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/detail_route.tcl
+
+$(STAMPS)/eco.stamp: $(STAMPS)/route.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -98,6 +101,11 @@ $(BUILD)/5_grt.odb: $(STAMPS)/grt.stamp $(BUILD)/5_cts.odb
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(STAMPS)/route.stamp $(BUILD)/5_grt.odb
 	$(RUN_STAGE) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+# Timing and electrical ECO on the routed database, with extracted parasitics
+eco: $(BUILD)/5_eco.odb
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.stamp $(BUILD)/5_route.odb
+	$(RUN_STAGE) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 
 # Floorplan and scan targets, on the placed design or another of the flow
 FLOORPLAN_DATABASE ?= $(BUILD)/4_place.odb

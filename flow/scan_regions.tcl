@@ -409,3 +409,28 @@ foreach name [lsort -unique [concat $old_nets [lmap chain [array names head] {$h
 if {$floating || $dangling} {
     error "scan: $floating scan inputs without a driver, $dangling nets left dangling"
 }
+
+# Scan output buffers
+# A chain that ends beside its pin drives the port with no repair buffer
+# between, and every switching port must meet a buffer (R2: nine scan
+# outputs without one).
+set port_buffers 0
+for {set chain 0} {$chain < $core_chains + 2} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_port_$chain]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "Scan: $port_buffers scan outputs buffered"
