@@ -4,21 +4,24 @@ Lemur-BHA integration notes
 Lemur-BHA is delivered as one flat hard block, ``lemur_bha``, built in ASAP7 for
 1.0625 GHz at SS, 0.63 V, 100 C. It has one supply pair (VDD, VSS), three
 asynchronous clocks and two modes, and every signal port is bounded by registers
-inside the block. The block is not signed off yet. Its latest routed database is
-that of run R1 (``runs/route_1.rst``), of the RTL before freeze, and the figures
-below come from R1 unless another source is named. The next run builds the frozen
-RTL on the frozen outline, and its views replace R1's. ``make views`` writes the
-views listed in the README into ``build/lemur_bha/views/``, and ``make
-check-views`` fails when one of them is missing or empty, or when a timing model
-has no ``lemur_bha`` cell or no timing arcs.
+inside the block. The figures below come from run R2 (``runs/route_2.rst``), the
+latest routed run, of RTL bebd7ee with the flow of 61ac952 and the final stage of
+882b45c, unless another source is named. The block is not signed off. R2's
+sign-off ended in ``SIGNOFF FAIL``, and its slack, electrical, clocks (clock slew)
+and gate-level simulation checks are still open. The README and
+``signoff/pending`` give the figure of each. ``make views`` writes the views
+listed in the README into ``build/lemur_bha/views/``, and ``make check-views``
+fails when one of them is missing or empty, or when a timing model has no
+``lemur_bha`` cell or no timing arcs.
 
 Outline and pins
 ----------------
 
-R1's die is 218.592 x 208.44 um. The outline frozen at RTL freeze is 218.97 x
-208.44 um, so in the next run the east pins, and the south pins that follow the
-clock trunk or the east band, move east by a fraction of a micron. The LEF
+R2's die is the outline frozen at RTL freeze, 218.97 x 208.44 um. The LEF
 abstract obstructs M1 to M9 over the block, so no top-level signal may cross it.
+In R2's LEF the obstruction ends at y = 207.869 um, the top of the block's own
+shapes, which leaves a strip 0.571 um high along the north edge without an
+obstruction. The top must still treat that strip as part of the block.
 
 Signal pins sit on M4 and M6 on the west and east edges and on M5 and M7 on the
 south edge. The floorplan script fixes each pin's edge, its slice of the edge and
@@ -26,7 +29,7 @@ the layers it may use, while the pin placer chooses the order inside a slice, so
 the order there can change from run to run. The LEF of the run is the reference
 for exact positions.
 
-.. list-table:: Pins by edge in R1
+.. list-table:: Pins by edge in R2
    :header-rows: 1
    :widths: 12 36 14 38
 
@@ -65,13 +68,13 @@ for exact positions.
      - M5
      - east end, under the east band
 
-In R1 each beam keeps all of its 51 pins on one layer: beams 0 to 3, 5 to 7 and 13
+In R2 each beam keeps all of its 51 pins on one layer: beams 0 to 3, 5 to 7 and 13
 on M4 at a 0.096 um pitch, the others on M6 at a 0.128 um pitch. The hop pins are
 on M4 at a 0.096 um pitch and the south pins on M5 at a 0.096 um pitch. The pin
 shapes are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6, 0.024 x 0.084 um on M5
 and 0.032 x 0.069 um on M7, except ``core_clk``, which is 0.032 x 0.2 um.
 
-.. list-table:: West and east pin positions in R1 (pin centres, um from the die's south edge)
+.. list-table:: West and east pin positions in R2 (pin centres, um from the die's south edge)
    :header-rows: 1
    :widths: 20 30 14 20 16
 
@@ -161,7 +164,7 @@ and 0.032 x 0.069 um on M7, except ``core_clk``, which is 0.032 x 0.2 um.
      -
      -
 
-.. list-table:: South pin positions in R1 (pin centres, um from the die's west edge)
+.. list-table:: South pin positions in R2 (pin centres, um from the die's west edge)
    :header-rows: 1
    :widths: 44 30 26
 
@@ -174,21 +177,21 @@ and 0.032 x 0.069 um on M7, except ``core_clk``, which is 0.032 x 0.2 um.
    * - ``scan_en``
      - 32.144
      - M7
-   * - ``tod_slot[7:5]``
-     - 109.184 to 109.440
+   * - ``tod_slot[7]``
+     - 109.456
      - M7
-   * - ``tod_slot[4:0]``, ``tod_frame``, ``tod_clk``, ``tod_rst_n``,
+   * - ``tod_slot[6:0]``, ``tod_frame``, ``tod_clk``, ``tod_rst_n``,
        ``ring_in_*``, ``ring_rst_n``, ``core_rst_n``, ``ring_clk``
-     - 109.200 to 115.212
+     - 109.356 to 115.404
      - M5
    * - ``core_clk``
-     - 115.280
+     - 115.472
      - M7
    * - ``ring_out_*``
-     - 115.308 to 120.108
+     - 115.500 to 120.300
      - M5
    * - ``scan_out[17:0]``
-     - 198.444 to 200.076
+     - 198.828 to 200.460
      - M5
 
 Port timing
@@ -250,16 +253,17 @@ from the clock pin. Once the tree exists, each clock's delays refer to the
 register whose arrival is nearest the mean arrival of that clock's registers. The
 top must therefore launch and capture these signals with a clock that arrives
 about the block's mean insertion delay after the block's clock pin (see clocks).
-The timing models give the same relation as arcs from the clock pins. With R1's
-tree, for example, they ask the beam inputs for up to 322 ps of hold after the
-core_clk pin at SS (``beam_seq[110]``) and 203 ps at FF.
+The timing models give the same relation as arcs from the clock pins. R2's
+models, for example, ask the beam inputs for up to 244 ps of hold after the
+core_clk pin at SS and 181 ps at FF (both ``beam_seq[160]``).
 
 The three reset pins are asynchronous. Each reaches only the two-flop
 synchronizer of its own domain, within 940 ps and without a hold check, so they
 can be driven from any clock or none.
 
-Both SDC files source the sign-off command's ``sdc.tcl`` for the reference
-register, so they read only where that command is installed.
+Both SDC files source the sign-off command's ``sdc.tcl``
+(``/opt/signoff/sdc.tcl``) for the reference register, so they read only where
+that command is installed.
 
 Clocks
 ------
@@ -298,10 +302,10 @@ because every crossing is a four-phase handshake bounded at 940 ps.
 
 Inside the block ``core_clk`` runs through a hand-built trunk to eight regional
 clock gates and an ungated tap, and the tool-built trees below them. The trunk
-record of R1 (``runs/clock_trunk.rst``, routed database with sign-off's parasitics)
+record of R2 (``runs/clock_trunk.rst``, routed database with sign-off's parasitics)
 gives the late arrivals at the 14,395 ``core_clk`` register clock pins:
 
-.. list-table:: core_clk latency in R1
+.. list-table:: core_clk latency in R2
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -310,31 +314,33 @@ gives the late arrivals at the 14,395 ``core_clk`` register clock pins:
      - TT
      - FF
    * - pin to trunk input
-     - 26.1 ps
-     - 16.8 ps
-     - 12.0 ps
+     - 25.6 ps
+     - 16.4 ps
+     - 11.7 ps
    * - trunk input to the latest register (insertion)
-     - 452.0 ps
-     - 354.2 ps
-     - 299.5 ps
+     - 317.3 ps
+     - 264.5 ps
+     - 239.2 ps
    * - latest less earliest register (skew)
-     - 110.8 ps
-     - 97.2 ps
-     - 90.2 ps
+     - 59.2 ps
+     - 58.4 ps
+     - 63.8 ps
    * - pin to the earliest and the latest register
-     - 367.3 to 478.1 ps
-     - 273.8 to 371.0 ps
-     - 221.3 to 311.5 ps
+     - 283.7 to 342.9 ps
+     - 222.5 to 280.9 ps
+     - 187.1 to 250.9 ps
 
-These are R1's figures. R1 misses the specification's 350 ps insertion and 80 ps
-skew, and the next run will change them.
+R2 meets the specification's 350 ps insertion and 80 ps skew at every corner, and
+its regional gate outputs lie within 13.1 ps of each other at SS. The clock slew
+at the registers is still open in sign-off (see ``signoff/pending``).
 
-The timing models written from R1's routed database carry every clock's tree as a
-minimum and a maximum clock tree path from its pin. They leave out the pin's
-driving cell and use the views' own extraction, so their core_clk figures sit
-below the record's.
+The timing models written from R2's routed database (``lemur_bha_SS.lib``,
+``lemur_bha_TT.lib`` and ``lemur_bha_FF.lib`` in the views) carry every clock's
+tree as a minimum and a maximum clock tree path from its pin. They leave out the
+pin's driving cell and use the views' own extraction, so their core_clk figures
+sit below the record's.
 
-.. list-table:: Clock tree paths in R1's timing models, rising edge (ps)
+.. list-table:: Clock tree paths in R2's timing models, rising edge (ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -343,17 +349,17 @@ below the record's.
      - TT
      - FF
    * - ``core_clk``
-     - 293.7 to 417.4
-     - 224.7 to 329.8
-     - 185.1 to 280.7
+     - 225.7 to 292.6
+     - 182.0 to 246.2
+     - 156.7 to 224.3
    * - ``tod_clk``
-     - 52.7 to 64.3
-     - 41.0 to 50.4
-     - 34.5 to 42.5
+     - 41.6 to 46.8
+     - 33.8 to 38.4
+     - 30.0 to 34.4
    * - ``ring_clk``
-     - 127.8 to 194.7
-     - 97.7 to 155.2
-     - 80.5 to 133.0
+     - 99.2 to 131.2
+     - 79.6 to 109.3
+     - 69.7 to 99.1
 
 Modes
 -----
@@ -400,22 +406,24 @@ names the moment at which a flop outside the block captures the port.
      - at the domain's own ports
      - seen by the other domains
    * - ``core_rst_n``
-     - ``beam_ready`` can still be 1 at edge d1 + 3, and a sample taken then or
-       earlier can be lost. It is 0 at every edge from d1 + 4 to r1 + 3 and can
-       rise from r1 + 4. ``hop_valid`` is 0 from edge d1 + 4 until the first
-       dwell after the reset.
+     - ``beam_ready`` is 0 at every edge from d1 + 3 to r1 + 2, and a sample
+       taken at d1 + 2 or earlier can be lost. ``hop_valid``, ``hop_iq`` and
+       ``hop_slot_start`` are 0 from edge d1 + 4 until the first dwell after the
+       reset. At the first reset after power-up they are 0 from d1 + 5, because
+       a port's clock gate can start closed.
      - The ring keeps its last status until the core sends a new one. Both plan
        copies keep their contents.
    * - ``tod_rst_n``
-     - Changes of ``tod_slot`` captured from edge d1 + 1 to r1 give no slot event.
-       One captured at d1, or an event still crossing, can be lost.
+     - Changes of ``tod_slot`` captured from edge d1 + 1 to r1 give no slot event,
+       and every change captured from r1 + 1 on gives one.
      - No hop boundary comes during the reset, so a dwell in play runs to its end
        and the hop ports then stay idle. The first event after the reset is
-       usually a mismatch, which leaves the ports idle for that slot.
+       usually a mismatch, which is counted and leaves the ports idle for that
+       slot. An event still crossing at the reset can be lost.
    * - ``ring_rst_n``
      - Flits presented at edges d1 + 1 to r1 + 1 are dropped without a response,
-       including those for other nodes. ``ring_out_valid`` is 0 at every edge
-       from d1 + 3 to r1 + 3.
+       including those for other nodes, and flits from r1 + 2 on are handled.
+       ``ring_out_valid`` is 0 at every edge from d1 + 3 to r1 + 3.
      - The core keeps its last configuration until the ring sends the reset
        values, within 160 ns after the release. An arm not yet taken is
        cancelled.
@@ -469,7 +477,7 @@ net, running the full height of the core (y 2.151 to 206.289 um).
      - 1.6 um
      - 21.6 um
      - 4.0 um
-     - mesh and pins, in R1 VDD at x = 9.36 + 21.6 k um and VSS at
+     - mesh and pins, in R2 VDD at x = 9.36 + 21.6 k um and VSS at
        x = 6.16 + 21.6 k um (k = 0 to 9)
 
 The static drop was computed with the block fed only at the bump sites that the
@@ -492,11 +500,11 @@ bump feeds its M9 strap at three points 6 um apart, which stand for a 16 um pad.
      - 27.76, 70.96, 114.16, 157.36, 200.56
      - 50, 100, 150, 200
 
-R1's sign-off IR run, at 87.5 mW in all (TT) and 0.70 V, gives a worst drop of
-14.0 mV on VDD (2.00%) and 14.1 mV on VSS (2.01%). Its voltage file gives one node
+R2's sign-off IR run, at 89.0 mW in all (TT) and 0.70 V, gives a worst drop of
+19.1 mV on VDD (2.72%) and 15.8 mV on VSS (2.25%). Its voltage files give one node
 per macro:
 
-.. list-table:: Drop at the macros in R1 (mV)
+.. list-table:: Drop at the macros in R2 (mV)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -504,57 +512,135 @@ per macro:
      - VDD
      - VSS
    * - 8 beam SRAMs (``fakeram_256x128``)
-     - 7.1 to 10.3
-     - 6.6 to 10.7
+     - 7.2 to 10.1
+     - 7.1 to 9.9
    * - plan RAM copy 0 (``fakeregfile_128x64``)
-     - 10.1
-     - 10.9
+     - 12.3
+     - 11.6
    * - plan RAM copy 1 (``fakeregfile_128x64``)
-     - 11.0
-     - 9.6
+     - 12.8
+     - 11.9
 
-Note that the run used 0.70 V, so 14.0 mV is 2.2% of the 0.63 V of the slow corner.
-The specification allows 3% per rail in all, and the drop of the top's grid and
-bumps adds to the block's, so the two levels have to share it.
+Note that the run used 0.70 V. Against the 0.63 V of the slow corner the 19.1 mV
+on VDD is 3.03%, just over the 3% per rail that the specification allows in all.
+The drop of the top's grid and bumps adds to the block's, so the two levels have
+to share that budget.
 
 Scan chains
 -----------
 
-There are 18 chains, stitched by placement after global placement, so their
-lengths and their order change with every run. Chains 0 to 15 hold the core_clk
-flops in equal parts (the last one shorter), chain 16 the tod_clk flops and chain
-17 the ring_clk flops, so no chain crosses a clock. Chain k runs from
+There are 18 chains. They are stitched by placement after global placement, and
+the tree stage stitches chains 0 to 15 again inside the regional clock trees, so
+their lengths and their order change with every run. Chains 0 to 15 hold the
+core_clk flops, each behind one regional gate, behind the two gates of a pair of
+port regions or on the ungated taps. Chain 16 holds the tod_clk flops and chain 17
+the ring_clk flops, so no chain crosses a clock or a clock gate. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``. Every scan flop has only an inverting output,
 so a chain with an odd number of flops inverts the pattern.
 
-.. list-table:: Scan chains in R1 (traced through ``6_final.v``)
+.. list-table:: Scan chains in R2 (traced through ``6_final.v``)
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 10 14 32 12 32
 
-   * - chains
+   * - chain
      - clock
+     - flops of
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0 to 14
+   * - 0
      - core_clk
-     - 900 each
+     - ``pair_region[3]``
+     - 865
+     - inverted
+   * - 1
+     - core_clk
+     - ``pair_region[3]``
+     - 865
+     - inverted
+   * - 2
+     - core_clk
+     - ``pair_region[0]``
+     - 866
+     - same polarity
+   * - 3
+     - core_clk
+     - ungated taps
+     - 1,040
+     - same polarity
+   * - 4
+     - core_clk
+     - ``pair_region[1]``
+     - 865
+     - inverted
+   * - 5
+     - core_clk
+     - ``pair_region[0]``
+     - 865
+     - inverted
+   * - 6
+     - core_clk
+     - ``pair_region[1]``
+     - 865
+     - inverted
+   * - 7
+     - core_clk
+     - ``port_region[2]`` and ``port_region[3]``
+     - 960
+     - same polarity
+   * - 8
+     - core_clk
+     - ``pair_region[1]``
+     - 866
+     - same polarity
+   * - 9
+     - core_clk
+     - ``port_region[0]`` and ``port_region[1]``
+     - 960
+     - same polarity
+   * - 10
+     - core_clk
+     - ``pair_region[2]``
+     - 866
+     - same polarity
+   * - 11
+     - core_clk
+     - ``pair_region[2]``
+     - 865
+     - inverted
+   * - 12
+     - core_clk
+     - ``pair_region[2]``
+     - 865
+     - inverted
+   * - 13
+     - core_clk
+     - ungated taps
+     - 1,041
+     - inverted
+   * - 14
+     - core_clk
+     - ``pair_region[3]``
+     - 866
      - same polarity
    * - 15
      - core_clk
-     - 885
+     - ``pair_region[0]``
+     - 865
      - inverted
    * - 16
      - tod_clk
+     - the whole tod_clk tree
      - 41
      - inverted
    * - 17
      - ring_clk
+     - the whole ring_clk tree
      - 850
      - same polarity
 
-R1 has 15,276 flops on the chains, and the scan shift simulation of R1's final
-netlist passes through all 18. A load of the longest chain takes 900 shifts, 9.0 us
-at 100 MHz.
+R2 has 15,276 flops on the chains, and the scan shift simulation of R2's final
+netlist passes through all 18. A load of the longest chain (chain 13) takes 1,041
+shifts, 10.41 us at 100 MHz.
 
 SRAM layouts
 ------------
@@ -564,7 +650,7 @@ therefore holds both as empty cells of those names, placed as below, and
 integration must merge the layouts into them with each cell's origin at its LEF
 origin. The positions are the lower-left corners of the placed macros.
 
-.. list-table:: Macros in R1
+.. list-table:: Macros in R2
    :header-rows: 1
    :widths: 40 22 24 14
 
@@ -582,11 +668,11 @@ origin. The positions are the lower-left corners of the placed macros.
      - MX
    * - ``bank_slice[2].bank.memory.memory``
      - ``fakeram_256x128``
-     - 144.968, 122.280
+     - 145.352, 122.280
      - R180
    * - ``bank_slice[3].bank.memory.memory``
      - ``fakeram_256x128``
-     - 179.712, 122.280
+     - 180.048, 122.280
      - MX
    * - ``bank_slice[4].bank.memory.memory``
      - ``fakeram_256x128``
@@ -598,32 +684,30 @@ origin. The positions are the lower-left corners of the placed macros.
      - R0
    * - ``bank_slice[6].bank.memory.memory``
      - ``fakeram_256x128``
-     - 144.968, 2.160
+     - 145.352, 2.160
      - MY
    * - ``bank_slice[7].bank.memory.memory``
      - ``fakeram_256x128``
-     - 179.712, 2.160
+     - 180.048, 2.160
      - R0
    * - ``plan_copy[0].plan_ram.register_file``
      - ``fakeregfile_128x64``
-     - 162.792, 111.888
-     - R90
+     - 98.080, 122.304
+     - MY
    * - ``plan_copy[1].plan_ram.register_file``
      - ``fakeregfile_128x64``
-     - 162.792, 88.144
-     - MYR90
+     - 124.464, 122.304
+     - R0
 
-The plan RAMs lie on their side in R1. From the next run they stand upright in the
-gap between the north bank pairs (copy 0 in MY, copy 1 in R0), and the east bank
-pairs follow the wider frozen outline, so this table changes with it.
+In R2 the plan RAMs stand upright in the gap between the north bank pairs.
 
 Estimates
 ---------
 
 Both SRAMs ship with a typical view only, which serves every corner with a wider
-derate (10% against 5%). Every figure that rests on it is an estimate: R1's slack
+derate (10% against 5%). Every figure that rests on it is an estimate: R2's slack
 on the paths into and out of the SRAMs and plan RAMs at every corner, and the macro
 power in the power and IR drop figures (3.0 mW a beam SRAM and 0.6 mW a plan RAM,
 the specification's figures). No arc of the timing models passes through a macro,
 because every signal port is bounded by registers. Every other figure here is
-R1's, which is not signed off.
+R2's, which is not signed off.

@@ -683,8 +683,10 @@ the pin low be d1, and the first one that samples it high again be r1.
      - ``beam_ready`` is 0 at every edge from d1 + 3 to r1 + 2, so no sample is
        taken while the logic behind it is in reset. ``hop_valid``,
        ``hop_iq`` and ``hop_slot_start`` are 0 from edge d1 + 4 (their flops are
-       cleared at d1 + 3) until the first dwell after the reset. Samples taken at
-       d1 + 2 or earlier may be lost.
+       cleared at d1 + 3) until the first dwell after the reset. At the first
+       reset after power-up they are 0 from edge d1 + 5, because a port's clock
+       gate can start closed and opens only once the reset reaches its enable.
+       Samples taken at d1 + 2 or earlier may be lost.
      - The ring keeps its last status until the core sends again, then sees the
        reset values: active copy 0, counts 0. An arm still pending is kept by
        the ring and completes at the first frame end after the reset; otherwise

@@ -124,10 +124,22 @@ Clock slew. The tree database had no clock pin over 52 ps at TT. Routed, 36 pins
 are over 60 ps. The tree stage held slew to 55 ps at SS with estimated clock
 wires, which was not margin enough for the routed leaves.
 
-Gate-level simulation. The bench's new reset checks (bebd7ee) require the hop
-outputs to be 0 from edge d1 + 4 of every core reset, and with random initial
-values on the final netlist they are not at the power-up reset. The window and
-conflict failures on the synthesized netlist with seed 3 are open.
+Gate-level simulation. The bench's new reset checks (bebd7ee) required the hop
+outputs to be 0 from edge d1 + 4 of every core reset. At power-up a port's gate
+can start closed, and it opens only once the reset reaches its registered enable,
+so with seed 2 on the final netlist port 0's flops got their first clock at edge
+d1 + 4 and were 0 from d1 + 5. The interface now says so for the first reset, and
+the bench follows it; a copy of the RTL without a reset on the hop flops still
+fails the check at d1 + 4 of a reset in operation. The window test with seed 3
+failed because the bench's model took the never-written plan copy 0 for zeros,
+while the random dwells it held used a bank; the model now counts every bank busy
+in a slot it cannot predict. The conflict test with seed 3 fails on both
+netlists for a reason in the design. A bank's round-robin pointer left serving
+port 3 first, which the random frame-0 plan produced, lets two urgent beam writes
+hold off port 3's third word, and at ``OUT_FIFO_DEPTH`` 3 its dwell has a
+one-cycle gap. Forcing that pointer value in the RTL simulation gives the same
+failure. With the corrected bench the final netlist passes all 12 runs with seed
+2 and 11 of 12 with seed 3 (simulations by hand with sign-off's commands).
 
 Unchecked. The run was made stage by stage in one checkout, not by one
 ``make signoff`` from a clean checkout, and at different thread counts per

@@ -254,6 +254,7 @@ module lemur_bha_tb;
   realtime ring_r1_time = 0;
   realtime core_r1_time = 0;
   bit     hop_quiet = 1'b0;
+  longint hop_quiet_edge = 0;
 
   // ---------------------------------------------------------------------------
   // Beam sources
@@ -1062,6 +1063,12 @@ module lemur_bha_tb;
     longint slot_length;
     bit strict;
     bit all_missing;
+    // a slot that was not predicted, such as one from a plan copy never written,
+    // may have read any bank up to its end
+    if (port_state[p] == PORT_ANY)
+      for (int j = 0; j < 8; j++)
+        if (bank_busy_until[j] < next_boundary)
+          bank_busy_until[j] = next_boundary;
     if (port_state[p] != PORT_DWELL)
       return;
     dwells_checked++;
@@ -1452,6 +1459,9 @@ module lemur_bha_tb;
       for (int p = 0; p < PORTS; p++)
         port_state[p] = PORT_IDLE;
       hop_quiet = 1'b1;
+      // After power-up a port's clock gate can start closed, and it opens only when
+      // the reset reaches its enable, so the hop flops are cleared one edge later.
+      hop_quiet_edge = core_d1 + (core_r1 < 0 ? 5 : 4);
     end
     for (int p = 0; p < PORTS; p++)
       port_step(p);
@@ -1473,14 +1483,15 @@ module lemur_bha_tb;
   //
   // A value at edge e is the one that e captures, which the falling edge before it
   // shows, so the checks at the falling edge after edge n are of edge n + 1. The
-  // hop outputs stay 0 until the first dwell after the reset.
+  // hop outputs stay 0 from d1 + 4, or d1 + 5 at power-up, until the first dwell
+  // after the reset.
 
   function automatic void reset_checks();
     longint e;
     e = cycle + 1;
     if (e >= core_d1 + 3 && (core_in_reset || e <= core_r1 + 2) && beam_ready != 0)
       fail($sformatf("beam_ready %04h at edge d1 + %0d of the core reset", beam_ready, e - core_d1));
-    if (hop_quiet && e >= core_d1 + 4 && (hop_valid != 0 || hop_slot_start != 0 || hop_iq != 0))
+    if (hop_quiet && e >= hop_quiet_edge && (hop_valid != 0 || hop_slot_start != 0 || hop_iq != 0))
       fail($sformatf("hop outputs not 0 at edge d1 + %0d, before the first dwell after the core reset", e - core_d1));
     if (e > core_d1 + 4 && !core_in_reset) begin
       if ($isunknown(beam_ready) || $isunknown(hop_valid) || $isunknown(hop_slot_start))

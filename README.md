@@ -55,7 +55,7 @@ stage of 882b45c).
 | beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R2 |
 | hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | R2 |
 | bench, design, lock, coverage, mutants | pass | pass | met | R2 |
-| gate-level simulation | pass | final netlist: every test stops at the power-up reset (seed 2); synthesized netlist: two tests fail (seed 3) | missed | R2 |
+| gate-level simulation | pass | final netlist: every test stops at the power-up reset (seed 2, a bench fault, corrected since); both netlists: the conflict test fails with seed 3 (a design fault) | missed | R2 |
 | core_clk insertion | at most 350 ps | 317.3 ps at SS, 264.5 at TT, 239.2 at FF (routed, sign-off parasitics) | met | R2 |
 | core_clk skew | at most 80 ps | 59.2 ps at SS, 58.4 at TT, 63.8 at FF | met | R2 |
 | gate output spread | within 25 ps | 13.1 ps at SS | met | R2 |
@@ -93,10 +93,26 @@ says otherwise. All figures are from R2.
   misses are for the ECO stage's repair.
 - 36 register clock pins are over the 60 ps clock slew limit at TT after
   routing (worst 79.0 ps), though none was over 52 ps on the tree database.
-- Gate-level simulation: on the final netlist every test stops at the power-up
-  reset, where the bench requires the hop outputs to be 0 from edge d1 + 4 and
-  random initial values leave them otherwise; on the synthesized netlist the
-  window and conflict tests fail with seed 3. The causes are under study.
+- Gate-level simulation found a fault in the design. With a bank's round-robin
+  pointer left serving port 3 first (a state that random initial values reach
+  and normal operation can too), two urgent beam writes hold off port 3's third
+  word, and at `OUT_FIFO_DEPTH` 3 its dwell has a one-cycle gap, which the
+  interface forbids. The conflict test fails on both netlists with seed 3; the
+  RTL passes only because its zero start never reaches that pointer state, so
+  the bench needs a directed case for it. A FIFO depth of 4 removed the gap in a
+  trial copy of the RTL, at the cost of its area; a change to the start
+  condition removed it too but broke the promised first-sample time. The other
+  gate-level failures of R2 were the bench's: its hop check required the
+  outputs to be 0 at edge d1 + 4 of the power-up reset (the interface now gives
+  d1 + 5 there, because a port's gate can start closed), and its window model
+  took the never-written plan copy for zeros. Both are corrected. The power-up
+  part of the hop check catches a missing reset on the gate enables only by
+  chance under random starts.
+- Sign-off measures the IR drop at 0.70 V and passes it (2.72% on VDD); the same
+  19.1 mV is 3.03% of the slow corner's 0.63 V.
+- The abstract's obstructions stop at y = 207.869 um, so a 0.571 um strip along
+  the north edge is open on every layer in the LEF; the block has no shapes
+  there, but a top-level router could use it.
 - R2 was built stage by stage in one checkout, at 8 to 12 threads, not by one
   `make signoff` from a clean checkout at a fixed thread count.
 - CI takes 53.5 minutes against the 20 aimed at; global placement alone takes
