@@ -144,3 +144,34 @@ failure. With the corrected bench the final netlist passes all 12 runs with seed
 Unchecked. The run was made stage by stage in one checkout, not by one
 ``make signoff`` from a clean checkout, and at different thread counts per
 stage, so a rebuild at ``NUM_CORES=8`` need not give the same layout.
+
+Repair stage trials
+-------------------
+
+The routed-database repair stage (``flow/eco.tcl``) was tried twice on copies of
+R2's routed database, and once before on R1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - trial
+     - repair
+     - detailed route
+   * - on R1's database, 4 threads
+     - setup -25.9 to +0.05 ps and hold at the fast corner -24.6 to +5.0 ps, as the
+       repair reported them; 535 cells added
+     - iteration 0 went from no violation at 20% to 1.38 million at 30% and 3.6
+       million at its end, in 23.7 GB, and the process died. R1's routing held 816
+       markers and opens of its own.
+   * - on R2's database, 6 threads
+     - 10 output ports buffered (nine scan outputs and one more), 350 cells added
+       and 4 resized by repair_design and the setup and hold repair, 711 nets to
+       route again
+     - 656 violations after iteration 0 and 73 after iteration 1, then the router
+       stopped with DRT-1231: ``beam_input[8].beam_in.lane_data[2][26]`` has no
+       access point on its SE pin, a net that the repair left alone
+   * - on R2's database, 4 threads, the same repair
+     - 688 nets to route again
+     - 646 and 70 violations after iterations 0 and 1, then DRT-1231 in iteration
+       2
