@@ -214,11 +214,35 @@ foreach net [$block getNets] {
     }
     lappend changed $name
 }
+
+# Nets with a pin that the router found without access point
+# The router can stop with DRT-1231 on a net that the ECO left alone. Such a
+# net is written to the list below, and the next run routes it again with
+# the changed nets, which lets the router find new access to its pins.
+set access_list $build/reports/5_eco_access_nets.txt
+set access_nets {}
+if {[file exists $access_list]} {
+    set list_file [open $access_list]
+    foreach name [split [read $list_file] \n] {
+        set net [$block findNet $name]
+        if {$name eq "" || $net eq "NULL" || $name in $changed || $name in $access_nets} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend access_nets $name
+    }
+    close $list_file
+}
+
 set list_file [open $build/reports/5_eco_nets.txt w]
-puts $list_file [join [concat $changed $global_only] \n]
+puts $list_file [join [concat $changed $global_only $access_nets] \n]
 close $list_file
 puts "ECO nets to route: [llength $changed] with changed pins,\
-    [llength $global_only] more unwired by the global router"
+    [llength $global_only] more unwired by the global router,\
+    [llength $access_nets] for pin access"
 
 # Filler and decap
 # They go back before the route, as in the detailed route stage, because the
@@ -252,10 +276,30 @@ proc marker_count {report} {
 }
 
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-detailed_route \
-    -output_drc $build/reports/5_eco_drc.rpt \
-    -droute_end_iter $iterations \
-    -drc_report_iter_step 5 -verbose 1
+set route_log $build/reports/5_eco_route.log
+utl::teeFileBegin $route_log
+set route_failed [catch {
+    detailed_route \
+        -output_drc $build/reports/5_eco_drc.rpt \
+        -droute_end_iter $iterations \
+        -drc_report_iter_step 5 -verbose 1
+} route_error]
+utl::teeFileEnd
+if {$route_failed} {
+    set log_file [open $route_log]
+    set route_text [read $log_file]
+    close $log_file
+    set list_file [open $access_list a]
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            puts $list_file [[$iterm getNet] getName]
+            puts "ECO: [[$iterm getNet] getName] added to $access_list"
+        }
+    }
+    close $list_file
+    error "detailed route stopped ($route_error)"
+}
 puts "Router markers: [marker_count $build/reports/5_eco_drc.rpt]"
 elapsed "detailed route"
 

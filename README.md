@@ -84,9 +84,12 @@ says otherwise. All figures are from R2.
   at FF, 13.2 ps at TT and 5.8 ps at SS, first at the beam sequence inputs. The
   routed database had no repair of its own in R2. `flow/eco.tcl` is that stage
   now (extraction, repair, legalization of the changed cells, routing of the
-  changed nets); its first run on R2's database is not finished, and its
-  detailed route stopped once on a pin without an access point (DRT-1231) in a
-  trial copy.
+  changed nets). In two trials on R2's routed database the repair worked (10
+  output ports buffered, 350 cells added), but the detailed route of the 711
+  changed nets stopped in iteration 2 on a flop's scan enable pin without an
+  access point (DRT-1231), on a net that the repair left alone. The stage now
+  lists such nets and routes them again on its next run; that has not been
+  seen to finish (`runs/route_2.rst`).
 - 123 pins exceed the 320 ps slew limit at SS (worst 378 ps), and nine scan
   outputs are driven straight from the last flop of their chain. The scan stitch
   and the ECO stage now buffer every output port that lacks a buffer; the slew
