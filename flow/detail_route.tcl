@@ -7,16 +7,7 @@ source $::env(PROJECT_ROOT)/flow/setup.tcl
 # Filler and decap
 # They go in before routing, because decap has M1 shapes that wires routed
 # without them would break spacing to.
-set fill_masters {}
-foreach vt $thresholds {
-    set tag [string map {VT ""} $vt]
-    foreach stem {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill_masters ${stem}_ASAP7_75t_$tag
-    }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+place_fill
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # The router's own default is 64 iterations; a run that has to stop early

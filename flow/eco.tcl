@@ -125,15 +125,7 @@ foreach port [$block getBTerms] {
     if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] port_out_buffer_$port_buffers]
-    set port_net [odb::dbNet_create $block port_out_net_$port_buffers]
-    $port disconnect
-    $port connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    set pin [[lindex [$port getBPins] 0] getBBox]
-    $buffer setLocation [$pin xMin] [$pin yMin]
-    $buffer setPlacementStatus PLACED
+    buffer_output_port $port port_out_buffer_$port_buffers
     incr port_buffers
 }
 puts "ECO: $port_buffers output ports buffered"
@@ -247,16 +239,7 @@ puts "ECO nets to route: [llength $changed] with changed pins,\
 # Filler and decap
 # They go back before the route, as in the detailed route stage, because the
 # decap's M1 shapes must be seen by the router.
-set fill_masters {}
-foreach vt $thresholds {
-    set tag [string map {VT ""} $vt]
-    foreach stem {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill_masters ${stem}_ASAP7_75t_$tag
-    }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
+place_fill
 elapsed "wires and filler"
 
 # Detailed route of the changed nets

@@ -422,15 +422,7 @@ for {set chain 0} {$chain < $core_chains + 2} {incr chain} {
     if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] scan_out_buffer_$chain]
-    set port_net [odb::dbNet_create $block scan_out_port_$chain]
-    $port disconnect
-    $port connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    set pin [[lindex [$port getBPins] 0] getBBox]
-    $buffer setLocation [$pin xMin] [$pin yMin]
-    $buffer setPlacementStatus PLACED
+    buffer_output_port $port scan_out_buffer_$chain
     incr port_buffers
 }
 puts "Scan: $port_buffers scan outputs buffered"

@@ -48,3 +48,32 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+
+# Filler and decap on every free site, in every threshold
+proc place_fill {} {
+    set masters {}
+    foreach vt $::thresholds {
+        set tag [string map {VT ""} $vt]
+        foreach stem {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend masters ${stem}_ASAP7_75t_$tag
+        }
+    }
+    filler_placement $masters
+    global_connect
+    check_placement -verbose
+}
+
+# A buffer between an output port and the net that drives it, at the pin
+proc buffer_output_port {port name} {
+    set block [ord::get_db_block]
+    set net [$port getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+}
