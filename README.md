@@ -125,7 +125,7 @@ says otherwise. All figures are from R2.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. It hands over run R2 (RTL
+Release 1.0 is commit 3a8a25d, tagged `release-1.0`. It hands over run R2 (RTL
 bebd7ee, flow of 61ac952 with the final stage of 882b45c), the best routed
 database so far, and it is **not signed off**: R2's verdict is `SIGNOFF FAIL`,
 with slack, electrical, clocks and gatesim open as listed above and in
