@@ -104,8 +104,14 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.stamp $(BUILD)/5_grt.odb
 
 # Timing and electrical ECO on the routed database, with extracted parasitics
 eco: $(BUILD)/5_eco.odb
+# A run that the router stops on pins without access point lists their nets,
+# and the second run routes them again with the changed nets.
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.stamp $(BUILD)/5_route.odb
-	$(RUN_STAGE) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
+	rm -f $(BUILD)/reports/5_eco_access_nets.txt
+	for attempt in 1 2; do \
+		$(RUN_STAGE) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco_$$attempt.log && { cp $(LOGS)/5_eco_$$attempt.log $(LOGS)/5_eco.log; exit 0; }; \
+		[ -s $(BUILD)/reports/5_eco_access_nets.txt ] || exit 1; \
+	done; exit 1
 
 # Floorplan and scan targets, on the placed design or another of the flow
 FLOORPLAN_DATABASE ?= $(BUILD)/4_place.odb

@@ -150,7 +150,7 @@ Ports
      -
      - scan chain outputs, 0 in the RTL
 
-The parameter ``OUT_FIFO_DEPTH`` (default 4, legal 3 to 8) sets the output FIFO
+The parameter ``OUT_FIFO_DEPTH`` (default 4, legal 4 to 8) sets the output FIFO
 depth of every hop port. It changes area and the start of a dwell under bank
 conflict, and nothing else that the ports show.
 

@@ -176,12 +176,13 @@ cycles after the pop at the earliest. Meanwhile the N - 1 words between play for
    * - 2
      - -1
      - gaps on every other word even without writes
-   * - 3 (chosen)
+   * - 3 (frozen RTL 3e510a3)
      - 3
-     - absorbs one write grant and the round-robin wait of three ports
-   * - 4 (first plan)
+     - absorbs the round-robin wait of three ports, or one write grant with two
+       ports ahead, but not both: see below
+   * - 4 (first plan, chosen)
      - 7
-     - margin for a retried word
+     - absorbs the round-robin wait of three ports and two urgent write grants
    * - 8
      - 23
      - largest depth that the 3-bit word index in flight allows
@@ -191,8 +192,17 @@ depths 3, 4 and 8 neither a single port nor three ports on one bank gap.
 
 The first synthesis gave 87,096 cells at depth 4, 1.8 times the planned 48,000,
 and 86,766 at depth 3 (OpenROAD-flow-scripts synthesis at the slow corner, first
-placed run in the run records). Depth 3 comes nearest the plan, and the bench's
-throughput and latency figures are the same at 3 as at 4, so ``OUT_FIFO_DEPTH`` is 3.
+placed run in the run records). Depth 3 came nearest the plan, and the bench's
+throughput and latency figures were the same at 3 as at 4, so the frozen RTL
+(3e510a3) had ``OUT_FIFO_DEPTH`` 3.
+
+The gate-level simulation of run R2 showed that depth 3 is one word short. The
+worst wait for word k + N is the round-robin wait behind the three other ports
+(3 cycles) plus two beam writes that have waited two cycles each and so win the
+bank (2 cycles): 5 cycles against the 3 of depth 3. With a bank's pointer left
+serving port 3 last, the conflict test with seed 3 gapped port 3's dwell by one
+cycle on both netlists. Depth 4 leaves 7 cycles, so ``OUT_FIFO_DEPTH`` is 4, the
+first plan's value; the cost is one 128-bit entry for each port.
 
 Buffer depth and the delay window
 ---------------------------------

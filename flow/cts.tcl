@@ -306,14 +306,18 @@ foreach entry $macro_clock_pins {
 # Leaves of 40 registers spread over 60 um carry so much wire that their clock
 # slew reaches 110 ps at TT against the 60 ps limit (P4 trials). A leaf with a
 # register over the limit is split in two by location, and the far group gets
-# a copy of the leaf buffer, fed from the same net, so no stage is added. Slew
-# at SS is held to 55 ps, which covers TT.
+# a copy of the leaf buffer, fed from the same net, so no stage is added.
+# Routed leaves carry coupling and via resistance that the estimate leaves out:
+# R2's tree, held to 55 ps at SS here, had no pin over 52 ps at TT on the tree
+# database and 36 over 60 ps (worst 79 ps) after routing, a ratio of about
+# 1.5. Slew at SS is therefore held to 42 ps, which leaves 60 ps at TT after
+# that ratio.
 set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
 estimate_parasitics -placement
-set slew_limit 55.0
+set slew_limit 42.0
 set clones 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
     set slow_leaves {}
     set pending {}
     foreach root [concat $core_tree_nets tod_clk ring_clk] {

@@ -131,11 +131,15 @@ foreach port [$block getBTerms] {
 puts "ECO: $port_buffers output ports buffered"
 
 # Repair
+# The margins cover the difference between this stage's extraction and
+# sign-off's: on R2's routed database this stage read hold at the fast
+# corner 6.7 ps milder than sign-off (-11.4 ps against -18.1 ps) and setup at
+# the slow corner the same (-39.1 ps).
 repair_design
 elapsed repair_design
-repair_timing -setup -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 20
 elapsed "repair_timing -setup"
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 12 -max_buffer_percent 2
 elapsed "repair_timing -hold"
 set_case_analysis 0 [get_ports scan_en]
 
@@ -207,33 +211,101 @@ foreach net [$block getNets] {
     lappend changed $name
 }
 
+# Neighbours of every new and resized cell
+# A cell placed or grown beside another takes away some of that one's pin
+# access points. The router then stops with DRT-1231 on a pin of a net that
+# the repair left alone (R2 trials: a flop's scan enable, in iteration 2).
+# Every signal net of a cell that abuts a changed cell in its row, or overlaps
+# it from the row above or below, is routed again with the changed nets.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend by_row [expr {[$box yMin] / $row_height}] $inst
+}
+set neighbour_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    set rows_spanned [expr {([$box yMax] - [$box yMin] + $row_height - 1) / $row_height}]
+    for {set r [expr {$row - 1}]} {$r <= $row + $rows_spanned} {incr r} {
+        if {![dict exists $by_row $r]} {
+            continue
+        }
+        foreach other [dict get $by_row $r] {
+            if {$other eq $inst} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set neighbour_nets [$net getName] 1
+                }
+            }
+        }
+    }
+}
+set neighbours {}
+foreach name [dict keys $neighbour_nets] {
+    if {$name in $changed} {
+        continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        lappend neighbours $name
+    }
+}
+
 # Nets with a pin that the router found without access point
-# The router can stop with DRT-1231 on a net that the ECO left alone. Such a
-# net is written to the list below, and the next run routes it again with
-# the changed nets, which lets the router find new access to its pins.
+# A net that an earlier run of this stage named in the list below is routed
+# again as well.
 set access_list $build/reports/5_eco_access_nets.txt
 set access_nets {}
+proc unwire {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    return 1
+}
 if {[file exists $access_list]} {
     set list_file [open $access_list]
     foreach name [split [read $list_file] \n] {
-        set net [$block findNet $name]
-        if {$name eq "" || $net eq "NULL" || $name in $changed || $name in $access_nets} {
+        if {$name eq "" || $name in $changed || $name in $access_nets} {
             continue
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {[unwire $name]} {
+            lappend access_nets $name
         }
-        lappend access_nets $name
     }
     close $list_file
 }
 
 set list_file [open $build/reports/5_eco_nets.txt w]
-puts $list_file [join [concat $changed $global_only $access_nets] \n]
+puts $list_file [join [concat $changed $global_only $neighbours $access_nets] \n]
 close $list_file
 puts "ECO nets to route: [llength $changed] with changed pins,\
     [llength $global_only] more unwired by the global router,\
+    [llength $neighbours] beside changed cells,\
     [llength $access_nets] for pin access"
 
 # Filler and decap
@@ -258,30 +330,63 @@ proc marker_count {report} {
     return $count
 }
 
-set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-set route_log $build/reports/5_eco_route.log
-utl::teeFileBegin $route_log
-set route_failed [catch {
-    detailed_route \
-        -output_drc $build/reports/5_eco_drc.rpt \
-        -droute_end_iter $iterations \
-        -drc_report_iter_step 5 -verbose 1
-} route_error]
-utl::teeFileEnd
-if {$route_failed} {
+# The nets of the pins that a DRT-1231 line of the route log names
+proc access_failures {route_log} {
+    set block [ord::get_db_block]
     set log_file [open $route_log]
-    set route_text [read $log_file]
-    close $log_file
-    set list_file [open $access_list a]
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_text] {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            puts $list_file [[$iterm getNet] getName]
-            puts "ECO: [[$iterm getNet] getName] added to $access_list"
+    set nets {}
+    while {[gets $log_file line] >= 0} {
+        if {![string match "*DRT-1231*" $line]} {
+            continue
+        }
+        set found 0
+        foreach token [split $line " "] {
+            set token [string trim $token ".,:;()'\""]
+            foreach candidate [list $token [string map {\\ ""} $token]] {
+                set iterm [$block findITerm $candidate]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend nets [[$iterm getNet] getName]
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {!$found} {
+            error "no pin found in the router's line: $line"
         }
     }
+    close $log_file
+    return [lsort -unique $nets]
+}
+
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+set route_log $build/reports/5_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeFileBegin $route_log
+    set route_failed [catch {
+        detailed_route \
+            -output_drc $build/reports/5_eco_drc.rpt \
+            -droute_end_iter $iterations \
+            -drc_report_iter_step 5 -verbose 1
+    } route_error]
+    utl::teeFileEnd
+    elapsed "detailed route, attempt $attempt"
+    if {!$route_failed} {
+        break
+    }
+    # The nets go to the list, so that a new run of the stage routes them too
+    # should this session not survive the next attempt.
+    set failed_nets [access_failures $route_log]
+    if {![llength $failed_nets] || $attempt == 3} {
+        error "detailed route stopped ($route_error)"
+    }
+    set list_file [open $access_list a]
+    foreach name $failed_nets {
+        puts $list_file $name
+        unwire $name
+        puts "ECO: $name has a pin without access point, routed again"
+    }
     close $list_file
-    error "detailed route stopped ($route_error)"
 }
 puts "Router markers: [marker_count $build/reports/5_eco_drc.rpt]"
 elapsed "detailed route"

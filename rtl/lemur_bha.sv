@@ -4,7 +4,7 @@
 // pair with its beam inputs, and each hop port, runs behind its own regional clock
 // gate, while the sequencer, arbiters, readers and crossbar stay on core_clk.
 module lemur_bha #(
-  parameter int OUT_FIFO_DEPTH = 3
+  parameter int OUT_FIFO_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
