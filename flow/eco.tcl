@@ -340,9 +340,12 @@ proc access_failures {route_log} {
             continue
         }
         set found 0
+        set previous ""
         foreach token [split $line " "] {
             set token [string trim $token ".,:;()'\""]
-            foreach candidate [list $token [string map {\\ ""} $token]] {
+            set candidates [list $token [string map {\\ ""} $token] $previous/$token]
+            set previous $token
+            foreach candidate $candidates {
                 set iterm [$block findITerm $candidate]
                 if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
                     lappend nets [[$iterm getNet] getName]
