@@ -538,10 +538,13 @@
 
   // ---------------------------------------------------------------------------
   // conflict: three ports on each bank in turn at the nominal rate, four ports on
-  // one bank, one beam on two ports, writes held back by four ports on their bank
+  // one bank, one beam on two ports, writes held back by four ports on their bank,
+  // and the longest wait of a port for its next word
 
   task automatic test_conflict();
     int k;
+    int strict_before;
+    logic [63:0] last_served [$];
     offsets_spread();
     test_plan.delete();
     for (int j = 0; j < 8; j++) begin
@@ -585,6 +588,35 @@
     check_status("conflict");
     // the three-port slots and the shared beam, two frames
     expect_strict(70, "conflict");
+
+    // From slot k + 42 a plan of its own: port 3 reads bank 5 alone, which leaves
+    // the bank's pointer serving it last in the next slot. There two of ports 0 to
+    // 2 read beam 10 (lane 1) and port 3 beam 11 (lane 3), so port 3 asks for each
+    // word in the same cycle as one of them, and the other asks a cycle later.
+    // When the writes of beams 10 and 11 are both urgent, port 3 waits two reads
+    // and two writes for a word, one cycle more than a FIFO of 3 words covers.
+    // Whether the urgent writes meet that wait depends on their phase against the
+    // boundary, so both beams slip 4 cycles after the first frame of the plan.
+    for (int i = 0; i < 7; i++) begin
+      int beams [4];
+      beams[0] = 10;
+      beams[1] = 10;
+      beams[2] = 10;
+      beams[3] = 11;
+      beams[2 - i % 3] = 2;
+      last_served.push_back(plan_entry(4'b1000, four_beams(0, 0, 0, 10), 32, 0));
+      last_served.push_back(plan_entry(4'hf, four_beams(beams[0], beams[1], beams[2], beams[3]), 128, 8));
+    end
+    stream_edit(10, k + 56, 0, EDIT_PAUSE, 4);
+    stream_edit(11, k + 56, 0, EDIT_PAUSE, 4);
+    plan_burst(last_served, 0);
+    reg_write(12'h002, 32'h1, 0);
+    wait_slot(k + 42, 60);
+    strict_before = dwells_strict;
+    wait_slot(k + 70, 60);
+    // every dwell but those of the five slots around the slip
+    expect_strict(strict_before + 59, "conflict with port 3 served last");
+    check_status("conflict with port 3 served last");
   endtask
 
   // ---------------------------------------------------------------------------
