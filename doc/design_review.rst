@@ -224,15 +224,17 @@ that shows the fix.
      - Run R1 (route_1.rst): the drc and routing checks of the next pass
    * - R22
      - Output FIFO depth 3. The credit loop leaves 3 cycles at depth 3, and a
-       port that the bank's round-robin pointer serves last waits 3 cycles
-       behind the other ports plus 2 for two beam writes that have turned
-       urgent. R2's gate-level conflict test (seed 3) gapped port 3's dwell by
-       one cycle on both netlists.
+       port that the bank's round-robin pointer has just passed waits 2 cycles
+       behind the two other ports on its bank plus 2 for two beam writes that
+       have turned urgent. R2's gate-level conflict test (seed 3) gapped port
+       3's dwell by one cycle on both netlists.
      - high
      - ``OUT_FIFO_DEPTH`` is 4, the plan's depth, which leaves 7 cycles. The
        legal range is 4 to 8.
-     - Bench: a directed conflict case with the pointer in that state and two
-       urgent writes; gate-level simulation of the next routed run
+     - Bench: the conflict test's last phase sets the pointer from the ports
+       and makes both writes urgent at once; it fails at depth 3 (12 of 14
+       dwells gapped) and passes at depth 4. Gate-level simulation of the next
+       routed run
 
 Checked and held: port and bus widths, the 8-bit bank address, the four-phase
 crossings under one-sided resets, beam acceptance of one sample every two cycles

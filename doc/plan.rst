@@ -178,11 +178,11 @@ cycles after the pop at the earliest. Meanwhile the N - 1 words between play for
      - gaps on every other word even without writes
    * - 3 (frozen RTL 3e510a3)
      - 3
-     - absorbs the round-robin wait of three ports, or one write grant with two
-       ports ahead, but not both: see below
+     - absorbs the round-robin wait behind two other ports, or two write
+       grants, but not both: see below
    * - 4 (first plan, chosen)
      - 7
-     - absorbs the round-robin wait of three ports and two urgent write grants
+     - absorbs the wait behind two other ports and two urgent write grants
    * - 8
      - 23
      - largest depth that the 3-bit word index in flight allows
@@ -196,13 +196,15 @@ placed run in the run records). Depth 3 came nearest the plan, and the bench's
 throughput and latency figures were the same at 3 as at 4, so the frozen RTL
 (3e510a3) had ``OUT_FIFO_DEPTH`` 3.
 
-The gate-level simulation of run R2 showed that depth 3 is one word short. The
-worst wait for word k + N is the round-robin wait behind the three other ports
-(3 cycles) plus two beam writes that have waited two cycles each and so win the
-bank (2 cycles): 5 cycles against the 3 of depth 3. With a bank's pointer left
-serving port 3 last, the conflict test with seed 3 gapped port 3's dwell by one
-cycle on both netlists. Depth 4 leaves 7 cycles, so ``OUT_FIFO_DEPTH`` is 4, the
-first plan's value; the cost is one 128-bit entry for each port.
+The gate-level simulation of run R2 showed that depth 3 is one word short. With
+three ports on a bank (the most for which the interface promises a dwell
+without gaps), a port that the bank's pointer has just passed waits for the two
+other ports' reads and for two beam writes that have waited two cycles each and
+so win the bank: 4 cycles against the 3 of depth 3. The conflict test with seed
+3 gapped port 3's dwell by one cycle on both netlists, and the bench's conflict
+test now drives that case from the ports. Depth 4 leaves 7 cycles, so
+``OUT_FIFO_DEPTH`` is 4, the first plan's value. The cost is one 128-bit entry
+for each port.
 
 Buffer depth and the delay window
 ---------------------------------
