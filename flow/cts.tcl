@@ -307,17 +307,18 @@ foreach entry $macro_clock_pins {
 # slew reaches 110 ps at TT against the 60 ps limit (P4 trials). A leaf with a
 # register over the limit is split in two by location, and the far group gets
 # a copy of the leaf buffer, fed from the same net, so no stage is added.
-# Routed leaves carry coupling and via resistance that the estimate leaves out:
-# R2's tree, held to 55 ps at SS here, had no pin over 52 ps at TT on the tree
-# database and 36 over 60 ps (worst 79 ps) after routing, a ratio of about
-# 1.5. Slew at SS is therefore held to 42 ps, which leaves 60 ps at TT after
-# that ratio.
+# Slew at SS is held to 55 ps, which covers TT on the estimated wires. The
+# routed leaves carry more (R2: 36 register clock pins over 60 ps at TT), and
+# the repair stage steps up their drivers with extracted parasitics. A tighter
+# limit here does not converge, because each copy loads the net above: R3's
+# first tree stage at 42 ps split 29, 18, 28, 43 and 70 leaves in its five
+# rounds and left registers up to 368 ps at SS, against 350.
 set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
 estimate_parasitics -placement
-set slew_limit 42.0
+set slew_limit 55.0
 set clones 0
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
     set slow_leaves {}
     set pending {}
     foreach root [concat $core_tree_nets tod_clk ring_clk] {
@@ -379,11 +380,25 @@ for {set round 0} {$round < 5} {incr round} {
             $iterm disconnect
             $iterm connect $clone_net
         }
+        if {[$net getName] in $core_tree_nets} {
+            lappend core_tree_nets [$clone_net getName]
+        }
         incr clones
     }
     estimate_parasitics -placement
     puts "Clock slew: round $round, [llength $slow_leaves] leaves over $slew_limit ps at SS split"
 }
+set over 0
+set worst 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_limit} {
+        incr over
+    }
+    set worst [expr {max($worst, $slew)}]
+}
+puts "Clock slew: $over register clock pins over $slew_limit ps at SS, worst [format %.1f $worst] ps"
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -130,6 +130,58 @@ foreach port [$block getBTerms] {
 }
 puts "ECO: $port_buffers output ports buffered"
 
+# Clock slew at the registers
+# A leaf buffer sized on estimated wires can fall short of the routed ones
+# (R2: 36 register clock pins over the 60 ps limit at TT, none on the tree
+# database). Its driver is stepped up one drive strength at a time while a
+# clock pin of its net is over 55 ps at the slow corner.
+set clock_slew_limit 55.0
+set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+proc larger_buffer {master} {
+    if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
+        return ""
+    }
+    set index [lsearch -exact $::buffer_sizes $size]
+    foreach next [lrange $::buffer_sizes [expr {$index + 1}] end] {
+        set name BUFx${next}_ASAP7_75t_$vt
+        if {[[ord::get_db] findMaster $name] ne "NULL"} {
+            return $name
+        }
+    }
+    return ""
+}
+set clock_resized 0
+for {set round 0} {$round < 4} {incr round} {
+    set slow_drivers [dict create]
+    set worst 0.0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= $clock_slew_limit} {
+            continue
+        }
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            dict set slow_drivers [get_full_name $cell] $cell
+        }
+    }
+    puts [format "Clock slew round %d: worst %.1f ps at SS, %d drivers over %.1f ps" \
+        $round $worst [dict size $slow_drivers] $clock_slew_limit]
+    set stepped 0
+    foreach cell [dict values $slow_drivers] {
+        set larger [larger_buffer [get_property $cell ref_name]]
+        if {$larger ne ""} {
+            replace_cell $cell $larger
+            incr stepped
+            incr clock_resized
+        }
+    }
+    if {!$stepped} {
+        break
+    }
+}
+puts "ECO: $clock_resized clock buffer steps"
+
 # Repair
 # The margins cover the difference between this stage's extraction and
 # sign-off's: on R2's routed database this stage read hold at the fast
