@@ -9,7 +9,7 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PASSED = "floorplan and scan targets met"
+PASSED = "no target missed beyond signoff/pending"
 
 # Targets of the specification
 START_UTILIZATION = 0.56
@@ -35,11 +35,23 @@ def settings():
 class Check:
     def __init__(self):
         self.failures = []
+        self.pending = []
 
-    def expect(self, condition, message):
+    def expect(self, condition, message, key=None):
         if not condition:
-            self.failures.append(message)
+            self.failures.append((key, message))
         return condition
+
+
+def pending_rows():
+    """This script's rows in signoff/pending (keys floorplan.*), key to reason."""
+    path = Path(os.environ.get("PENDING_FILE", ROOT / "signoff" / "pending"))
+    rows = {}
+    for line in path.read_text().splitlines():
+        if line.startswith("floorplan."):
+            key, _, reason = line.partition(" ")
+            rows[key] = reason.strip()
+    return rows
 
 
 def micron(block, value):
@@ -74,7 +86,8 @@ def check_outline(block, flow, check):
     if check.expect(start is not None, "outline: the database does not record its starting utilization"):
         value = start.getValue()
         check.expect(abs(value - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     f"outline: starting utilization {100 * value:.1f}% is not {100 * START_UTILIZATION:.0f}%")
+                     f"outline: starting utilization {100 * value:.1f}% is not {100 * START_UTILIZATION:.0f}%",
+                     key="floorplan.utilization")
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     now = area / (core.dx() * core.dy())
     print(f"outline: die {micron(block, die.dx()):.2f} x {micron(block, die.dy()):.2f} um, aspect {aspect:.3f}, "
@@ -306,9 +319,22 @@ def main(database):
         step(block, flow, check)
     check_pins(block, check)
     check_chains(block, check)
-    for message in check.failures:
+
+    # A listed miss is printed and not counted, and a row with no miss under
+    # it fails, as in sign-off's own pending list.
+    rows = pending_rows()
+    failed_keys = {key for key, _ in check.failures}
+    missed = []
+    for key, message in check.failures:
+        if key in rows:
+            print(f"PENDING {message} ({key}: {rows[key]})")
+        else:
+            missed.append(message)
+    for key in sorted(set(rows) - failed_keys):
+        missed.append(f"pending: nothing fails under {key}, remove the row")
+    for message in missed:
         print(f"FAIL {message}")
-    print(f"{database}: {f'{len(check.failures)} targets missed' if check.failures else PASSED}")
+    print(f"{database}: {f'{len(missed)} targets missed' if missed else PASSED}")
 
 
 if __name__ == "__main__":
