@@ -208,6 +208,9 @@ proc split_tree {net driver label} {
     foreach group $groups part {0 1} {
         set part_net [new_clock_net ${label}_part$part]
         new_buffer ${label}_part$part BUFx16f_ASAP7_75t_SL [expr {$x + $part * ($width + [dbu 0.216])}] $y $net $part_net
+        # Beside a port gate the second part can land on a tap cell (R3), so
+        # the legalizer may move the parts.
+        [[ord::get_db_block] findInst ${label}_part$part] setPlacementStatus PLACED
         foreach sink $group {
             set iterm [lindex $sink 0]
             $iterm disconnect
