@@ -185,6 +185,31 @@ proc split_groups {sinks} {
     return [list $groups $centres]
 }
 
+# Beside the port gates a part buffer can land on a tap cell (R3), and the
+# legalizer leaves a fixed part where it is, so the part moves east past any
+# fixed cell in its row. Left to the legalizer, the tree builder moved the
+# parts to their groups' centres instead, 40 ps later at SS.
+proc clear_of_fixed_cells {inst} {
+    set box [$inst getBBox]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach other [[ord::get_db_block] getInsts] {
+            if {$other eq $inst || [$other getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
+                && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+                $inst setLocation [$other_box xMax] [$box yMin]
+                set box [$inst getBBox]
+                set moved 1
+            }
+        }
+    }
+    return [$box xMax]
+}
+
 proc split_tree {net driver label} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -203,14 +228,11 @@ proc split_tree {net driver label} {
     }
     set x [expr {[[$driver getBBox] xMax] + [dbu 0.216]}]
     set y [[$driver getBBox] yMin]
-    set width [[[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] getWidth]
     set parts {}
     foreach group $groups part {0 1} {
         set part_net [new_clock_net ${label}_part$part]
-        new_buffer ${label}_part$part BUFx16f_ASAP7_75t_SL [expr {$x + $part * ($width + [dbu 0.216])}] $y $net $part_net
-        # Beside a port gate the second part can land on a tap cell (R3), so
-        # the legalizer may move the parts.
-        [[ord::get_db_block] findInst ${label}_part$part] setPlacementStatus PLACED
+        new_buffer ${label}_part$part BUFx16f_ASAP7_75t_SL $x $y $net $part_net
+        set x [expr {[clear_of_fixed_cells [[ord::get_db_block] findInst ${label}_part$part]] + [dbu 0.216]}]
         foreach sink $group {
             set iterm [lindex $sink 0]
             $iterm disconnect
