@@ -201,7 +201,9 @@ proc clear_of_fixed_cells {inst} {
             set other_box [$other getBBox]
             if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]
                 && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+                $inst setPlacementStatus PLACED
                 $inst setLocation [$other_box xMax] [$box yMin]
+                $inst setPlacementStatus FIRM
                 set box [$inst getBBox]
                 set moved 1
             }
