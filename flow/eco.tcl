@@ -131,10 +131,13 @@ foreach port [$block getBTerms] {
 puts "ECO: $port_buffers output ports buffered"
 
 # Clock slew at the registers
-# A leaf buffer sized on estimated wires can fall short of the routed ones
-# (R2: 36 register clock pins over the 60 ps limit at TT, none on the tree
-# database). Its driver is stepped up one drive strength at a time while a
-# clock pin of its net is over 55 ps at the slow corner.
+# A leaf sized and clustered on estimated wires can fall short of the routed
+# ones (R2: 36 register clock pins over the 60 ps limit at TT, none on the tree
+# database; R3: up to 83 ps at SS on two leaves of the ungated tree, whose
+# registers are spread over the central band). While a clock pin of a leaf is
+# over 55 ps at the slow corner, its buffer steps up one drive strength, and
+# a leaf already at the largest is split in two by location, the far group
+# on a copy of the buffer fed from the same net, as in the tree stage.
 set clock_slew_limit 55.0
 set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
 proc larger_buffer {master} {
@@ -151,6 +154,7 @@ proc larger_buffer {master} {
     return ""
 }
 set clock_resized 0
+set clock_split 0
 for {set round 0} {$round < 4} {incr round} {
     set slow_drivers [dict create]
     set worst 0.0
@@ -167,20 +171,59 @@ for {set round 0} {$round < 4} {incr round} {
     }
     puts [format "Clock slew round %d: worst %.1f ps at SS, %d drivers over %.1f ps" \
         $round $worst [dict size $slow_drivers] $clock_slew_limit]
-    set stepped 0
+    set changes 0
     foreach cell [dict values $slow_drivers] {
-        set larger [larger_buffer [get_property $cell ref_name]]
+        set master [get_property $cell ref_name]
+        if {![string match BUF* $master]} {
+            continue
+        }
+        set larger [larger_buffer $master]
         if {$larger ne ""} {
             replace_cell $cell $larger
-            incr stepped
             incr clock_resized
+            incr changes
+            continue
         }
+        set driver [$block findInst [get_full_name $cell]]
+        if {$driver eq "NULL"} {
+            error "clock buffer [get_full_name $cell] not found in the database"
+        }
+        set net [[$driver findITerm Y] getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        lassign [split_groups $sinks] groups centres
+        if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+            continue
+        }
+        set copy [odb::dbInst_create $block [$driver getMaster] clock_eco_leaf_$clock_split]
+        set copy_net [odb::dbNet_create $block clock_eco_leaf_net_$clock_split]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        lassign [lindex $centres 1] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        foreach sink [lindex $groups 1] {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        incr clock_split
+        incr changes
     }
-    if {!$stepped} {
+    if {!$changes} {
         break
     }
 }
-puts "ECO: $clock_resized clock buffer steps"
+puts "ECO: $clock_resized clock buffer steps, $clock_split leaves split"
 
 # Repair
 # The margins cover the difference between this stage's extraction and
