@@ -150,7 +150,40 @@ foreach inst [$block getInsts] {
 # H-tree then reaches the far group through a branch point near the other and
 # back (P4: 150 um of detour, the latest sinks at 357 ps at SS). Each group
 # gets a tree of its own below a buffer at the gate output. The groups come
-# from a two-means split of the register locations (split_groups).
+# from a two-means split of the register locations.
+proc split_groups {sinks} {
+    set xs [lsort -integer -index 1 $sinks]
+    set ys [lsort -integer -index 2 $sinks]
+    set x_extent [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
+    set y_extent [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]
+    set ends [expr {$x_extent >= $y_extent ? $xs : $ys}]
+    set centres [list [lrange [lindex $ends 0] 1 2] [lrange [lindex $ends end] 1 2]]
+    for {set round 0} {$round < 20} {incr round} {
+        set groups {{} {}}
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            set distances {}
+            foreach centre $centres {
+                lassign $centre cx cy
+                lappend distances [expr {abs($x - $cx) + abs($y - $cy)}]
+            }
+            set group [expr {[lindex $distances 1] < [lindex $distances 0]}]
+            lset groups $group [concat [lindex $groups $group] [list $sink]]
+        }
+        set centres {}
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                incr sum_x [lindex $sink 1]
+                incr sum_y [lindex $sink 2]
+            }
+            set count [expr {max(1, [llength $group])}]
+            lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+    return [list $groups $centres]
+}
 
 # Beside the port gates a part buffer can land on a tap cell (R3), and the
 # legalizer leaves a fixed part where it is, so the part moves east past any

@@ -130,14 +130,35 @@ foreach port [$block getBTerms] {
 }
 puts "ECO: $port_buffers output ports buffered"
 
+# Repair
+# The margins cover the difference between this stage's extraction and
+# sign-off's: on R2's routed database this stage read hold at the fast
+# corner 6.7 ps milder than sign-off (-11.4 ps against -18.1 ps) and setup at
+# the slow corner the same (-39.1 ps).
+repair_design
+elapsed repair_design
+repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 20
+elapsed "repair_timing -setup"
+repair_timing -hold -hold_margin 12 -max_buffer_percent 2
+elapsed "repair_timing -hold"
+
+# Slew again, with margin
+# Hold buffers are weak, and R3's sign-off found 3 pins over 320 ps at SS
+# (worst 337 ps, one a scan input) after this stage's repair of the routed
+# database, which had left none with its own extraction.
+repair_design -slew_margin 10 -cap_margin 10
+elapsed "repair_design, second pass"
+
 # Clock slew at the registers
 # A leaf sized and clustered on estimated wires can fall short of the routed
 # ones (R2: 36 register clock pins over the 60 ps limit at TT, none on the tree
 # database; R3: up to 83 ps at SS on two leaves of the ungated tree, whose
 # registers are spread over the central band). While a clock pin of a leaf is
 # over 55 ps at the slow corner, its buffer steps up one drive strength, and
-# a leaf already at the largest is split in two by location, the far group
-# on a copy of the buffer fed from the same net, as in the tree stage.
+# a leaf already at the largest is split in two halves by location, the half
+# far from the buffer on a copy of it fed from the same net. This
+# comes after the timing repair, which stopped with GRT-0703 on a split leaf
+# while the incremental global route was open (R3 trial).
 set clock_slew_limit 55.0
 set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
 proc larger_buffer {master} {
@@ -199,19 +220,28 @@ for {set round 0} {$round < 4} {incr round} {
         if {[llength $sinks] < 2} {
             continue
         }
-        lassign [split_groups $sinks] groups centres
-        if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
-            continue
-        }
+        # Halves at the median along the wider extent of the sinks
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $index $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        lassign [$driver getLocation] driver_x driver_y
+        set low [lrange $sorted 0 [expr {$half - 1}]]
+        set high [lrange $sorted $half end]
+        set driver_coordinate [expr {$index == 1 ? $driver_x : $driver_y}]
+        set far [expr {abs([lindex $low 0 $index] - $driver_coordinate) > abs([lindex $high end $index] - $driver_coordinate) ? $low : $high}]
+        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]]] / [llength $far])}]
+        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]] / [llength $far])}]
         set copy [odb::dbInst_create $block [$driver getMaster] clock_eco_leaf_$clock_split]
         set copy_net [odb::dbNet_create $block clock_eco_leaf_net_$clock_split]
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect [[$driver findITerm A] getNet]
         [$copy findITerm Y] connect $copy_net
-        lassign [lindex $centres 1] x y
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
-        foreach sink [lindex $groups 1] {
+        foreach sink $far {
             set iterm [lindex $sink 0]
             $iterm disconnect
             $iterm connect $copy_net
@@ -225,17 +255,6 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "ECO: $clock_resized clock buffer steps, $clock_split leaves split"
 
-# Repair
-# The margins cover the difference between this stage's extraction and
-# sign-off's: on R2's routed database this stage read hold at the fast
-# corner 6.7 ps milder than sign-off (-11.4 ps against -18.1 ps) and setup at
-# the slow corner the same (-39.1 ps).
-repair_design
-elapsed repair_design
-repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 20
-elapsed "repair_timing -setup"
-repair_timing -hold -hold_margin 12 -max_buffer_percent 2
-elapsed "repair_timing -hold"
 set_case_analysis 0 [get_ports scan_en]
 
 # Changed cells

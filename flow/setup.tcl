@@ -77,39 +77,3 @@ proc buffer_output_port {port name} {
     $buffer setLocation [$pin xMin] [$pin yMin]
     $buffer setPlacementStatus PLACED
 }
-
-# Two groups of clock sinks by location, from a two-means split; each sink is
-# {iterm x y}, and the result is the groups and their centres
-proc split_groups {sinks} {
-    set xs [lsort -integer -index 1 $sinks]
-    set ys [lsort -integer -index 2 $sinks]
-    set x_extent [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
-    set y_extent [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]
-    set ends [expr {$x_extent >= $y_extent ? $xs : $ys}]
-    set centres [list [lrange [lindex $ends 0] 1 2] [lrange [lindex $ends end] 1 2]]
-    for {set round 0} {$round < 20} {incr round} {
-        set groups {{} {}}
-        foreach sink $sinks {
-            lassign $sink iterm x y
-            set distances {}
-            foreach centre $centres {
-                lassign $centre cx cy
-                lappend distances [expr {abs($x - $cx) + abs($y - $cy)}]
-            }
-            set group [expr {[lindex $distances 1] < [lindex $distances 0]}]
-            lset groups $group [concat [lindex $groups $group] [list $sink]]
-        }
-        set centres {}
-        foreach group $groups {
-            set sum_x 0
-            set sum_y 0
-            foreach sink $group {
-                incr sum_x [lindex $sink 1]
-                incr sum_y [lindex $sink 2]
-            }
-            set count [expr {max(1, [llength $group])}]
-            lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-        }
-    }
-    return [list $groups $centres]
-}
