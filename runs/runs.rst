@@ -139,3 +139,23 @@ are estimates.
      - no router marker, no open; DRC and LVS pass
      - 13,210 um2 of cells after routing, 58%
      - route_2.rst
+   * - R3
+     - 41415ba (bebd7ee with OUT_FIFO_DEPTH 4); flow of 1edcc81
+     - make signoff in a fresh clone, 12 threads: route, repair on the routed database, GDS, full sign-off (SIGNOFF FAIL, 26 passed; clocks and electrical open)
+     - +0.42 at SS (func)
+     - 0 at SS
+     - +2.1 at FF, +15.1 at TT, +30.0 at SS
+     - 0 at global route
+     - no router marker, no open; DRC and LVS pass
+     - 13,642 um2 of cells after routing, 58.6%; 57.0% start
+     - route_3.rst
+   * - CI
+     - 41415ba, clean clone of 9063bf2, empty HOME
+     - .ci/run at 12 threads, at the lowest priority beside R3's route and repair: pass in 31.2 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -

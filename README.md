@@ -8,146 +8,136 @@ active time plan gives, with every dwell starting on a slot boundary. It is buil
 flat in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) with eight 256 x 128 beam-buffer
 SRAMs and two 128 x 64 plan SRAMs.
 
-![Routed layout of run R2](runs/lemur_bha_route.png)
+![Routed layout of run R3](runs/lemur_bha_route.png)
 
-The picture shows run R2's routed block, 218.97 x 208.44 um: logic in blue, flops
+The picture shows run R3's routed block, 218.97 x 208.44 um: logic in blue, flops
 in green, the SRAMs and plan RAMs in grey and the eight regional clock gates in
 red.
 
-The block is **not signed off**. Run R2 took the frozen RTL through the whole
-flow to GDS and ran the full sign-off in both modes at SS, TT and FF:
-`SIGNOFF FAIL`, with 19 checks passed. Routing, DRC, LVS, parasitics and rtl also
-passed; they were reported failed only because their R1 rows were still in
-`signoff/pending`, and those rows are gone now. Four checks stay open: slack,
-electrical, clocks and gatesim. Each stands in `signoff/pending` with R2's figure
-and in the table below.
+The block is **not signed off**. Run R3 was built by one `make signoff` in a
+fresh clone at 12 threads, through the repair on the routed database to GDS and
+the full sign-off in both modes at SS, TT and FF: `SIGNOFF FAIL`, with 26 checks
+passed and two failed. Clock slew misses at 23 of 15,804 register clock pins
+(worst 79.8 ps at TT against 60 ps), and signal slew at 3 pins (worst 337 ps at
+SS against 320 ps). Setup, hold, gate-level simulation, routing, DRC, LVS, IR
+drop and the project's own checks pass. Both misses stand in `signoff/pending`
+with R3's figures, and the repair stage has a fix for each that no complete
+sign-off run has used yet.
 
 ## RTL freeze
 
-The RTL was frozen at commit 3e510a3. One change came after the freeze, with a
-failing simulation as its reason: in bebd7ee `beam_ready` falls with the
+The RTL was frozen at commit 3e510a3. Two changes came after the freeze, each
+with a failing simulation as its reason. In bebd7ee `beam_ready` falls with the
 synchronized core reset, one stage ahead of the region's reset stage, because a
 sample offered at edge d1 + 3 of a core reset was accepted while the input was
-already in reset, and lost. The outline was fixed at freeze and did not move.
+already in reset, and lost. In 41415ba `OUT_FIFO_DEPTH` is 4 in place of 3,
+because R2's gate-level conflict test gapped a dwell by one cycle: a port that
+its bank's pointer has just passed can wait 4 cycles for a word, and depth 3
+covers 3 (`doc/design_review.rst`, R22). The bench's conflict test now drives
+that case from the ports and fails at depth 3. The outline was fixed at freeze
+and did not move, so the starting utilization rose to 57.0%.
 
-| figure | freeze (3e510a3) | R2 (bebd7ee) |
+| figure | freeze (3e510a3) | R3 (41415ba) |
 |---|---|---|
-| cells after synthesis | 90,205 | 90,427 (plan 48,000; the size check allows 144,000) |
-| standard-cell area after synthesis | 11,148 um2 (12,502 um2 with scan flops) | 11,190 um2 (12,543 um2 with scan flops) |
+| cells after synthesis | 90,205 | 92,479 (plan 48,000; the size check allows 144,000) |
+| standard-cell area after synthesis | 11,148 um2 (12,502 um2 with scan flops) | 12,934 um2 with scan flops |
 | macro area | 11,798 um2 | 11,798 um2 |
-| starting utilization | 56.0% | 56.1% |
+| starting utilization | 56.0% | 57.0% |
 | core | 214.65 x 204.12 um | 214.65 x 204.12 um |
 | die | 218.97 x 208.44 um (45,642 um2, aspect 1.05) | the same |
 
 ## Targets and measured results
 
 Each figure names the run that gave it. `runs/runs.rst` lists the runs and
-`runs/` keeps their records. R2 is of RTL bebd7ee with the flow of 61ac952 (final
-stage of 882b45c).
+`runs/` keeps their records. R3 is of RTL 41415ba with the flow of 1edcc81
+(`runs/route_3.rst`).
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| cells after synthesis | plan 48,000; size check 144,000 | 90,427 | 1.9 times the plan, inside the size check | R2 |
-| die area | at most 45,643 um2 | 45,642 um2 | met | R2 |
-| starting utilization | 56% | 56.1% | met | R2 |
-| aspect | at most 1.3 | 1.05 | met | R2 |
-| hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | R2 |
-| beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R2 |
-| hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | R2 |
-| bench, design, lock, coverage, mutants | pass | pass | met | R2 |
-| gate-level simulation | pass | final netlist: every test stops at the power-up reset (seed 2, a bench fault, corrected since); both netlists: the conflict test fails with seed 3 (a design fault) | missed | R2 |
-| core_clk insertion | at most 350 ps | 317.3 ps at SS, 264.5 at TT, 239.2 at FF (routed, sign-off parasitics) | met | R2 |
-| core_clk skew | at most 80 ps | 59.2 ps at SS, 58.4 at TT, 63.8 at FF | met | R2 |
-| gate output spread | within 25 ps | 13.1 ps at SS | met | R2 |
-| core_clk flops behind a regional gate | at least 75% | 85.5% of 14,385 | met | R2 |
-| clock slew at the registers | 60 ps at TT | 36 of 15,276 pins over (worst 79.0 ps) | missed | R2 |
-| port register windows | sign-off's | pass | met | R2 |
-| SLVT cells | at most 35% | 928 of 95,501 (1.0%) | met | R2 |
-| setup, func mode | 0 ps | -39.1 ps at SS (8 endpoints, TNS -123 ps) | missed at SS | R2 |
-| hold, func and shift modes | 0 ps | -5.8 ps at SS, -13.2 at TT, -18.1 at FF (123 endpoints, TNS -287 ps) | missed | R2 |
-| slew, capacitance, port buffers | Liberty's and 320 ps | 123 pins over 320 ps at SS (worst 378 ps); 9 scan outputs without a buffer | missed | R2 |
-| static IR drop | 3% per rail | 2.72% on VDD (19.1 mV), 2.25% on VSS at 89.0 mW, TT | met | R2 |
-| routing | no marker, no open | none | met | R2 |
-| LVS | clean | clean | met | R2 |
-| DRC | no class beyond a stock block's | pass | met | R2 |
-| scan shift through every chain | pass | 18 chains, 15,276 flops | met | R2 |
-| control outputs known after reset (four-state) | none unknown | none unknown | met | `make check-four-state` |
-| CI time | aim 20 minutes, limit 180 | 53.5 minutes on a clean clone of 61ac952, machine shared with a detailed route | over the aim | CI |
+| cells after synthesis | plan 48,000; size check 144,000 | 92,479 | 1.9 times the plan, inside the size check | R3 |
+| die area | at most 45,643 um2 | 45,642 um2 | met | R3 |
+| starting utilization | 56% | 57.0% on the outline frozen at 56.0% | missed after the depth change; listed as `floorplan.utilization` | R3 |
+| aspect | at most 1.3 | 1.05 | met | R3 |
+| hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | R3 |
+| beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R3 |
+| hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | R3 |
+| bench, design, lock, coverage, mutants | pass | pass; lines 100%, branches 99.0%, mutants 93.3% (control 70%) | met | R3 |
+| gate-level simulation | pass | pass (24 items) | met | R3 |
+| core_clk insertion | at most 350 ps | 312.7 ps at SS, 257.4 at TT, 230.3 at FF (routed, sign-off parasitics) | met | R3 |
+| core_clk skew | at most 80 ps | 72.7 ps at SS, 63.7 at TT, 64.0 at FF | met | R3 |
+| gate output spread | within 25 ps | 8.4 ps at SS, 8.3 at TT, 8.6 at FF | met | R3 |
+| core_clk flops behind a regional gate | at least 75% | 86.0% of 14,913 | met | R3 |
+| clock slew at the registers | 60 ps at TT | 23 of 15,804 pins over (worst 79.8 ps) | missed | R3 |
+| port register windows | sign-off's | pass (port skew 24.1 ps) | met | R3 |
+| SLVT cells | at most 35% | 888 of 97,914 (0.9%) | met | R3 |
+| setup, func and shift modes | 0 ps | +0.42 ps at SS in func, +156.2 at TT, +226.7 at FF; shift +590.4 at SS | met | R3 |
+| hold, func and shift modes | 0 ps | +30.0 ps at SS, +15.1 at TT, +2.1 at FF | met | R3 |
+| slew, capacitance, port buffers | Liberty's and 320 ps | 3 pins over 320 ps at SS (worst 337.2 ps); every port buffered | missed | R3 |
+| static IR drop | 3% per rail | 2.09% (14.6 mV) on the worse rail at 89.2 mW, TT | met | R3 |
+| routing | no marker, no open | none | met | R3 |
+| LVS | clean | clean | met | R3 |
+| DRC | no class beyond a stock block's | pass | met | R3 |
+| scan shift through every chain | pass | 18 chains, 15,804 flops | met | R3 |
+| control outputs known after reset (four-state) | none unknown | none unknown | met | R3 |
+| CI time | aim 20 minutes, limit 180 | 31.2 minutes on a clean clone of 9063bf2 at 12 threads, at the lowest priority beside a route | over the aim | CI |
 
 ## Open items
 
 Every item below stands in `signoff/pending` with its figure, except where it
-says otherwise. All figures are from R2.
+says otherwise. All figures are from R3.
 
-- Setup misses by 39.1 ps at SS in the functional mode (8 endpoints, a bank's
-  read status register into a hop port FIFO write enable), and hold by 18.1 ps
-  at FF, 13.2 ps at TT and 5.8 ps at SS, first at the beam sequence inputs. The
-  routed database had no repair of its own in R2. `flow/eco.tcl` is that stage
-  now (extraction, repair, legalization of the changed cells, routing of the
-  changed nets). In two trials on R2's routed database the repair worked (10
-  output ports buffered, 350 cells added), but the detailed route of the 711
-  changed nets stopped in iteration 2 on a flop's scan enable pin without an
-  access point (DRT-1231), on a net that the repair left alone. The stage now
-  lists such nets and routes them again on its next run; that has not been
-  seen to finish (`runs/route_2.rst`).
-- 123 pins exceed the 320 ps slew limit at SS (worst 378 ps), and nine scan
-  outputs are driven straight from the last flop of their chain. The scan stitch
-  and the ECO stage now buffer every output port that lacks a buffer; the slew
-  misses are for the ECO stage's repair.
-- 36 register clock pins are over the 60 ps clock slew limit at TT after
-  routing (worst 79.0 ps), though none was over 52 ps on the tree database.
-- Gate-level simulation found a fault in the design. With a bank's round-robin
-  pointer left serving port 3 first (a state that random initial values reach
-  and normal operation can too), two urgent beam writes hold off port 3's third
-  word, and at `OUT_FIFO_DEPTH` 3 its dwell has a one-cycle gap, which the
-  interface forbids. The conflict test fails on both netlists with seed 3; the
-  RTL passes only because its zero start never reaches that pointer state, so
-  the bench needs a directed case for it. A FIFO depth of 4 removed the gap in a
-  trial copy of the RTL, at the cost of its area; a change to the start
-  condition removed it too but broke the promised first-sample time. The other
-  gate-level failures of R2 were the bench's: its hop check required the
-  outputs to be 0 at edge d1 + 4 of the power-up reset (the interface now gives
-  d1 + 5 there, because a port's gate can start closed), and its window model
-  took the never-written plan copy for zeros. Both are corrected. The power-up
-  part of the hop check catches a missing reset on the gate enables only by
-  chance under random starts.
-- Sign-off measures the IR drop at 0.70 V and passes it (2.72% on VDD); the same
-  19.1 mV is 3.03% of the slow corner's 0.63 V.
-- The abstract's obstructions stop at y = 207.869 um, so a 0.571 um strip along
-  the north edge is open on every layer in the LEF; the block has no shapes
-  there, but a top-level router could use it.
-- R2 was built stage by stage in one checkout, at 8 to 12 threads, not by one
-  `make signoff` from a clean checkout at a fixed thread count.
-- CI takes 53.5 minutes against the 20 aimed at; global placement alone takes
-  35 minutes of it.
+- 23 register clock pins are over the 60 ps clock slew limit at TT (worst
+  79.8 ps, `beam_input[13].beam_in.wake`). They hang on two leaves of the
+  ungated tree that the repair stage had already stepped up to BUFx24, whose
+  registers (beam wake and stall flags, the status sender, the bank arbiters)
+  lie far apart in the central band. The repair stage now halves such a leaf
+  by location with a copy of its buffer. On R3's repaired database that split 8
+  leaves and brought the worst pin from 82.9 ps to 54.4 ps at SS, estimated for
+  the changed nets; no sign-off run has used it yet.
+- 3 pins are over the 320 ps slew limit at SS (worst 337.2 ps, one a scan
+  input), in both modes. The repair stage fixed slew before its 1,072 hold
+  buffers went in; it now repairs slew again after them, with 10% margin, which
+  no sign-off run has used yet.
+- Setup at SS has +0.42 ps and hold at FF +2.1 ps of slack, which leaves no room
+  for the block-to-top difference that flat timing can show.
+- The starting utilization is 57.0%, against the 56% that sized the outline at
+  freeze. The locked die area holds the die, and `OUT_FIFO_DEPTH` 4 (a design
+  fault, review R22) added 391 um2 of cells. `scripts/check_floorplan.py` lists
+  it as `floorplan.utilization` and does not count it while that row stands.
+- Sign-off measures the IR drop at 0.70 V and passes it (2.09%); the same
+  14.6 mV is 2.32% of the slow corner's 0.63 V.
+- The abstract's obstructions stop at y = 208.031 um (R3's LEF), so a strip
+  0.409 um high along the north edge is open on every layer; the block has no
+  shapes there, but a top-level router could use it.
+- CI takes 31.2 minutes against the 20 aimed at; global placement takes about
+  17 minutes of it at 12 threads.
 - The synthesized design has 1.9 times the planned 48,000 cells (see
   `doc/plan.rst`, "Planned size").
 
 ## Release 1.0
 
-Release 1.0 is commit 3a8a25d, tagged `release-1.0`. It hands over run R2 (RTL
-bebd7ee, flow of 61ac952 with the final stage of 882b45c), the best routed
-database so far, and it is **not signed off**: R2's verdict is `SIGNOFF FAIL`,
-with slack, electrical, clocks and gatesim open as listed above and in
-`signoff/pending`. Because checks remain open, `signoff run
-signoff/lemur_bha.toml --release` was not run. The own checks on R2 pass: the
-trunk record at SS, TT and FF, the gated share, the SLVT share, the scan shift
-through all 18 chains, the four-state check and the floorplan check.
+Release 1.0 hands over run R3 (RTL 41415ba, flow of 1edcc81), the best routed
+database so far, built by one `make signoff` in a fresh clone at 12 threads. It
+is **not signed off**: R3's verdict is `SIGNOFF FAIL`, with clocks and electrical
+open as listed above and in `signoff/pending`. Because checks remain open,
+`signoff run signoff/lemur_bha.toml --release` was not run. The own checks on R3
+pass: the trunk record at SS, TT and FF, the gated share, the SLVT share, the
+scan shift through all 18 chains, the four-state check and the floorplan check
+with its one listed miss. The tag `release-1.0` (3a8a25d) marks the earlier
+hand-off of run R2, which this one replaces.
 
-The views were written from R2's final database and pass `make check-views`:
-lemur_bha.gds, lemur_bha.lef, lemur_bha.v, lemur_bha_SS.lib, lemur_bha_TT.lib,
-lemur_bha_FF.lib, lemur_bha_SS.spef, lemur_bha_TT.spef, lemur_bha_FF.spef,
-func.sdc and shift.sdc. The flow on this commit differs from R2's in two places
-that no complete routed run has used yet: the routed-database repair stage
-(`flow/eco.tcl`), which the final stage now reads, and the buffer before every
-scan output in the scan stitch. A rebuild from this commit therefore does not
-give R2's layout.
+`make views` wrote the views from R3's final database, and they pass `make
+check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v, lemur_bha_SS.lib,
+lemur_bha_TT.lib, lemur_bha_FF.lib, lemur_bha_SS.spef, lemur_bha_TT.spef,
+lemur_bha_FF.spef, func.sdc and shift.sdc. The repair stage on this commit
+differs from R3's (a second slew repair and the split of slow clock leaves), so
+a rebuild from this commit does not give R3's layout.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants`; the four-state reset check and its failing input; the flow through global placement; the floorplan, scan, gated-share and SLVT checks with their failing inputs; and `signoff run --early` on the globally placed database |
+| `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants`; the four-state reset check and its failing input; the flow through global placement; the floorplan, scan, gated-share and SLVT checks with their failing inputs; and `signoff run --early` on the globally placed database; `.ci/run` runs it as `make ci NUM_CORES=12 SIGNOFF_JOBS=12` |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stage by stage; each saves its database in `build/lemur_bha/` and runs again only when the content of its inputs changes |
 | `make signoff` | the flow to GDS, then `signoff run signoff/lemur_bha.toml` (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) and every own check below with sign-off's parasitics; each part runs even when another fails |
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views (below), the check that each is there and not empty, and its failing input |
@@ -169,8 +159,8 @@ listed in `signoff/pending`.
 
 `make views` writes the block's views for chip integration into
 `build/lemur_bha/views/`, from the routed and filled database (`make final`, then
-`make gds`), and checks them with `make check-views`. R2's views were written
-from R2's final database and pass that check.
+`make gds`), and checks them with `make check-views`. R3's views were written
+from R3's final database and pass that check.
 
 | file | content |
 |---|---|
