@@ -4,23 +4,28 @@ Lemur-BHA integration notes
 Lemur-BHA is delivered as one flat hard block, ``lemur_bha``, built in ASAP7 for
 1.0625 GHz at SS, 0.63 V, 100 C. It has one supply pair (VDD, VSS), three
 asynchronous clocks and two modes, and every signal port is bounded by registers
-inside the block. The figures below come from run R2 (``runs/route_2.rst``), the
-latest routed run, of RTL bebd7ee with the flow of 61ac952 and the final stage of
-882b45c, unless another source is named. The block is not signed off. R2's
-sign-off ended in ``SIGNOFF FAIL``, and its slack, electrical, clocks (clock slew)
-and gate-level simulation checks are still open. The README and
-``signoff/pending`` give the figure of each. ``make views`` writes the views
-listed in the README into ``build/lemur_bha/views/``, and ``make check-views``
-fails when one of them is missing or empty, or when a timing model has no
-``lemur_bha`` cell or no timing arcs.
+inside the block. The figures below come from run R3 (``runs/route_3.rst``), the
+latest routed run, of the RTL frozen at 3e510a3 with the beam ready reset of
+bebd7ee and ``OUT_FIFO_DEPTH`` 4 in place of 3 (design review R22), built with the
+flow of 1edcc81, unless another source is named. The block is not signed off.
+R3's sign-off ended in ``SIGNOFF FAIL`` with 26 checks passed and two failed. The
+clocks check finds the clock slew at 23 of the 15,804 flop clock pins over its
+60 ps limit at TT (79.8 ps at worst), and the electrical check finds three pins
+over the 320 ps slew limit at SS (337.2 ps at worst). The README and
+``signoff/pending`` give each open item with its cause.
+
+``make views`` writes the views listed in the README into
+``build/lemur_bha/views/``, and ``make check-views`` fails when one of them is
+missing or empty, or when a timing model has no ``lemur_bha`` cell or no timing
+arcs.
 
 Outline and pins
 ----------------
 
-R2's die is the outline frozen at RTL freeze, 218.97 x 208.44 um. The LEF
+R3's die is the outline frozen at RTL freeze, 218.97 x 208.44 um. The LEF
 abstract obstructs M1 to M9 over the block, so no top-level signal may cross it.
-In R2's LEF the obstruction ends at y = 207.869 um, the top of the block's own
-shapes, which leaves a strip 0.571 um high along the north edge without an
+In R3's LEF the obstruction ends at y = 208.031 um, the top of the block's own
+shapes, which leaves a strip 0.409 um high along the north edge without an
 obstruction. The top must still treat that strip as part of the block.
 
 Signal pins sit on M4 and M6 on the west and east edges and on M5 and M7 on the
@@ -29,7 +34,7 @@ the layers it may use, while the pin placer chooses the order inside a slice, so
 the order there can change from run to run. The LEF of the run is the reference
 for exact positions.
 
-.. list-table:: Pins by edge in R2
+.. list-table:: Pins by edge in R3
    :header-rows: 1
    :widths: 12 36 14 38
 
@@ -68,13 +73,13 @@ for exact positions.
      - M5
      - east end, under the east band
 
-In R2 each beam keeps all of its 51 pins on one layer: beams 0 to 3, 5 to 7 and 13
+In R3 each beam keeps all of its 51 pins on one layer: beams 0 to 3, 5 to 7 and 13
 on M4 at a 0.096 um pitch, the others on M6 at a 0.128 um pitch. The hop pins are
 on M4 at a 0.096 um pitch and the south pins on M5 at a 0.096 um pitch. The pin
 shapes are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6, 0.024 x 0.084 um on M5
 and 0.032 x 0.069 um on M7, except ``core_clk``, which is 0.032 x 0.2 um.
 
-.. list-table:: West and east pin positions in R2 (pin centres, um from the die's south edge)
+.. list-table:: West and east pin positions in R3 (pin centres, um from the die's south edge)
    :header-rows: 1
    :widths: 20 30 14 20 16
 
@@ -164,7 +169,7 @@ and 0.032 x 0.069 um on M7, except ``core_clk``, which is 0.032 x 0.2 um.
      -
      -
 
-.. list-table:: South pin positions in R2 (pin centres, um from the die's west edge)
+.. list-table:: South pin positions in R3 (pin centres, um from the die's west edge)
    :header-rows: 1
    :widths: 44 30 26
 
@@ -253,9 +258,9 @@ from the clock pin. Once the tree exists, each clock's delays refer to the
 register whose arrival is nearest the mean arrival of that clock's registers. The
 top must therefore launch and capture these signals with a clock that arrives
 about the block's mean insertion delay after the block's clock pin (see clocks).
-The timing models give the same relation as arcs from the clock pins. R2's
-models, for example, ask the beam inputs for up to 244 ps of hold after the
-core_clk pin at SS and 181 ps at FF (both ``beam_seq[160]``).
+The timing models give the same relation as arcs from the clock pins. R3's
+models, for example, ask the beam inputs for up to 205 ps of hold after the
+core_clk pin at SS (``beam_iq[247]``) and 147 ps at FF (``beam_iq[429]``).
 
 The three reset pins are asynchronous. Each reaches only the two-flop
 synchronizer of its own domain, within 940 ps and without a hold check, so they
@@ -302,10 +307,11 @@ because every crossing is a four-phase handshake bounded at 940 ps.
 
 Inside the block ``core_clk`` runs through a hand-built trunk to eight regional
 clock gates and an ungated tap, and the tool-built trees below them. The trunk
-record of R2 (``runs/clock_trunk.rst``, routed database with sign-off's parasitics)
-gives the late arrivals at the 14,395 ``core_clk`` register clock pins:
+record of R3 (``make clock-record`` on the final database with sign-off's
+parasitics, ``reports/clock_SS.txt`` and so on) gives the late arrivals at the
+14,923 ``core_clk`` register clock pins:
 
-.. list-table:: core_clk latency in R2
+.. list-table:: core_clk latency in R3
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -314,33 +320,33 @@ gives the late arrivals at the 14,395 ``core_clk`` register clock pins:
      - TT
      - FF
    * - pin to trunk input
-     - 25.6 ps
+     - 25.5 ps
      - 16.4 ps
      - 11.7 ps
    * - trunk input to the latest register (insertion)
-     - 317.3 ps
-     - 264.5 ps
-     - 239.2 ps
+     - 312.7 ps
+     - 257.4 ps
+     - 230.3 ps
    * - latest less earliest register (skew)
-     - 59.2 ps
-     - 58.4 ps
-     - 63.8 ps
+     - 72.7 ps
+     - 63.7 ps
+     - 64.0 ps
    * - pin to the earliest and the latest register
-     - 283.7 to 342.9 ps
-     - 222.5 to 280.9 ps
-     - 187.1 to 250.9 ps
+     - 265.5 to 338.2 ps
+     - 210.1 to 273.8 ps
+     - 178.0 to 242.0 ps
 
-R2 meets the specification's 350 ps insertion and 80 ps skew at every corner, and
-its regional gate outputs lie within 13.1 ps of each other at SS. The clock slew
-at the registers is still open in sign-off (see ``signoff/pending``).
+R3 meets the specification's 350 ps insertion and 80 ps skew at every corner, and
+its regional gate outputs lie within 8.4 ps of each other at SS. Its clock slew at
+the registers is what fails the clocks check in sign-off.
 
-The timing models written from R2's routed database (``lemur_bha_SS.lib``,
+The timing models written from R3's final database (``lemur_bha_SS.lib``,
 ``lemur_bha_TT.lib`` and ``lemur_bha_FF.lib`` in the views) carry every clock's
 tree as a minimum and a maximum clock tree path from its pin. They leave out the
-pin's driving cell and use the views' own extraction, so their core_clk figures
-sit below the record's.
+pin's driving cell, and their core_clk figures sit below the record's. In R3 the
+views' parasitics are the same extraction as sign-off's.
 
-.. list-table:: Clock tree paths in R2's timing models, rising edge (ps)
+.. list-table:: Clock tree paths in R3's timing models, rising edge (ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -349,17 +355,17 @@ sit below the record's.
      - TT
      - FF
    * - ``core_clk``
-     - 225.7 to 292.6
-     - 182.0 to 246.2
-     - 156.7 to 224.3
+     - 209.0 to 288.2
+     - 170.7 to 239.5
+     - 148.2 to 215.8
    * - ``tod_clk``
-     - 41.6 to 46.8
-     - 33.8 to 38.4
-     - 30.0 to 34.4
+     - 38.2 to 43.4
+     - 30.8 to 35.2
+     - 27.1 to 31.2
    * - ``ring_clk``
-     - 99.2 to 131.2
-     - 79.6 to 109.3
-     - 69.7 to 99.1
+     - 100.5 to 143.1
+     - 81.3 to 119.9
+     - 71.7 to 109.0
 
 Modes
 -----
@@ -477,7 +483,7 @@ net, running the full height of the core (y 2.151 to 206.289 um).
      - 1.6 um
      - 21.6 um
      - 4.0 um
-     - mesh and pins, in R2 VDD at x = 9.36 + 21.6 k um and VSS at
+     - mesh and pins, in R3 VDD at x = 9.36 + 21.6 k um and VSS at
        x = 6.16 + 21.6 k um (k = 0 to 9)
 
 The static drop was computed with the block fed only at the bump sites that the
@@ -500,11 +506,11 @@ bump feeds its M9 strap at three points 6 um apart, which stand for a 16 um pad.
      - 27.76, 70.96, 114.16, 157.36, 200.56
      - 50, 100, 150, 200
 
-R2's sign-off IR run, at 89.0 mW in all (TT) and 0.70 V, gives a worst drop of
-19.1 mV on VDD (2.72%) and 15.8 mV on VSS (2.25%). Its voltage files give one node
+R3's sign-off IR run, at 89.2 mW in all (TT) and 0.70 V, gives a worst drop of
+13.4 mV on VDD (1.91%) and 14.6 mV on VSS (2.09%). Its voltage files give one node
 per macro:
 
-.. list-table:: Drop at the macros in R2 (mV)
+.. list-table:: Drop at the macros in R3 (mV)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -512,19 +518,20 @@ per macro:
      - VDD
      - VSS
    * - 8 beam SRAMs (``fakeram_256x128``)
-     - 7.2 to 10.1
+     - 7.3 to 9.9
      - 7.1 to 9.9
    * - plan RAM copy 0 (``fakeregfile_128x64``)
-     - 12.3
+     - 12.4
      - 11.6
    * - plan RAM copy 1 (``fakeregfile_128x64``)
      - 12.8
      - 11.9
 
-Note that the run used 0.70 V. Against the 0.63 V of the slow corner the 19.1 mV
-on VDD is 3.03%, just over the 3% per rail that the specification allows in all.
-The drop of the top's grid and bumps adds to the block's, so the two levels have
-to share that budget.
+Note that the run used 0.70 V. Against the 0.63 V of the slow corner the 14.6 mV
+on VSS is 2.32% and the 13.4 mV on VDD 2.12%, within the 3% per rail that the
+specification allows in all. The drop of the top's grid and bumps adds to the
+block's, so the two levels have to share that budget, and the top has about
+4.3 mV left on VSS.
 
 Scan chains
 -----------
@@ -538,7 +545,7 @@ the ring_clk flops, so no chain crosses a clock or a clock gate. Chain k runs fr
 ``scan_in[k]`` to ``scan_out[k]``. Every scan flop has only an inverting output,
 so a chain with an odd number of flops inverts the pattern.
 
-.. list-table:: Scan chains in R2 (traced through ``6_final.v``)
+.. list-table:: Scan chains in R3 (traced through ``6_final.v``)
    :header-rows: 1
    :widths: 10 14 32 12 32
 
@@ -554,38 +561,38 @@ so a chain with an odd number of flops inverts the pattern.
      - inverted
    * - 1
      - core_clk
-     - ``pair_region[3]``
-     - 865
-     - inverted
+     - ``port_region[2]`` and ``port_region[3]``
+     - 1,222
+     - same polarity
    * - 2
      - core_clk
-     - ``pair_region[0]``
-     - 866
-     - same polarity
+     - ``pair_region[1]``
+     - 865
+     - inverted
    * - 3
      - core_clk
-     - ungated taps
-     - 1,040
+     - ``pair_region[2]``
+     - 866
      - same polarity
    * - 4
      - core_clk
-     - ``pair_region[1]``
+     - ``pair_region[0]``
      - 865
      - inverted
    * - 5
      - core_clk
-     - ``pair_region[0]``
-     - 865
-     - inverted
+     - ``pair_region[3]``
+     - 866
+     - same polarity
    * - 6
      - core_clk
-     - ``pair_region[1]``
-     - 865
-     - inverted
+     - ungated taps
+     - 1,042
+     - same polarity
    * - 7
      - core_clk
-     - ``port_region[2]`` and ``port_region[3]``
-     - 960
+     - ``port_region[0]`` and ``port_region[1]``
+     - 1,222
      - same polarity
    * - 8
      - core_clk
@@ -594,17 +601,17 @@ so a chain with an odd number of flops inverts the pattern.
      - same polarity
    * - 9
      - core_clk
-     - ``port_region[0]`` and ``port_region[1]``
-     - 960
-     - same polarity
+     - ``pair_region[1]``
+     - 865
+     - inverted
    * - 10
      - core_clk
-     - ``pair_region[2]``
+     - ``pair_region[0]``
      - 866
      - same polarity
    * - 11
      - core_clk
-     - ``pair_region[2]``
+     - ``pair_region[3]``
      - 865
      - inverted
    * - 12
@@ -615,13 +622,13 @@ so a chain with an odd number of flops inverts the pattern.
    * - 13
      - core_clk
      - ungated taps
-     - 1,041
+     - 1,043
      - inverted
    * - 14
      - core_clk
-     - ``pair_region[3]``
-     - 866
-     - same polarity
+     - ``pair_region[2]``
+     - 865
+     - inverted
    * - 15
      - core_clk
      - ``pair_region[0]``
@@ -638,9 +645,9 @@ so a chain with an odd number of flops inverts the pattern.
      - 850
      - same polarity
 
-R2 has 15,276 flops on the chains, and the scan shift simulation of R2's final
-netlist passes through all 18. A load of the longest chain (chain 13) takes 1,041
-shifts, 10.41 us at 100 MHz.
+R3 has 15,804 flops on the chains, and the scan shift simulation of R3's final
+netlist passes through all 18. A load of the longest chains (chains 1 and 7) takes
+1,222 shifts, 12.22 us at 100 MHz.
 
 SRAM layouts
 ------------
@@ -650,7 +657,7 @@ therefore holds both as empty cells of those names, placed as below, and
 integration must merge the layouts into them with each cell's origin at its LEF
 origin. The positions are the lower-left corners of the placed macros.
 
-.. list-table:: Macros in R2
+.. list-table:: Macros in R3
    :header-rows: 1
    :widths: 40 22 24 14
 
@@ -699,15 +706,16 @@ origin. The positions are the lower-left corners of the placed macros.
      - 124.464, 122.304
      - R0
 
-In R2 the plan RAMs stand upright in the gap between the north bank pairs.
+In R3 the plan RAMs stand upright in the gap between the north bank pairs.
 
 Estimates
 ---------
 
 Both SRAMs ship with a typical view only, which serves every corner with a wider
-derate (10% against 5%). Every figure that rests on it is an estimate: R2's slack
+derate (10% against 5%). Every figure that rests on it is an estimate: R3's slack
 on the paths into and out of the SRAMs and plan RAMs at every corner, and the macro
-power in the power and IR drop figures (3.0 mW a beam SRAM and 0.6 mW a plan RAM,
-the specification's figures). No arc of the timing models passes through a macro,
-because every signal port is bounded by registers. Every other figure here is
-R2's, which is not signed off.
+power in the power and IR drop figures. In R3 that is 54.4 mW of the 89.2 mW, the
+29.2 mW that the macros' Liberty views give and, on top of it, the specification's
+3.0 mW a beam SRAM and 0.6 mW a plan RAM. No arc of the timing models passes
+through a macro, because every signal port is bounded by registers. Every other
+figure here is R3's, which is not signed off.
