@@ -104,6 +104,11 @@ says otherwise. All figures are from R3.
   freeze. The locked die area holds the die, and `OUT_FIFO_DEPTH` 4 (a design
   fault, review R22) added 391 um2 of cells. `scripts/check_floorplan.py` lists
   it as `floorplan.utilization` and does not count it while that row stands.
+- Sign-off's power (89.2 mW) counts the macros twice over: the 29.2 mW that
+  their Liberty views give, and on top of it the specification's macro power
+  (3.0 mW a beam SRAM, 0.6 mW a plan RAM, 25.2 mW in all). Power and drop are
+  therefore pessimistic by up to that much, and both are estimates, since the
+  macros have typical views only.
 - Sign-off measures the IR drop at 0.70 V and passes it (2.09%); the same
   14.6 mV is 2.32% of the slow corner's 0.63 V.
 - The abstract's obstructions stop at y = 208.031 um (R3's LEF), so a strip
