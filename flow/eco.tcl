@@ -478,34 +478,33 @@ proc access_failures {route_log} {
 
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 set route_log $build/reports/5_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeFileBegin $route_log
-    set route_failed [catch {
-        detailed_route \
-            -output_drc $build/reports/5_eco_drc.rpt \
-            -droute_end_iter $iterations \
-            -drc_report_iter_step 5 -verbose 1
-    } route_error]
-    utl::teeFileEnd
-    elapsed "detailed route, attempt $attempt"
-    if {!$route_failed} {
-        break
-    }
-    # The nets go to the list, so that a new run of the stage routes them too
-    # should this session not survive the next attempt.
-    set failed_nets [access_failures $route_log]
-    if {![llength $failed_nets] || $attempt == 3} {
-        error "detailed route stopped ($route_error)"
-    }
+utl::teeFileBegin $route_log
+set route_failed [catch {
+    detailed_route \
+        -output_drc $build/reports/5_eco_drc.rpt \
+        -droute_end_iter $iterations \
+        -drc_report_iter_step 5 -verbose 1
+} route_error]
+utl::teeFileEnd
+
+# A second detailed route in the same session after DRT-1231 did not route:
+# in R4 it held 722 violations through all 64 iterations. The nets go to the
+# list instead, and the make target runs the stage again, which routes them
+# with the changed nets.
+if {$route_failed} {
     set list_file [open $access_list a]
-    foreach name $failed_nets {
+    foreach name [access_failures $route_log] {
         puts $list_file $name
-        unwire $name
-        puts "ECO: $name has a pin without access point, routed again"
+        puts "ECO: $name has a pin without access point, listed for the next run"
     }
     close $list_file
+    error "detailed route stopped ($route_error)"
 }
-puts "Router markers: [marker_count $build/reports/5_eco_drc.rpt]"
+set markers [marker_count $build/reports/5_eco_drc.rpt]
+if {$markers ne "0"} {
+    error "detailed route left $markers router markers"
+}
+puts "Router markers: $markers"
 elapsed "detailed route"
 
 # Antennas

@@ -152,11 +152,35 @@ hold repair, and the 1,072 hold buffers came after it; one of the three pins is
 a scan input. The stage now runs repair_design again after the hold repair, with
 10% slew and capacitance margin.
 
+Repair stage trial R4
+---------------------
+
+R4 ran the repair stage of c89bec4 (second slew repair, clock leaf split) on
+R3's routed database: a fresh clone of c89bec4 with a copy of R3's build folder,
+where ``make signoff NUM_CORES=12`` found only the repair stage's inputs changed
+and started from it. The repair went as planned. The second repair_design, with
+10% margin, found 72 slew misses after the 895 hold buffers and added 122
+buffers; 11 clock leaf buffers were stepped up and 13 leaves at BUFx24 halved, and
+the worst register clock pin came from 105.9 to 54.3 ps at SS (estimated for the
+changed nets). 1,244 cells were added, and 2,470 changed nets and 11,167 nets of
+neighbouring cells were routed again.
+
+The detailed route did not finish. Its first pass went from 23,315 to 1,138
+violations in two iterations and stopped after 20 minutes with DRT-1231 on
+``net7928``, a net that the repair had not touched, although the nets of every
+neighbour of a changed cell were routed again. The stage then destroyed that
+net's wires and called the router again in the same session, and that call held
+722 violations through all 64 iterations (24 minutes) without routing. R4 was
+stopped there, with no sign-off run. The stage now lists such nets and stops, and
+the make target runs it once more, which routes the listed nets with the changed
+ones. That second run has not been seen yet.
+
 Still open
 ----------
 
-- Clock slew at TT (23 pins) and signal slew at SS (3 pins) fail sign-off, with
-  the repair stage's fixes in place for the next run.
+- Clock slew at TT (23 pins) and signal slew at SS (3 pins) fail sign-off. The
+  repair stage's fixes for both worked in R4 up to the detailed route, which
+  stopped on DRT-1231.
 - Setup at SS has only +0.42 ps and hold at FF +2.1 ps of slack: the stage's
   own extraction read +3.2 ps and +2.1 ps.
 - The starting utilization is 57.0% on the frozen outline (listed in

@@ -159,3 +159,13 @@ are estimates.
      -
      -
      -
+   * - R4
+     - 41415ba; repair stage of c89bec4 on R3's routed database
+     - repair on the routed database only: slew and clock leaves repaired, detailed route stopped on DRT-1231 and its retry in the same session held 722 violations; no sign-off
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 722 router markers, not finished
+     -
+     - route_3.rst

@@ -93,11 +93,15 @@ says otherwise. All figures are from R3.
   lie far apart in the central band. The repair stage now halves such a leaf
   by location with a copy of its buffer. On R3's repaired database that split 8
   leaves and brought the worst pin from 82.9 ps to 54.4 ps at SS, estimated for
-  the changed nets; no sign-off run has used it yet.
+  the changed nets. In trial R4 on R3's routed database the split worked (13
+  leaves, 54.3 ps at SS, estimated), but the detailed route stopped on a pin
+  without access point (DRT-1231) and its retry in the same session did not
+  route; the stage now stops and make runs it again, which has not been seen
+  yet (`runs/route_3.rst`).
 - 3 pins are over the 320 ps slew limit at SS (worst 337.2 ps, one a scan
   input), in both modes. The repair stage fixed slew before its 1,072 hold
-  buffers went in; it now repairs slew again after them, with 10% margin, which
-  no sign-off run has used yet.
+  buffers went in; it now repairs slew again after them, with 10% margin (72
+  misses and 122 buffers in R4), which no sign-off run has used yet.
 - Setup at SS has +0.42 ps and hold at FF +2.1 ps of slack, which leaves no room
   for the block-to-top difference that flat timing can show.
 - The starting utilization is 57.0%, against the 56% that sized the outline at
