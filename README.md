@@ -14,8 +14,9 @@ The picture shows run R3's routed block, 218.97 x 208.44 um: logic in blue, flop
 in green, the SRAMs and plan RAMs in grey and the eight regional clock gates in
 red.
 
-The block is **not signed off**. Run R3 was built by one `make signoff` in a
-fresh clone at 12 threads, through the repair on the routed database to GDS and
+The block is **not signed off**. Run R3 was built by `make signoff` in a fresh
+clone at 12 threads, restarted from the tree stage after four fixes to that
+stage (`runs/route_3.rst`), through the repair on the routed database to GDS and
 the full sign-off in both modes at SS, TT and FF: `SIGNOFF FAIL`, with 26 checks
 passed and two failed. Clock slew misses at 23 of 15,804 register clock pins
 (worst 79.8 ps at TT against 60 ps), and signal slew at 3 pins (worst 337 ps at
@@ -83,8 +84,9 @@ Each figure names the run that gave it. `runs/runs.rst` lists the runs and
 
 ## Open items
 
-Every item below stands in `signoff/pending` with its figure, except where it
-says otherwise. All figures are from R3.
+The first two items stand in `signoff/pending` with their figures, and the
+utilization as `floorplan.utilization`. The others are weaknesses that no check
+fails. All figures are from R3.
 
 - 23 register clock pins are over the 60 ps clock slew limit at TT (worst
   79.8 ps, `beam_input[13].beam_in.wake`). They hang on two leaves of the
@@ -126,7 +128,7 @@ says otherwise. All figures are from R3.
 ## Release 1.0
 
 Release 1.0 hands over run R3 (RTL 41415ba, flow of 1edcc81), the best routed
-database so far, built by one `make signoff` in a fresh clone at 12 threads. It
+database so far, built by `make signoff` in a fresh clone at 12 threads. It
 is **not signed off**: R3's verdict is `SIGNOFF FAIL`, with clocks and electrical
 open as listed above and in `signoff/pending`. Because checks remain open,
 `signoff run signoff/lemur_bha.toml --release` was not run. The own checks on R3
