@@ -173,14 +173,26 @@ net's wires and called the router again in the same session, and that call held
 722 violations through all 64 iterations (24 minutes) without routing. R4 was
 stopped there, with no sign-off run. The stage now lists such nets and stops, and
 the make target runs it once more, which routes the listed nets with the changed
-ones. That second run has not been seen yet.
+ones.
+
+R5 ran that on the same copy (``make eco NUM_CORES=12`` at 6e016fd). The
+stage's first run repaired as in R4 and stopped the same way, after the same
+23,315 and 1,138 violations::
+
+    [ERROR DRT-1231] Pin bank_slice\[0\].bank.tag_valid\[1\]\[5\]$_SDFF_PP0_/SE does not have access point
+    ECO: net7928 has a pin without access point, listed for the next run
+
+make then started the second run, which routes ``net7928`` with the changed
+nets (``1 for pin access``). Its detailed route was still running when this
+record was written, so whether it routes clean is not known.
 
 Still open
 ----------
 
 - Clock slew at TT (23 pins) and signal slew at SS (3 pins) fail sign-off. The
-  repair stage's fixes for both worked in R4 up to the detailed route, which
-  stopped on DRT-1231.
+  repair stage's fixes for both worked in R4 and R5 up to the detailed route,
+  which stopped on DRT-1231; R5's second run of the stage was not seen to
+  finish.
 - Setup at SS has only +0.42 ps and hold at FF +2.1 ps of slack: the stage's
   own extraction read +3.2 ps and +2.1 ps.
 - The starting utilization is 57.0% on the frozen outline (listed in

@@ -169,3 +169,13 @@ are estimates.
      - 722 router markers, not finished
      -
      - route_3.rst
+   * - R5
+     - 41415ba; repair stage of 6e016fd on R3's routed database
+     - repair on the routed database only: the first run stopped on DRT-1231 and listed the net, the second run started; not seen to finish
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not finished
+     -
+     - route_3.rst

@@ -98,8 +98,9 @@ fails. All figures are from R3.
   the changed nets. In trial R4 on R3's routed database the split worked (13
   leaves, 54.3 ps at SS, estimated), but the detailed route stopped on a pin
   without access point (DRT-1231) and its retry in the same session did not
-  route; the stage now stops and make runs it again, which has not been seen
-  yet (`runs/route_3.rst`).
+  route. The stage now lists such nets and stops, and make runs it again: in
+  R5 the first run stopped on the same pin and listed it, and the second run
+  was not seen to finish (`runs/route_3.rst`).
 - 3 pins are over the 320 ps slew limit at SS (worst 337.2 ps, one a scan
   input), in both modes. The repair stage fixed slew before its 1,072 hold
   buffers went in; it now repairs slew again after them, with 10% margin (72
