@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn gpl place cts grt route eco clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
+.PHONY: all synth floorplan pdn gpl place cts grt route eco-clock eco clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -62,7 +62,10 @@ $(STAMPS)/grt.stamp: $(STAMPS)/cts.stamp FORCE
 $(STAMPS)/route.stamp: $(STAMPS)/grt.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/detail_route.tcl
 
-$(STAMPS)/eco.stamp: $(STAMPS)/route.stamp FORCE
+$(STAMPS)/eco_clock.stamp: $(STAMPS)/route.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl
+
+$(STAMPS)/eco.stamp: $(STAMPS)/eco_clock.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl
 
 # Synthesis
@@ -102,16 +105,27 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(STAMPS)/route.stamp $(BUILD)/5_grt.odb
 	$(RUN_STAGE) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# Timing and electrical ECO on the routed database, with extracted parasitics
-eco: $(BUILD)/5_eco.odb
+# ECO on the routed database, with extracted parasitics: first the clock
+# leaves, routed, then ports, slew, setup and hold
 # A run that the router stops on pins without access point lists their nets,
 # and the second run routes them again with the changed nets.
-$(BUILD)/5_eco.odb: $(STAMPS)/eco.stamp $(BUILD)/5_route.odb
-	rm -f $(BUILD)/reports/5_eco_access_nets.txt
-	for attempt in 1 2; do \
-		$(RUN_STAGE) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco_$$attempt.log && { cp $(LOGS)/5_eco_$$attempt.log $(LOGS)/5_eco.log; exit 0; }; \
-		[ -s $(BUILD)/reports/5_eco_access_nets.txt ] || exit 1; \
-	done; exit 1
+# $(1): part, $(2): output stem
+define ECO_RUN
+export ECO_PART=$(1); \
+rm -f $(BUILD)/reports/$(2)_access_nets.txt; \
+for attempt in 1 2; do \
+	$(RUN_STAGE) flow/eco.tcl 2>&1 | tee $(LOGS)/$(2)_$$attempt.log && { cp $(LOGS)/$(2)_$$attempt.log $(LOGS)/$(2).log; exit 0; }; \
+	[ -s $(BUILD)/reports/$(2)_access_nets.txt ] || exit 1; \
+done; exit 1
+endef
+
+eco-clock: $(BUILD)/5_eco_clock.odb
+$(BUILD)/5_eco_clock.odb: $(STAMPS)/eco_clock.stamp $(BUILD)/5_route.odb
+	$(call ECO_RUN,clock,5_eco_clock)
+
+eco: $(BUILD)/5_eco.odb
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.stamp $(BUILD)/5_eco_clock.odb
+	$(call ECO_RUN,timing,5_eco)
 
 # Floorplan and scan targets, on the placed design or another of the flow
 FLOORPLAN_DATABASE ?= $(BUILD)/4_place.odb
@@ -187,12 +201,21 @@ check-clock-record-bad:
 # Continuous integration: the README's test command
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+# The function checks run beside synthesis and global placement, on
+# CI_FUNCTION_JOBS processes, since placement leaves cores idle in its serial
+# parts. Their output follows once both have ended; either failing fails CI.
+CI_FUNCTION_JOBS ?= 3
 ci:
 	mkdir -p $(LOGS)
 	$(PYTHON) -m pytest -q model
-	signoff run signoff/lemur_bha.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	$(MAKE) check-four-state check-four-state-bad
-	$(MAKE) gpl
+	status=0; \
+	signoff run signoff/lemur_bha.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) \
+		--out build/signoff/ci_function > $(LOGS)/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) gpl || status=1; \
+	wait $$function || { echo "function checks failed"; status=1; }; \
+	cat $(LOGS)/ci_function.log; \
+	exit $$status
 	$(MAKE) check-floorplan check-floorplan-bad check-gated-share check-vt-share check-own-bad \
 		FLOORPLAN_DATABASE=$(BUILD)/4_gpl.odb CHECK_DATABASE=$(BUILD)/4_gpl.odb
 	signoff run signoff/lemur_bha.toml --early $(BUILD)/4_gpl.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_early

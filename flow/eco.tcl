@@ -1,4 +1,31 @@
-# Timing ECO on the routed database with extracted parasitics
+# ECO on the routed database with extracted parasitics, in two parts
+#
+# ECO_PART=clock (5_route.odb to 5_eco_clock.odb) repairs the clock slew at
+# the registers: it resizes leaf buffers and splits scattered leaves. It is
+# routed and extracted before the timing repair, because a changed leaf moves
+# the clock arrival of its registers, and the timing repair must see the
+# final tree. In R6 the leaf repair came after the timing repair in one
+# session and left setup at -9.3 ps and hold at -13.0 ps at sign-off; a
+# timing repair after the leaf repair in the same session stopped with
+# GRT-0703 (R6 trials), even with the global route closed and opened again
+# between the two.
+# ECO_PART=timing (5_eco_clock.odb to 5_eco.odb) buffers output ports and
+# repairs slew, setup and hold.
+
+set part $::env(ECO_PART)
+switch -- $part {
+    clock {
+        set input_stem 5_route
+        set output_stem 5_eco_clock
+    }
+    timing {
+        set input_stem 5_eco_clock
+        set output_stem 5_eco
+    }
+    default {
+        error "ECO_PART must be clock or timing, not '$part'"
+    }
+}
 
 set step_start [clock seconds]
 proc elapsed {step} {
@@ -8,7 +35,7 @@ proc elapsed {step} {
 }
 
 set ::clock_tree_built 1
-set stage_database $::env(BUILD_DIR)/5_route.odb
+set stage_database $::env(BUILD_DIR)/$input_stem.odb
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 set block [ord::get_db_block]
 elapsed load
@@ -72,7 +99,7 @@ proc report_slack {label} {
         setup endpoints [sta::endpoint_violation_count max], hold endpoints [sta::endpoint_violation_count min]"
 }
 
-extract $stage_database $build/5_route.spef
+extract $stage_database $build/$input_stem.spef
 elapsed extraction
 
 # Nets that the repair creates or changes are estimated from placement until
@@ -112,148 +139,225 @@ foreach inst [$block getInsts] {
 set cells_before [llength [$block getInsts]]
 elapsed "cell and pin lists"
 
-# Output port buffers
-# Every switching port must meet a buffer. A scan chain that ends beside its
-# pin drives the port straight from its last flop (R2: nine scan outputs).
-set port_buffers 0
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    buffer_output_port $port port_out_buffer_$port_buffers
-    incr port_buffers
-}
-puts "ECO: $port_buffers output ports buffered"
-
-# Repair
-# The margins cover the difference between this stage's extraction and
-# sign-off's: on R2's routed database this stage read hold at the fast
-# corner 6.7 ps milder than sign-off (-11.4 ps against -18.1 ps) and setup at
-# the slow corner the same (-39.1 ps).
-repair_design
-elapsed repair_design
-repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 20
-elapsed "repair_timing -setup"
-repair_timing -hold -hold_margin 12 -max_buffer_percent 2
-elapsed "repair_timing -hold"
-
-# Slew again, with margin
-# Hold buffers are weak, and R3's sign-off found 3 pins over 320 ps at SS
-# (worst 337 ps, one a scan input) after this stage's repair of the routed
-# database, which had left none with its own extraction.
-repair_design -slew_margin 10 -cap_margin 10
-elapsed "repair_design, second pass"
-
-# Clock slew at the registers
-# A leaf sized and clustered on estimated wires can fall short of the routed
-# ones (R2: 36 register clock pins over the 60 ps limit at TT, none on the tree
-# database; R3: up to 83 ps at SS on two leaves of the ungated tree, whose
-# registers are spread over the central band). While a clock pin of a leaf is
-# over 55 ps at the slow corner, its buffer steps up one drive strength, and
-# a leaf already at the largest is split in two halves by location, the half
-# far from the buffer on a copy of it fed from the same net. This
-# comes after the timing repair, which stopped with GRT-0703 on a split leaf
-# while the incremental global route was open (R3 trial).
-set clock_slew_limit 55.0
-set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
-proc larger_buffer {master} {
-    if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
-        return ""
-    }
-    set index [lsearch -exact $::buffer_sizes $size]
-    foreach next [lrange $::buffer_sizes [expr {$index + 1}] end] {
-        set name BUFx${next}_ASAP7_75t_$vt
-        if {[[ord::get_db] findMaster $name] ne "NULL"} {
-            return $name
+if {$part eq "timing"} {
+    # Output port buffers
+    # Every switching port must meet a buffer. A scan chain that ends beside its
+    # pin drives the port straight from its last flop (R2: nine scan outputs).
+    set port_buffers 0
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+            continue
         }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        buffer_output_port $port port_out_buffer_$port_buffers
+        incr port_buffers
     }
-    return ""
-}
-set clock_resized 0
-set clock_split 0
-for {set round 0} {$round < 4} {incr round} {
-    set slow_drivers [dict create]
+    puts "ECO: $port_buffers output ports buffered"
+
+    # Repair
+    # The margins cover the difference between this stage's extraction and
+    # sign-off's: on R2's routed database this stage read hold at the fast
+    # corner 6.7 ps milder than sign-off (-11.4 ps against -18.1 ps) and setup at
+    # the slow corner the same (-39.1 ps).
+    repair_design
+    elapsed repair_design
+    repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 20
+    elapsed "repair_timing -setup"
+    repair_timing -hold -hold_margin 12 -max_buffer_percent 2
+    elapsed "repair_timing -hold"
+
+    # Slew again, with margin
+    # Hold buffers are weak, and R3's sign-off found 3 pins over 320 ps at SS
+    # (worst 337 ps, one a scan input) after this stage's repair of the routed
+    # database, which had left none with its own extraction.
+    repair_design -slew_margin 10 -cap_margin 10
+    elapsed "repair_design, second pass"
+
+    # Clock slew at the registers after the clock part, as extracted
     set worst 0.0
+    set over 0
     foreach pin [get_pins -hierarchical */CLK] {
         set slew [get_property $pin slew_max]
         set worst [expr {max($worst, $slew)}]
-        if {$slew <= $clock_slew_limit} {
-            continue
-        }
-        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            set cell [get_cells -of_objects $driver]
-            dict set slow_drivers [get_full_name $cell] $cell
+        if {$slew > 55.0} {
+            incr over
         }
     }
-    puts [format "Clock slew round %d: worst %.1f ps at SS, %d drivers over %.1f ps" \
-        $round $worst [dict size $slow_drivers] $clock_slew_limit]
-    set changes 0
-    foreach cell [dict values $slow_drivers] {
-        set master [get_property $cell ref_name]
-        if {![string match BUF* $master]} {
-            continue
+    puts [format "Clock slew after the clock part: worst %.1f ps at SS, %d pins over 55 ps" $worst $over]
+} else {
+    # Clock slew at the registers
+    # A leaf sized and clustered on estimated wires can fall short of the routed
+    # ones (R2: 36 register clock pins over the 60 ps limit at TT, none on the tree
+    # database; R3: up to 83 ps at SS on two leaves of the ungated tree, whose
+    # registers are spread over the central band). While a clock pin is over
+    # 55 ps at the slow corner, its leaf is repaired. A leaf whose sinks spread
+    # over more than 30 um (half perimeter) is split into compact groups by
+    # repeated two-way clustering; the group nearest the buffer stays on it, and
+    # each other group gets a copy of the buffer at its centre, fed from the
+    # same net. A compact leaf steps its buffer up one drive strength, and one
+    # already at the largest is halved by location. In R6 the split was always
+    # into two halves at the median, and one half of a leaf spread over 30 um in
+    # each direction kept both far corners: a 92 um wire at 64.9 ps at TT, with
+    # 54.3 ps estimated here.
+    set clock_slew_limit 55.0
+    set leaf_spread_limit [expr {30 * [$block getDbUnitsPerMicron]}]
+    set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+    proc larger_buffer {master} {
+        if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
+            return ""
         }
-        set larger [larger_buffer $master]
-        if {$larger ne ""} {
-            replace_cell $cell $larger
-            incr clock_resized
-            incr changes
-            continue
-        }
-        set driver [$block findInst [get_full_name $cell]]
-        if {$driver eq "NULL"} {
-            error "clock buffer [get_full_name $cell] not found in the database"
-        }
-        set net [[$driver findITerm Y] getNet]
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-                lappend sinks [list $iterm $x $y]
+        set index [lsearch -exact $::buffer_sizes $size]
+        foreach next [lrange $::buffer_sizes [expr {$index + 1}] end] {
+            set name BUFx${next}_ASAP7_75t_$vt
+            if {[[ord::get_db] findMaster $name] ne "NULL"} {
+                return $name
             }
         }
-        if {[llength $sinks] < 2} {
-            continue
-        }
-        # Halves at the median along the wider extent of the sinks
+        return ""
+    }
+
+    # Sinks are lists {iterm x y}
+    proc spread {sinks} {
         set xs [lmap sink $sinks {lindex $sink 1}]
         set ys [lmap sink $sinks {lindex $sink 2}]
-        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        set sorted [lsort -integer -index $index $sinks]
+        return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+            [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    }
+    proc centre {sinks} {
+        set count [llength $sinks]
+        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]]] / $count)}]
+        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]]] / $count)}]
+        return [list $x $y]
+    }
+    # Halves at the median along the wider extent
+    proc halves {sinks} {
+        lassign [spread $sinks] width height
+        set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
         set half [expr {[llength $sorted] / 2}]
-        lassign [$driver getLocation] driver_x driver_y
-        set low [lrange $sorted 0 [expr {$half - 1}]]
-        set high [lrange $sorted $half end]
-        set driver_coordinate [expr {$index == 1 ? $driver_x : $driver_y}]
-        set far [expr {abs([lindex $low 0 $index] - $driver_coordinate) > abs([lindex $high end $index] - $driver_coordinate) ? $low : $high}]
-        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]]] / [llength $far])}]
-        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]] / [llength $far])}]
-        set copy [odb::dbInst_create $block [$driver getMaster] clock_eco_leaf_$clock_split]
-        set copy_net [odb::dbNet_create $block clock_eco_leaf_net_$clock_split]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect [[$driver findITerm A] getNet]
-        [$copy findITerm Y] connect $copy_net
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        foreach sink $far {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $copy_net
+        return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    }
+    # Two-way clustering, repeated until every group spreads over at most limit
+    proc compact_groups {sinks limit} {
+        lassign [spread $sinks] width height
+        if {[llength $sinks] < 2 || $width + $height <= $limit} {
+            return [list $sinks]
         }
-        incr clock_split
-        incr changes
+        # Seeds at the two ends of the wider extent, then ten rounds of nearest
+        # centre
+        set index [expr {$width >= $height ? 1 : 2}]
+        set sorted [lsort -integer -index $index $sinks]
+        set centres [list [lrange [lindex $sorted 0] 1 2] [lrange [lindex $sorted end] 1 2]]
+        for {set round 0} {$round < 10} {incr round} {
+            set groups [list {} {}]
+            foreach sink $sinks {
+                lassign $sink iterm x y
+                set distances [lmap c $centres {expr {abs($x - [lindex $c 0]) + abs($y - [lindex $c 1])}}]
+                set nearest [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+                lset groups $nearest [concat [lindex $groups $nearest] [list $sink]]
+            }
+            if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+                set groups [halves $sinks]
+                break
+            }
+            set centres [list [centre [lindex $groups 0]] [centre [lindex $groups 1]]]
+        }
+        return [concat [compact_groups [lindex $groups 0] $limit] [compact_groups [lindex $groups 1] $limit]]
     }
-    if {!$changes} {
-        break
+
+    set clock_resized 0
+    set clock_split 0
+    set clock_copies 0
+    for {set round 0} {$round < 4} {incr round} {
+        set slow_drivers [dict create]
+        set worst 0.0
+        foreach pin [get_pins -hierarchical */CLK] {
+            set slew [get_property $pin slew_max]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew <= $clock_slew_limit} {
+                continue
+            }
+            foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                dict set slow_drivers [get_full_name $cell] $cell
+            }
+        }
+        puts [format "Clock slew round %d: worst %.1f ps at SS, %d drivers over %.1f ps" \
+            $round $worst [dict size $slow_drivers] $clock_slew_limit]
+        set changes 0
+        foreach cell [dict values $slow_drivers] {
+            set master [get_property $cell ref_name]
+            if {![string match BUF* $master]} {
+                continue
+            }
+            set driver [$block findInst [get_full_name $cell]]
+            if {$driver eq "NULL"} {
+                error "clock buffer [get_full_name $cell] not found in the database"
+            }
+            set net [[$driver findITerm Y] getNet]
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] x y
+                    lappend sinks [list $iterm $x $y]
+                }
+            }
+            set groups [compact_groups $sinks $leaf_spread_limit]
+            set larger [larger_buffer $master]
+            if {[llength $groups] == 1} {
+                if {$larger ne ""} {
+                    replace_cell $cell $larger
+                    incr clock_resized
+                    incr changes
+                    continue
+                }
+                if {[llength $sinks] < 2} {
+                    continue
+                }
+                set groups [halves $sinks]
+            }
+            # The group nearest the buffer stays on it
+            lassign [$driver getLocation] driver_x driver_y
+            set nearest ""
+            foreach group $groups {
+                lassign [centre $group] x y
+                set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $group
+                    set nearest_distance $distance
+                }
+            }
+            foreach group $groups {
+                if {$group eq $nearest} {
+                    continue
+                }
+                lassign [centre $group] x y
+                set copy [odb::dbInst_create $block [$driver getMaster] clock_eco_leaf_$clock_copies]
+                set copy_net [odb::dbNet_create $block clock_eco_leaf_net_$clock_copies]
+                $copy_net setSigType CLOCK
+                [$copy findITerm A] connect [[$driver findITerm A] getNet]
+                [$copy findITerm Y] connect $copy_net
+                $copy setLocation $x $y
+                $copy setPlacementStatus PLACED
+                foreach sink $group {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $copy_net
+                }
+                incr clock_copies
+            }
+            incr clock_split
+            incr changes
+        }
+        if {!$changes} {
+            break
+        }
     }
+    puts "ECO: $clock_resized clock buffer steps, $clock_split leaves split into $clock_copies more groups"
 }
-puts "ECO: $clock_resized clock buffer steps, $clock_split leaves split"
 
 set_case_analysis 0 [get_ports scan_en]
 
@@ -277,9 +381,9 @@ puts "ECO cells: $added added, $resized resized, $removed removed"
 # Nothing to repair
 # The routed database then goes on unchanged, with its own filler and wires.
 if {$added + $resized + $removed == 0} {
-    file copy -force $stage_database $build/5_eco.odb
-    file copy -force $build/5_route.spef $build/5_eco.spef
-    puts "ECO: nothing to repair, 5_eco.odb is a copy of 5_route.odb"
+    file copy -force $stage_database $build/$output_stem.odb
+    file copy -force $build/$input_stem.spef $build/$output_stem.spef
+    puts "ECO: nothing to repair, $output_stem.odb is a copy of $input_stem.odb"
     elapsed copy
     exit
 }
@@ -299,7 +403,7 @@ foreach inst $locked {
 check_placement -verbose
 elapsed legalization
 
-global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${output_stem}_congestion.rpt
 elapsed "global route"
 
 # Old wires of every net whose pins changed or moved
@@ -388,7 +492,7 @@ foreach name [dict keys $neighbour_nets] {
 # Nets with a pin that the router found without access point
 # A net that an earlier run of this stage named in the list below is routed
 # again as well.
-set access_list $build/reports/5_eco_access_nets.txt
+set access_list $build/reports/${output_stem}_access_nets.txt
 set access_nets {}
 proc unwire {name} {
     set net [[ord::get_db_block] findNet $name]
@@ -414,7 +518,7 @@ if {[file exists $access_list]} {
     close $list_file
 }
 
-set list_file [open $build/reports/5_eco_nets.txt w]
+set list_file [open $build/reports/${output_stem}_nets.txt w]
 puts $list_file [join [concat $changed $global_only $neighbours $access_nets] \n]
 close $list_file
 puts "ECO nets to route: [llength $changed] with changed pins,\
@@ -477,11 +581,11 @@ proc access_failures {route_log} {
 }
 
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-set route_log $build/reports/5_eco_route.log
+set route_log $build/reports/${output_stem}_route.log
 utl::teeFileBegin $route_log
 set route_failed [catch {
     detailed_route \
-        -output_drc $build/reports/5_eco_drc.rpt \
+        -output_drc $build/reports/${output_stem}_drc.rpt \
         -droute_end_iter $iterations \
         -drc_report_iter_step 5 -verbose 1
 } route_error]
@@ -500,7 +604,7 @@ if {$route_failed} {
     close $list_file
     error "detailed route stopped ($route_error)"
 }
-set markers [marker_count $build/reports/5_eco_drc.rpt]
+set markers [marker_count $build/reports/${output_stem}_drc.rpt]
 if {$markers ne "0"} {
     error "detailed route left $markers router markers"
 }
@@ -508,14 +612,14 @@ puts "Router markers: $markers"
 elapsed "detailed route"
 
 # Antennas
-set antenna_nets [check_antennas -report_file $build/reports/5_eco_antennas.txt]
+set antenna_nets [check_antennas -report_file $build/reports/${output_stem}_antennas.txt]
 if {$antenna_nets} {
     repair_antennas
     detailed_route \
-        -output_drc $build/reports/5_eco_drc.rpt \
+        -output_drc $build/reports/${output_stem}_drc.rpt \
         -droute_end_iter $iterations -verbose 1
-    puts "Router markers: [marker_count $build/reports/5_eco_drc.rpt]"
-    set antenna_nets [check_antennas -report_file $build/reports/5_eco_antennas.txt]
+    puts "Router markers: [marker_count $build/reports/${output_stem}_drc.rpt]"
+    set antenna_nets [check_antennas -report_file $build/reports/${output_stem}_antennas.txt]
 }
 puts "Antenna nets: $antenna_nets"
 elapsed antennas
@@ -523,11 +627,11 @@ elapsed antennas
 # Names of the new nets
 rename_nets
 global_connect
-write_db $build/5_eco.odb
+write_db $build/$output_stem.odb
 elapsed write
 
 # Timing after the repair, from a fresh extraction
-extract $build/5_eco.odb $build/5_eco.spef
+extract $build/$output_stem.odb $build/$output_stem.spef
 report_slack "after, functional"
 unset_case_analysis [get_ports scan_en]
 report_slack "after, scan_en free"
