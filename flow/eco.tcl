@@ -268,6 +268,25 @@ if {$part eq "timing"} {
         return [concat [compact_groups [lindex $groups 0] $limit] [compact_groups [lindex $groups 1] $limit]]
     }
 
+    # A copy's size follows its group, and is never larger than the leaf's
+    # buffer. Each copy loads the net above the leaf, which delays every leaf
+    # on it: in R6, with copies as large as the leaf (BUFx16f and BUFx24), the
+    # latest register of the ungated taps came 15 ps later at FF and their
+    # skew rose from 64.0 to 78.4 ps. A copy that falls short of the slew
+    # limit steps up in the next round.
+    proc copy_master {master sinks} {
+        set leaf [$master getName]
+        if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_([A-Z]+)$} $leaf -> leaf_size vt]} {
+            return $master
+        }
+        set size [expr {$sinks <= 4 ? "4f" : $sinks <= 8 ? "6f" : $sinks <= 12 ? "8" : "12f"}]
+        if {[lsearch -exact $::buffer_sizes $size] >= [lsearch -exact $::buffer_sizes $leaf_size]} {
+            return $master
+        }
+        set copy [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$vt]
+        return [expr {$copy eq "NULL" ? $master : $copy}]
+    }
+
     set clock_resized 0
     set clock_split 0
     set clock_copies 0
@@ -335,7 +354,7 @@ if {$part eq "timing"} {
                     continue
                 }
                 lassign [centre $group] x y
-                set copy [odb::dbInst_create $block [$driver getMaster] clock_eco_leaf_$clock_copies]
+                set copy [odb::dbInst_create $block [copy_master [$driver getMaster] [llength $group]] clock_eco_leaf_$clock_copies]
                 set copy_net [odb::dbNet_create $block clock_eco_leaf_net_$clock_copies]
                 $copy_net setSigType CLOCK
                 [$copy findITerm A] connect [[$driver findITerm A] getNet]
