@@ -165,7 +165,11 @@ if {$part eq "timing"} {
     # the slow corner the same (-39.1 ps).
     repair_design
     elapsed repair_design
-    repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 20
+    # Without buffer removal: after the clock part, the setup repair's first
+    # move, a buffer removal, stopped with GRT-0703 (R7). With removal left
+    # out, a scratch session on that database took setup from -50.0 to
+    # +3.6 ps by resizing 33 cells.
+    repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 20 -skip_buffer_removal
     elapsed "repair_timing -setup"
     repair_timing -hold -hold_margin 12 -max_buffer_percent 2
     elapsed "repair_timing -hold"
@@ -190,20 +194,30 @@ if {$part eq "timing"} {
     puts [format "Clock slew after the clock part: worst %.1f ps at SS, %d pins over 55 ps" $worst $over]
 } else {
     # Clock slew at the registers
-    # A leaf sized and clustered on estimated wires can fall short of the routed
-    # ones (R2: 36 register clock pins over the 60 ps limit at TT, none on the tree
-    # database; R3: up to 83 ps at SS on two leaves of the ungated tree, whose
-    # registers are spread over the central band). While a clock pin is over
-    # 55 ps at the slow corner, its leaf is repaired. A leaf whose sinks spread
-    # over more than 30 um (half perimeter) is split into compact groups by
-    # repeated two-way clustering; the group nearest the buffer stays on it, and
-    # each other group gets a copy of the buffer at its centre, fed from the
-    # same net. A compact leaf steps its buffer up one drive strength, and one
-    # already at the largest is halved by location. In R6 the split was always
-    # into two halves at the median, and one half of a leaf spread over 30 um in
-    # each direction kept both far corners: a 92 um wire at 64.9 ps at TT, with
-    # 54.3 ps estimated here.
+    # A leaf sized and clustered on estimated wires can fall short of the
+    # routed ones (R2: 36 register clock pins over the 60 ps limit at TT, none
+    # on the tree database; R3: up to 83 ps at SS on two leaves of the ungated
+    # tree, whose registers are spread over the central band). While a clock
+    # pin is over 55 ps at the slow corner, its leaf is repaired. A leaf whose
+    # sinks spread over more than 30 um (half perimeter) is split into compact
+    # groups by repeated two-way clustering; the group nearest the buffer
+    # stays on it, and each other group gets a copy of the buffer beside it,
+    # fed from the same net. A compact leaf steps its buffer up one drive
+    # strength, and one already at the largest is halved by location.
+    # A net that this part changed is estimated from placement, which read
+    # 54.3 ps at SS where R6's sign-off found 64.9 ps at TT on the routed
+    # wire, so such nets are held to 45 ps.
+    # R6 split at the median into two halves and put the copy at the centre
+    # of its half; a half of a leaf spread over 30 um in each direction kept
+    # both far corners (a 92 um wire at 64.9 ps at TT). Copies at the centres
+    # of their groups also lengthened the net above the leaf: in R7's first
+    # clock part the latest register of the ungated taps came 18 ps later at
+    # FF (230.3 to 248.3 ps) and the skew at FF reached 80.8 ps. A copy beside
+    # the leaf's buffer leaves that net as it was, and each group is reached
+    # by a wire of its own; estimated on R3's routed database, the latest
+    # register at FF moved from 223.2 to 223.7 ps.
     set clock_slew_limit 55.0
+    set estimated_slew_limit 45.0
     set leaf_spread_limit [expr {30 * [$block getDbUnitsPerMicron]}]
     set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
     proc larger_buffer {master} {
@@ -290,13 +304,16 @@ if {$part eq "timing"} {
     set clock_resized 0
     set clock_split 0
     set clock_copies 0
-    for {set round 0} {$round < 4} {incr round} {
+    set estimated_nets [dict create]
+    for {set round 0} {$round < 6} {incr round} {
         set slow_drivers [dict create]
         set worst 0.0
         foreach pin [get_pins -hierarchical */CLK] {
             set slew [get_property $pin slew_max]
             set worst [expr {max($worst, $slew)}]
-            if {$slew <= $clock_slew_limit} {
+            set limit [expr {[dict exists $estimated_nets [get_full_name [get_nets -of_objects $pin]]] \
+                ? $estimated_slew_limit : $clock_slew_limit}]
+            if {$slew <= $limit} {
                 continue
             }
             foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
@@ -304,8 +321,8 @@ if {$part eq "timing"} {
                 dict set slow_drivers [get_full_name $cell] $cell
             }
         }
-        puts [format "Clock slew round %d: worst %.1f ps at SS, %d drivers over %.1f ps" \
-            $round $worst [dict size $slow_drivers] $clock_slew_limit]
+        puts [format "Clock slew round %d: worst %.1f ps at SS, %d drivers over %.1f ps (%.1f ps on changed nets)" \
+            $round $worst [dict size $slow_drivers] $clock_slew_limit $estimated_slew_limit]
         set changes 0
         foreach cell [dict values $slow_drivers] {
             set master [get_property $cell ref_name]
@@ -329,6 +346,7 @@ if {$part eq "timing"} {
             if {[llength $groups] == 1} {
                 if {$larger ne ""} {
                     replace_cell $cell $larger
+                    dict set estimated_nets [$net getName] 1
                     incr clock_resized
                     incr changes
                     continue
@@ -353,19 +371,20 @@ if {$part eq "timing"} {
                 if {$group eq $nearest} {
                     continue
                 }
-                lassign [centre $group] x y
                 set copy [odb::dbInst_create $block [copy_master [$driver getMaster] [llength $group]] clock_eco_leaf_$clock_copies]
                 set copy_net [odb::dbNet_create $block clock_eco_leaf_net_$clock_copies]
                 $copy_net setSigType CLOCK
                 [$copy findITerm A] connect [[$driver findITerm A] getNet]
                 [$copy findITerm Y] connect $copy_net
-                $copy setLocation $x $y
+                $copy setLocation $driver_x $driver_y
                 $copy setPlacementStatus PLACED
                 foreach sink $group {
                     set iterm [lindex $sink 0]
                     $iterm disconnect
                     $iterm connect $copy_net
                 }
+                dict set estimated_nets [$copy_net getName] 1
+                dict set estimated_nets [$net getName] 1
                 incr clock_copies
             }
             incr clock_split
@@ -375,7 +394,103 @@ if {$part eq "timing"} {
             break
         }
     }
+    if {$changes} {
+        error "clock slew repair still changing leaves after $round rounds"
+    }
     puts "ECO: $clock_resized clock buffer steps, $clock_split leaves split into $clock_copies more groups"
+
+    # Loads of the nets above split leaves
+    # Each copy adds its input to the net above its leaf, which delays every
+    # leaf on that net. The tree stage balanced such nets with dummy loads
+    # (clkload*, inverters with a floating output), so these give way first:
+    # a dummy no larger than what the copies added goes, and a larger one
+    # steps down to the inverter nearest its remainder. Where the copies add
+    # more than the dummies held, the net's buffer steps up one drive
+    # strength. In R7's first clock part the net above the latest leaf of
+    # the ungated taps took 8 copies (about 11 fF) beside a 7.8 fF dummy,
+    # and the skew at FF rose from 64.0 to 80.8 ps.
+    proc input_capacitance {master} {
+        set pin [lindex [get_lib_pins */$master/A] 0]
+        if {$pin eq ""} {
+            error "no input pin A of $master in the libraries"
+        }
+        return [get_property $pin capacitance]
+    }
+    set inverter_masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[regexp {^(INVx[0-9]+|CKINVDCx[0-9p]+)_ASAP7_75t_[A-Z]+$} $name]} {
+                lappend inverter_masters $name
+            }
+        }
+    }
+    set added_load [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match clock_eco_leaf_* [$inst getName]]} {
+            set parent [[$inst findITerm A] getNet]
+            if {![dict exists $added_load [$parent getName]]} {
+                dict set added_load [$parent getName] 0.0
+            }
+            dict set added_load [$parent getName] [expr {[dict get $added_load [$parent getName]] \
+                + [input_capacitance [[$inst getMaster] getName]]}]
+        }
+    }
+    set dummies_removed 0
+    set dummies_reduced 0
+    set parents_stepped 0
+    dict for {name added} $added_load {
+        set parent [$block findNet $name]
+        set dummies {}
+        foreach iterm [$parent getITerms] {
+            set inst [$iterm getInst]
+            if {[string match clkload* [$inst getName]] && ![$iterm isOutputSignal]} {
+                lappend dummies $inst
+            }
+        }
+        set left $added
+        foreach dummy $dummies {
+            if {$left <= 0} {
+                break
+            }
+            set master [[$dummy getMaster] getName]
+            set capacitance [input_capacitance $master]
+            if {$capacitance <= $left} {
+                set left [expr {$left - $capacitance}]
+                odb::dbInst_destroy $dummy
+                incr dummies_removed
+                continue
+            }
+            regexp {_ASAP7_75t_([A-Z]+)$} $master -> vt
+            set target [expr {$capacitance - $left}]
+            set best ""
+            foreach candidate $inverter_masters {
+                if {![string match *_$vt $candidate]} {
+                    continue
+                }
+                set difference [expr {abs([input_capacitance $candidate] - $target)}]
+                if {$best eq "" || $difference < $best_difference} {
+                    set best $candidate
+                    set best_difference $difference
+                }
+            }
+            if {$best ne "" && $best ne $master} {
+                replace_cell [get_cells [$dummy getName]] $best
+                incr dummies_reduced
+            }
+            set left 0
+        }
+        if {$left > 0} {
+            set driver [[$parent getFirstOutput] getInst]
+            set larger [larger_buffer [[$driver getMaster] getName]]
+            if {$larger ne ""} {
+                replace_cell [get_cells [$driver getName]] $larger
+                incr parents_stepped
+            }
+        }
+        puts [format "Clock net %s: copies added %.1f fF, %d dummies on it" $name $added [llength $dummies]]
+    }
+    puts "ECO: $dummies_removed dummy clock loads removed, $dummies_reduced reduced, $parents_stepped buffers above split leaves stepped up"
 }
 
 set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,89 @@
+Runs R6 and later: the repair stage's clock leaves
+==================================================
+
+R6: the repair stage of c3bf4ea on R3's routed database
+-------------------------------------------------------
+
+R6 is ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a
+fresh clone of c3bf4ea with a copy of R3's build folder. Synthesis to the
+detailed route have the same inputs at c3bf4ea as at R3's 1edcc81, so their
+content stamps held and make started at the repair stage, on R3's
+``5_route.odb``. (A clean run of c3bf4ea started beside it was stopped in global
+placement, so that R6 had the machine.)
+
+The repair stage's first run repaired as in R4 and stopped on DRT-1231 on
+``net7928`` after its second router iteration; make ran the stage again, and the
+second run routed clean::
+
+    ECO nets to route: 2470 with changed pins, 0 more unwired by the global router, 11167 beside changed cells, 1 for pin access
+    [INFO DRT-0199]   Number of violations = 23315.   (iterations 0 to 3: 23,315, 1,127, 501, 6)
+    [INFO DRT-0199]   Number of violations = 0.
+    Router markers: 0
+
+The stage's own timing before and after the repair, with its own extraction::
+
+    Timing before, functional: setup at slow WNS -25.4 TNS -32.1, hold at fast WNS -12.5 TNS -49.7, ...
+    Clock slew round 0: worst 105.9 ps at SS, 11 drivers over 55.0 ps
+    Clock slew round 3: worst 54.3 ps at SS, 0 drivers over 55.0 ps
+    ECO: 11 clock buffer steps, 13 leaves split
+    Timing after, functional: setup at slow WNS -9.3 TNS -45.3, hold at fast WNS -13.0 TNS -59.2, ..., setup endpoints 15, hold endpoints 14
+
+Sign-off: ``SIGNOFF FAIL``, 25 passed; slack and electrical failed and clocks
+stayed open. Electrical failed only because nothing failed under its pending
+row: every pin is now within 320 ps at SS (R3: 3 pins, worst 337.2 ps). The
+clock slew came from 23 pins over 60 ps at TT (worst 79.8 ps) to 4 (worst
+64.9 ps). Slack failed at two corners::
+
+    fail setup/func/SS: -0.00926 ns (at least 0), bank_slice[5].arbiter.write_age[0][1]$_SDFFCE_PN0P_/QN to bank_slice[5].bank.memory.memory/wd_in[74]; 15 of 33008 endpoints miss, by 0.04534 ns in all
+    fail hold/func/FF: -0.012981 ns (at least 0), beam_input[10].beam_in.write_pending$_SDFFE_PP0P_/QN to bank_slice[5].arbiter.write_age[0][1]$_SDFFCE_PN0P_/D; 12 of 32999 endpoints miss, by 0.04586 ns in all
+
+Own checks on R6: insertion 315.7/267.7/245.3 ps at SS/TT/FF, skew
+68.0/73.2/78.4 ps, gate spread 8.3/8.3/8.6 ps, 86.0% gated, SLVT 906 of 98,010
+(0.9%), scan shift through 18 chains of 15,804 flops, four-state pass. Power
+89.6 mW at TT, drop 15.2 mV (2.17%).
+
+Diagnosis
+~~~~~~~~~
+
+Both slack misses end at or start from ``bank_slice[5].arbiter.write_age``,
+whose leaf the clock block had split. The clock block ran after the setup and
+hold repair, because a repair after a split leaf had stopped with GRT-0703 in
+an R3 trial, so the timing repair never saw the moved clock arrivals. A scratch
+session on R3's routed database with the R6 clock block first read setup at
+-35.0 ps and hold at FF at -44.9 ps on 58 endpoints before any timing repair,
+and the setup repair then stopped with::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+A second scratch session closed the incremental global route after the leaf
+repair, legalized the 13 copies, and opened it again before the timing repair;
+the setup repair stopped with GRT-0703 all the same.
+
+The four pins over 60 ps all sit on one copy, ``clock_eco_leaf_6`` (BUFx24,
+18 sinks). The split halved its leaf at the median along one axis, and the leaf
+spread over about 30 um in both: the half kept status registers at x = 53 to
+57 um and the arbiter's registers at x = 28 to 31 um, with the copy between
+them. Its routed wire is 91.7 um, and its worst pin 64.9 ps at TT against
+54.3 ps estimated at SS by the stage from placement.
+
+The own check's skew at FF rose from 64.0 ps (R3) to 78.4 ps, all in the ungated
+taps, whose latest register moved from 230.3 to 245.3 ps: each copy as large as
+its leaf (BUFx16f or BUFx24) loads the net above it.
+
+Fix (ec8f11a, f4fcdbf)
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The repair stage runs in two parts. The clock part repairs the leaves on
+  the routed database and is legalized, routed and extracted on its own
+  (``5_eco_clock.odb``). The timing part then buffers ports and repairs slew,
+  setup and hold against the final tree (``5_eco.odb``), and reports the clock
+  slew that it reads from the extraction.
+- A leaf whose sinks spread over more than 30 um (half perimeter) is split into
+  compact groups by repeated two-way clustering, and each group away from the
+  buffer gets a copy at its centre. A compact leaf steps up one drive strength,
+  and one at the largest is halved. In a scratch session on R3's routed
+  database this split 12 leaves into 25 more groups, and the worst clock pin
+  came to 54.3 ps at SS estimated after three rounds.
+- A copy's size follows its group (BUFx4f up to 4 sinks, BUFx6f up to 8,
+  BUFx8 up to 12, else BUFx12f), never above the leaf's buffer: 7, 5, 6 and 7
+  of each in that session.
