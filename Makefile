@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn gpl place cts grt route eco-clock eco clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
+.PHONY: all synth floorplan pdn gpl place cts grt route eco-clock eco-clock2 eco clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -65,7 +65,10 @@ $(STAMPS)/route.stamp: $(STAMPS)/grt.stamp FORCE
 $(STAMPS)/eco_clock.stamp: $(STAMPS)/route.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl
 
-$(STAMPS)/eco.stamp: $(STAMPS)/eco_clock.stamp FORCE
+$(STAMPS)/eco_clock2.stamp: $(STAMPS)/eco_clock.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl
+
+$(STAMPS)/eco.stamp: $(STAMPS)/eco_clock2.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl
 
 # Synthesis
@@ -106,7 +109,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.stamp $(BUILD)/5_grt.odb
 	$(RUN_STAGE) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # ECO on the routed database, with extracted parasitics: first the clock
-# leaves, routed, then ports, slew, setup and hold
+# leaves, routed, twice, then ports, slew, setup and hold
 # A run that the router stops on pins without access point lists their nets,
 # and the second run routes them again with the changed nets.
 # $(1): part, $(2): output stem
@@ -123,8 +126,12 @@ eco-clock: $(BUILD)/5_eco_clock.odb
 $(BUILD)/5_eco_clock.odb: $(STAMPS)/eco_clock.stamp $(BUILD)/5_route.odb
 	$(call ECO_RUN,clock,5_eco_clock)
 
+eco-clock2: $(BUILD)/5_eco_clock2.odb
+$(BUILD)/5_eco_clock2.odb: $(STAMPS)/eco_clock2.stamp $(BUILD)/5_eco_clock.odb
+	$(call ECO_RUN,clock2,5_eco_clock2)
+
 eco: $(BUILD)/5_eco.odb
-$(BUILD)/5_eco.odb: $(STAMPS)/eco.stamp $(BUILD)/5_eco_clock.odb
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.stamp $(BUILD)/5_eco_clock2.odb
 	$(call ECO_RUN,timing,5_eco)
 
 # Floorplan and scan targets, on the placed design or another of the flow

@@ -9,7 +9,12 @@
 # timing repair after the leaf repair in the same session stopped with
 # GRT-0703 (R6 trials), even with the global route closed and opened again
 # between the two.
-# ECO_PART=timing (5_eco_clock.odb to 5_eco.odb) buffers output ports and
+# ECO_PART=clock2 (5_eco_clock.odb to 5_eco_clock2.odb) runs the same repair
+# again, with the first pass's routed and extracted wires: the first pass
+# judges the nets that it changes from placement, and in R7 one copy's group,
+# estimated within 45 ps at SS, read 60.7 ps at SS and 58.4 ps at TT once
+# routed. With nothing over the limit, the pass copies its input.
+# ECO_PART=timing (5_eco_clock2.odb to 5_eco.odb) buffers output ports and
 # repairs slew, setup and hold.
 
 set part $::env(ECO_PART)
@@ -18,12 +23,16 @@ switch -- $part {
         set input_stem 5_route
         set output_stem 5_eco_clock
     }
-    timing {
+    clock2 {
         set input_stem 5_eco_clock
+        set output_stem 5_eco_clock2
+    }
+    timing {
+        set input_stem 5_eco_clock2
         set output_stem 5_eco
     }
     default {
-        error "ECO_PART must be clock or timing, not '$part'"
+        error "ECO_PART must be clock, clock2 or timing, not '$part'"
     }
 }
 
@@ -217,6 +226,7 @@ if {$part eq "timing"} {
     # by a wire of its own; estimated on R3's routed database, the latest
     # register at FF moved from 223.2 to 223.7 ps.
     set clock_slew_limit 55.0
+    set copy_prefix [expr {$part eq "clock" ? "clock_eco_leaf" : "clock_eco2_leaf"}]
     set estimated_slew_limit 45.0
     set leaf_spread_limit [expr {30 * [$block getDbUnitsPerMicron]}]
     set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
@@ -371,8 +381,8 @@ if {$part eq "timing"} {
                 if {$group eq $nearest} {
                     continue
                 }
-                set copy [odb::dbInst_create $block [copy_master [$driver getMaster] [llength $group]] clock_eco_leaf_$clock_copies]
-                set copy_net [odb::dbNet_create $block clock_eco_leaf_net_$clock_copies]
+                set copy [odb::dbInst_create $block [copy_master [$driver getMaster] [llength $group]] ${copy_prefix}_$clock_copies]
+                set copy_net [odb::dbNet_create $block ${copy_prefix}_net_$clock_copies]
                 $copy_net setSigType CLOCK
                 [$copy findITerm A] connect [[$driver findITerm A] getNet]
                 [$copy findITerm Y] connect $copy_net
@@ -427,7 +437,7 @@ if {$part eq "timing"} {
     }
     set added_load [dict create]
     foreach inst [$block getInsts] {
-        if {[string match clock_eco_leaf_* [$inst getName]]} {
+        if {[string match ${copy_prefix}_* [$inst getName]]} {
             set parent [[$inst findITerm A] getNet]
             if {![dict exists $added_load [$parent getName]]} {
                 dict set added_load [$parent getName] 0.0

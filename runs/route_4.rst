@@ -87,3 +87,52 @@ Fix (ec8f11a, f4fcdbf)
 - A copy's size follows its group (BUFx4f up to 4 sinks, BUFx6f up to 8,
   BUFx8 up to 12, else BUFx12f), never above the leaf's buffer: 7, 5, 6 and 7
   of each in that session.
+
+R7, first try: the two-part repair of f4fcdbf on R3's routed database
+-----------------------------------------------------------------------
+
+``make signoff`` in R6's clone, pulled to f4fcdbf, started at the clock part.
+The clock part split 12 leaves into 25 more groups and stepped up 2 buffers
+(worst register clock pin 54.3 ps at SS, estimated), and routed its 44 changed
+nets and 415 neighbouring ones clean in 11 minutes (1,792, 76, 40, 0
+violations). Its own extraction then read::
+
+    Timing after, functional: setup at slow WNS -50.0 TNS -251.1, hold at fast WNS -23.5 TNS -296.1, ..., setup endpoints 21, hold endpoints 51
+
+The trunk record on ``5_eco_clock.odb`` with that extraction read skew
+67.4 ps at SS and 80.8 ps at FF, over the 80 ps limit: the latest register of
+the ungated taps came at 248.3 ps at FF, on ``clkbuf_leaf_22_clock_tap_part0``,
+a leaf that was not split. Its parent net, ``clknet_1_0__leaf_clock_tap_part0``,
+had taken 8 copies placed at their groups' centres, as far as x = 22.9 um from a
+driver at x = 87.8 um, and its routed wire grew from 232.3 to 255.9 um.
+
+The timing part stopped at its first setup move::
+
+    0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -49.996 |     -461.4 |     -292.0 |     25 | bank_slice\[5\].bank.read_status\[0\]$_DFF_P_/D
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The database had no change of this session yet, so GRT-0703 does not come
+from leaves changed in the same session. The repair's move sequence starts
+with a buffer removal. A scratch session on ``5_eco_clock.odb`` and its
+extraction ran the same setup repair with ``-skip_buffer_removal``: setup went
+from -50.0 to +3.6 ps by resizing 33 cells (30 of them to a faster threshold
+voltage), and the hold repair (793 buffers) took hold at FF from -21.4 to
++12.0 ps, with no error.
+
+Fix (1afe79e)
+~~~~~~~~~~~~~
+
+- Each copy stands beside the leaf's buffer and reaches its group by a wire
+  of its own, so the net above the leaf keeps its length. Estimated from
+  placement on R3's routed database (trunk record without parasitics, FF),
+  the latest register stayed at 223.7 ps against 223.2 ps before the split
+  and 236.0 ps with copies at the centres; skew 47.0 against 47.2 ps.
+- A clock net that the part changed is held to 45 ps at SS, since the
+  placement estimate read 54.3 ps where R6's sign-off found 64.9 ps at TT.
+  In the scratch session the repair converged in four rounds (15 leaves split
+  into 28 more groups, 5 steps).
+- The tree stage's dummy loads on a net above split leaves give way to the
+  copies' input capacitance (removed, or stepped down to the inverter nearest
+  the remainder); where the copies add more, that net's buffer steps up once.
+- The setup repair runs without buffer removal.
+- The clock part fails if it is still changing leaves after six rounds.

@@ -179,3 +179,23 @@ are estimates.
      - not finished
      -
      - route_3.rst
+   * - R6
+     - 41415ba; repair stage of c3bf4ea on R3's routed database
+     - make signoff in a clone with a copy of R3's build folder, 12 threads: repair (two runs, the first stopped on DRT-1231), GDS, full sign-off (SIGNOFF FAIL, 25 passed; slack failed, electrical passed under a stale pending row, clocks 4 pins)
+     - -9.3 at SS (func)
+     - 0.045 at SS
+     - -13.0 at FF (12 endpoints), +3.9 at TT, +15.3 at SS
+     - not run
+     - no router marker; DRC and LVS pass
+     - 13,670 um2 of cells after routing
+     - route_4.rst
+   * - R7 first try
+     - 41415ba; two-part repair of f4fcdbf on R3's routed database
+     - clock part routed clean (skew 80.8 ps at FF on its extraction); timing part stopped with GRT-0703 at its first setup move; no sign-off
+     - -50.0 at SS after the clock part (own extraction)
+     - 0.25 at SS
+     - -23.5 at FF (own extraction)
+     - not run
+     - clock part: no router marker
+     -
+     - route_4.rst
