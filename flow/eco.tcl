@@ -635,7 +635,12 @@ foreach name [dict keys $neighbour_nets] {
 
 # Nets with a pin that the router found without access point
 # A net that an earlier run of this stage named in the list below is routed
-# again as well.
+# again as well. After such a stop every other signal net is routed again
+# too, from its global route: in R7 the second run, with the first run's net
+# unwired, stopped on DRT-1231 at another pin that the repair had not
+# touched (beam_input[14].beam_in.sample_iq[4] D), and in R4 to R7 the first
+# run always stopped at the same SE pin. The initial detailed route, from
+# global routes alone, never stopped so.
 set access_list $build/reports/${output_stem}_access_nets.txt
 set access_nets {}
 proc unwire {name} {
@@ -660,6 +665,20 @@ if {[file exists $access_list]} {
         }
     }
     close $list_file
+}
+set rerouted_all 0
+if {[llength $access_nets]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [llength [$net getGuides]] > 0} {
+            odb::dbWire_destroy $wire
+            incr rerouted_all
+        }
+    }
+    puts "ECO: after DRT-1231 in the previous run, $rerouted_all more signal nets are routed again from their global routes"
 }
 
 set list_file [open $build/reports/${output_stem}_nets.txt w]
