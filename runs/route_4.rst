@@ -136,3 +136,35 @@ Fix (1afe79e)
   the remainder); where the copies add more, that net's buffer steps up once.
 - The setup repair runs without buffer removal.
 - The clock part fails if it is still changing leaves after six rounds.
+
+R7: the two-part repair of 1afe79e on R3's routed database
+-----------------------------------------------------------
+
+The same clone, pulled to 1afe79e, started again at the clock part. The
+clock part stepped 5 buffers up and split 15 leaves into 28 more groups, with
+every copy beside its leaf's buffer; it took 2 dummy loads away, stepped 3
+down, and stepped up 5 buffers above split leaves. It routed 52 changed and
+465 neighbouring nets clean (1,595, 41, 10, 0 violations). Its extraction read
+setup -24.6 ps and hold at FF -4.0 ps, about where the routed database stood
+(-25.4 and -12.5 ps): the copies moved the clock arrivals little. The trunk
+record on that database with the same extraction: insertion 313.1/257.7/230.5
+ps at SS/TT/FF, skew 67.8/62.7/63.0 ps, gate spread 8.4/8.3/8.6 ps. Clock slew
+at TT with that extraction was 58.4 ps at worst, on one copy
+(``clock_eco_leaf_22``, BUFx12f, 18 ring status registers reached over a
+60.3 um wire), and the timing part read 60.7 ps at SS there; 16 pins were over
+55 ps at SS.
+
+The timing part's setup repair ran without buffer removal and took the 4
+failing endpoints by resizing 27 cells (24 to a faster threshold voltage);
+the hold repair inserted 894 buffers, and the second slew repair 119 in 70
+nets. Both runs of the detailed route stopped with DRT-1231 in their second
+iteration, the first at the SE pin of ``bank_slice[0].bank.tag_valid[1][5]``
+(``net7928``, as in R4 to R6), the second, with that net unwired, at::
+
+    [ERROR DRT-1231] Pin beam_input\[14\].beam_in.sample_iq\[4\]$_DFF_P_/D does not have access point
+
+so make stopped after the stage's two runs, with no sign-off. The stage now
+routes every signal net again from its global route after such a stop
+(35a854b); every net of R3's routed database and of the clock parts' databases
+has its global route stored beside its wires, and R3's initial detailed route
+from those routes had no such stop.

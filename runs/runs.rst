@@ -199,3 +199,13 @@ are estimates.
      - clock part: no router marker
      -
      - route_4.rst
+   * - R7
+     - 41415ba; two-part repair of 1afe79e on R3's routed database
+     - clock part routed clean (trunk record skew 67.8/62.7/63.0 ps, clock slew 58.4 ps at TT on its extraction); timing part's repair done, both detailed routes stopped on DRT-1231; no sign-off
+     - -24.6 at SS after the clock part (own extraction)
+     - 0.044 at SS
+     - -4.0 at FF (own extraction)
+     - not run
+     - clock part: no router marker
+     -
+     - route_4.rst
