@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn gpl place cts grt route eco-clock eco-clock2 eco clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
+.PHONY: all synth floorplan pdn gpl place cts grt route eco-clock eco-clock2 eco eco-vt clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -133,6 +133,15 @@ $(BUILD)/5_eco_clock2.odb: $(STAMPS)/eco_clock2.stamp $(BUILD)/5_eco_clock.odb
 eco: $(BUILD)/5_eco.odb
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.stamp $(BUILD)/5_eco_clock2.odb
 	$(call ECO_RUN,timing,5_eco)
+
+# Threshold swaps in place on the failing setup paths of the repaired and
+# routed database, with the repair stage's final extraction
+$(STAMPS)/eco_vt.stamp: $(STAMPS)/eco.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco_vt.tcl
+
+eco-vt: $(BUILD)/5_eco_vt.odb
+$(BUILD)/5_eco_vt.odb: $(STAMPS)/eco_vt.stamp $(BUILD)/5_eco.odb
+	$(RUN_STAGE) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_eco_vt.log
 
 # Floorplan and scan targets, on the placed design or another of the flow
 FLOORPLAN_DATABASE ?= $(BUILD)/4_place.odb

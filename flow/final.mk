@@ -8,7 +8,7 @@ VIEW_LIBS := $(VIEW_CORNERS:%=$(VIEWS)/lemur_bha_%.lib)
 .PHONY: final gds views check-views check-views-bad picture-route
 
 # Content stamps
-$(STAMPS)/final.stamp: $(STAMPS)/eco.stamp FORCE
+$(STAMPS)/final.stamp: $(STAMPS)/eco_vt.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/final.tcl
 
 $(STAMPS)/gds.stamp: FORCE
@@ -22,7 +22,7 @@ $(STAMPS)/views_timing.stamp: FORCE
 
 # Filler, decap and the final database
 final: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final.stamp $(BUILD)/5_eco.odb
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final.stamp $(BUILD)/5_eco_vt.odb
 	$(RUN_STAGE) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS

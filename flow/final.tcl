@@ -1,6 +1,6 @@
 # Final stage: supply connections, database, DEF and netlist
 
-set stage_database $::env(BUILD_DIR)/5_eco.odb
+set stage_database $::env(BUILD_DIR)/5_eco_vt.odb
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 
 set block [ord::get_db_block]
