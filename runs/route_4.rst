@@ -168,3 +168,50 @@ routes every signal net again from its global route after such a stop
 (35a854b); every net of R3's routed database and of the clock parts' databases
 has its global route stored beside its wires, and R3's initial detailed route
 from those routes had no such stop.
+
+R8: a clean run of the flow to the repair stages
+-------------------------------------------------
+
+R8 started in a fresh clone of c3bf4ea with an empty build folder, with ``make
+route NUM_CORES=12`` (at lower priority beside R6 and R7). Synthesis, the
+globally placed, placed and clock-tree databases and the routed database came
+out byte for byte equal to R3's (``1_synth.v``, ``4_gpl.odb``, ``4_place.odb``,
+``5_cts.odb``, ``5_route.odb``; the global route's log differs only in its run
+time). The clone was then pulled to bde78a5, and ``make signoff
+NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` started at the clock part.
+
+- Clock part: 5 buffer steps, 15 leaves split into 28 more groups, 2 dummy loads
+  removed and 3 stepped down, 5 buffers above split leaves stepped up; 52
+  changed and 465 neighbouring nets routed clean in 11.5 minutes. Its
+  extraction: setup -24.6 ps at SS, hold -4.0 ps at FF.
+- Second clock pass: 2 steps and 2 leaves halved (``clock_eco_leaf_22`` among
+  them); 4 changed and 43 neighbouring nets routed clean. The timing part then
+  read the worst register clock pin at 54.3 ps at SS, none over 55 ps.
+- Timing part: 1 output port buffered, 36 buffers for 23 slew misses, 27 cells
+  resized for the 4 setup endpoints (24 to a faster threshold voltage), 875 hold
+  buffers for 753 endpoints, 119 buffers for 70 slew misses after them. The
+  first detailed route stopped on DRT-1231 at the SE pin of
+  ``bank_slice[0].bank.tag_valid[1][5]``, as in R4 to R7. While it ran, the clone
+  was pulled to 35a854b, so the second run routed every signal net again from
+  its global route (87,673 more nets): 0 markers after 19 minutes, no antenna
+  net. Its extraction: setup -1.6 ps at SS (1 endpoint), hold +6.9 ps at FF and
+  +33.2 ps at SS.
+
+The first sign-off run on that database found setup at SS short::
+
+    fail setup/func/SS: -0.001647 ns (at least 0), bank_slice[5].arbiter.query_block[0]$_DFF_P_/QN to bank_slice[5].bank.read_status[0]$_DFF_P_/D; 2 of 33008 endpoints miss, by 0.003148 ns in all
+
+and was stopped after ten minutes, with electrical, LVS, power, IR drop and
+gate-level simulation passed, to add the threshold-swap stage (592ebaf,
+``flow/eco_vt.tcl``). The clone was pulled to 592ebaf. make then found the
+repair stages' script changed against the stamps it had written at the start
+(the change of 35a854b), although their databases were made by the same
+clock and repair code, since 35a854b changes only what a run does after a
+DRT-1231 stop, and only the timing part's second run took that branch. The
+three repair databases were therefore touched, so that make kept them, and it
+went on from the new stage::
+
+    ECO: _096116_ NOR2x1_ASAP7_75t_R -> NOR2x1_ASAP7_75t_SL
+    ECO: _096426_ NAND2x1_ASAP7_75t_R -> NAND2x1_ASAP7_75t_SL
+    ECO: _161443_ OA211x2_ASAP7_75t_R -> OA211x2_ASAP7_75t_SL
+    Timing after: setup at slow WNS 3.7, hold at fast WNS 6.9, hold at slow WNS 33.2

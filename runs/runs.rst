@@ -209,3 +209,13 @@ are estimates.
      - clock part: no router marker
      -
      - route_4.rst
+   * - CI
+     - 41415ba, clean clone of 832fec6, empty HOME
+     - .ci/run at 12 threads, beside R8's repair stage, with the function checks beside synthesis and global placement: pass in 19.3 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -

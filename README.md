@@ -80,7 +80,7 @@ Each figure names the run that gave it. `runs/runs.rst` lists the runs and
 | DRC | no class beyond a stock block's | pass | met | R3 |
 | scan shift through every chain | pass | 18 chains, 15,804 flops | met | R3 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | R3 |
-| CI time | aim 20 minutes, limit 180 | 31.2 minutes on a clean clone of 9063bf2 at 12 threads, at the lowest priority beside a route | over the aim | CI |
+| CI time | aim 20 minutes, limit 180 | 19.3 minutes on a clean clone of 832fec6 with an empty HOME at 12 threads, beside R8's repair stage; the function checks now run beside synthesis and global placement (31.2 minutes before, on 9063bf2) | met | CI |
 
 ## Open items
 
@@ -121,8 +121,6 @@ fails. All figures are from R3.
 - The abstract's obstructions stop at y = 208.031 um (R3's LEF), so a strip
   0.409 um high along the north edge is open on every layer; the block has no
   shapes there, but a top-level router could use it.
-- CI takes 31.2 minutes against the 20 aimed at; global placement takes about
-  17 minutes of it at 12 threads.
 - The synthesized design has 1.9 times the planned 48,000 cells (see
   `doc/plan.rst`, "Planned size").
 
@@ -150,7 +148,7 @@ a rebuild from this commit does not give R3's layout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants`; the four-state reset check and its failing input; the flow through global placement; the floorplan, scan, gated-share and SLVT checks with their failing inputs; and `signoff run --early` on the globally placed database; `.ci/run` runs it as `make ci NUM_CORES=12 SIGNOFF_JOBS=12` |
-| `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stage by stage; each saves its database in `build/lemur_bha/` and runs again only when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco-clock`, `eco-clock2`, `eco`, `eco-vt`, `final`, `gds` | the flow stage by stage; each saves its database in `build/lemur_bha/` and runs again only when the content of its inputs changes. On the routed database: two passes of clock leaf repair (`eco-clock`, `eco-clock2`), then port buffers, slew, setup and hold (`eco`), each routed and extracted, then threshold swaps in place on any setup path left short (`eco-vt`) |
 | `make signoff` | the flow to GDS, then `signoff run signoff/lemur_bha.toml` (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) and every own check below with sign-off's parasitics; each part runs even when another fails |
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views (below), the check that each is there and not empty, and its failing input |
 | `make clock-record`, `make check-clock-record-bad` | the core_clk trunk record at SS, TT and FF (trunk and gate arrivals, insertion and skew overall and per region, gate spread, gated share), and its failing input |
