@@ -9,7 +9,8 @@
 # in this kit, so swapping cells on the failing paths to a faster one changes
 # no placement and no wire. This stage does only that, with the repair
 # stage's final extraction, and fails if any placement moved, any cell other
-# than a threshold swap changed, or setup or hold is left short.
+# than a threshold swap changed, any net lost its wire, or setup or hold is
+# left short.
 
 set ::clock_tree_built 1
 set stage_database $::env(BUILD_DIR)/5_eco.odb
@@ -18,7 +19,10 @@ set block [ord::get_db_block]
 
 # The global router follows every cell change of the database, and a swap
 # with the router not started crashed in its callback (R8 trial), so it is
-# started as in the repair stage and ended before the database is written.
+# started as in the repair stage. It is not ended: ending it routed the nets
+# of the swapped cells again and took their detailed wires away (R8: 11 nets
+# open at sign-off). The swapped cells keep their pin shapes, so the wires
+# stay as they are.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
@@ -38,9 +42,14 @@ proc slacks {} {
         [picoseconds [sta::worst_slack_scene $slow min]]]
 }
 
-# Placement and masters before
+# Placement, masters and wires before
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set wired([$net getName]) 1
+    }
 }
 
 lassign [slacks] setup hold_fast hold_slow
@@ -95,5 +104,11 @@ foreach value [list $setup $hold_fast $hold_slow $setup_shift $hold_fast_shift $
     }
 }
 
-global_route -end_incremental
+# Every signal net keeps the wire that it had
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [info exists wired([$net getName])]
+            && [$net getWire] eq "NULL"} {
+        error "net [$net getName] lost its wire"
+    }
+}
 write_db $build/5_eco_vt.odb
