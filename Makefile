@@ -137,7 +137,7 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco.stamp $(BUILD)/5_eco_clock2.odb
 # Threshold swaps in place on the failing setup paths of the repaired and
 # routed database, with the repair stage's final extraction
 $(STAMPS)/eco_vt.stamp: $(STAMPS)/eco.stamp FORCE
-	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco_vt.tcl
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco_vt.tcl flow/eco_vt_apply.py
 
 eco-vt: $(BUILD)/5_eco_vt.odb
 $(BUILD)/5_eco_vt.odb: $(STAMPS)/eco_vt.stamp $(BUILD)/5_eco.odb

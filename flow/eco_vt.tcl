@@ -19,10 +19,9 @@ set block [ord::get_db_block]
 
 # The global router follows every cell change of the database, and a swap
 # with the router not started crashed in its callback (R8 trial), so it is
-# started as in the repair stage. It is not ended: ending it routed the nets
-# of the swapped cells again and took their detailed wires away (R8: 11 nets
-# open at sign-off). The swapped cells keep their pin shapes, so the wires
-# stay as they are.
+# started as in the repair stage. This session only chooses the swaps; the
+# kit's threshold flavours of a cell have the same pin shapes, so the wires
+# stay as they are when the swaps are applied below.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
@@ -42,14 +41,9 @@ proc slacks {} {
         [picoseconds [sta::worst_slack_scene $slow min]]]
 }
 
-# Placement, masters and wires before
+# Placement and masters before
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set wired([$net getName]) 1
-    }
 }
 
 lassign [slacks] setup hold_fast hold_slow
@@ -104,11 +98,17 @@ foreach value [list $setup $hold_fast $hold_slow $setup_shift $hold_fast_shift $
     }
 }
 
-# Every signal net keeps the wire that it had
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [info exists wired([$net getName])]
-            && [$net getWire] eq "NULL"} {
-        error "net [$net getName] lost its wire"
+# The swaps go into the database in a session of their own (odb only), since
+# in this one the global router's bookkeeping took the wires of the swapped
+# cells' nets away, with the incremental route ended (R8: 11 nets open at
+# sign-off) and without (R8 trial).
+set swaps $build/reports/5_eco_vt_swaps.txt
+set list_file [open $swaps w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+        puts $list_file "$name [[$inst getMaster] getName]"
     }
 }
-write_db $build/5_eco_vt.odb
+close $list_file
+exec openroad -python -no_init $project/flow/eco_vt_apply.py $stage_database $swaps $build/5_eco_vt.odb >@ stdout 2>@ stderr

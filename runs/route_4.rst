@@ -215,3 +215,18 @@ went on from the new stage::
     ECO: _096426_ NAND2x1_ASAP7_75t_R -> NAND2x1_ASAP7_75t_SL
     ECO: _161443_ OA211x2_ASAP7_75t_R -> OA211x2_ASAP7_75t_SL
     Timing after: setup at slow WNS 3.7, hold at fast WNS 6.9, hold at slow WNS 33.2
+
+The second sign-off run (592ebaf) passed slack at every corner and mode, but
+failed LVS and parasitics::
+
+    fail opens: 11 of 99736 nets open: _040324_ (place4013/A on M1 at 53.065 15.318 um does not reach _096213_/A), ...
+    fail SS: 11 of 99710 loaded nets have no or partial parasitics (unrouted or open?): _031075_, _031079_, ...
+
+The stage had ended the incremental global route before writing its
+database, and the global router routed the nets of the swapped cells again and
+took their detailed wires away. The kit's threshold flavours of a cell have
+the same pin shapes (the LEF macros differ only in their names and threshold
+layer), so the stage now leaves the global route open and keeps every wire,
+and fails if a net loses its wire (50165a5). A copy of the stage that ended
+the global route again stopped on that check, as it should (see below). The
+run was stopped and make went on from the new stage.
