@@ -4,15 +4,21 @@ Lemur-BHA integration notes
 Lemur-BHA is delivered as one flat hard block, ``lemur_bha``, built in ASAP7 for
 1.0625 GHz at SS, 0.63 V, 100 C. It has one supply pair (VDD, VSS), three
 asynchronous clocks and two modes, and every signal port is bounded by registers
-inside the block. The figures below come from run R3 (``runs/route_3.rst``), the
-latest routed run, of the RTL frozen at 3e510a3 with the beam ready reset of
-bebd7ee and ``OUT_FIFO_DEPTH`` 4 in place of 3 (design review R22), built with the
-flow of 1edcc81, unless another source is named. The block is not signed off.
-R3's sign-off ended in ``SIGNOFF FAIL`` with 26 checks passed and two failed. The
-clocks check finds the clock slew at 23 of the 15,804 flop clock pins over its
-60 ps limit at TT (79.8 ps at worst), and the electrical check finds three pins
-over the 320 ps slew limit at SS (337.2 ps at worst). The README and
-``signoff/pending`` give each open item with its cause.
+inside the block. The figures below come from run R3 (``runs/route_3.rst``),
+whose views were written and checked, of the RTL frozen at 3e510a3 with the beam
+ready reset of bebd7ee and ``OUT_FIFO_DEPTH`` 4 in place of 3 (design review R22),
+built with the flow of 1edcc81, unless another source is named. R3 is not signed
+off: its sign-off ended in ``SIGNOFF FAIL`` on clock slew at 23 register clock
+pins and signal slew at three pins.
+
+Run R8 (``runs/route_4.rst``) is the same design to the detailed route, byte for
+byte, with the repair stages of bf3eadf on top, and it gives ``SIGNOFF PASS``.
+Its 1,106 pins and its macros lie as in R3 (compared in the two final DEF files). Its views have not been written yet, so
+the figures that its repair changes are given here from its sign-off and
+trunk record only: core_clk insertion 311.3/256.2/229.1 ps at SS/TT/FF and skew
+64.0/60.9/61.4 ps (``runs/clock_trunk.rst``), worst register clock slew 58.5 ps
+at TT, setup +0.46 ps at SS and hold +4.0 ps at FF, 89.4 mW and 14.6 mV of drop
+(2.09%) at TT. The README and ``signoff/pending`` give each open item.
 
 ``make views`` writes the views listed in the README into
 ``build/lemur_bha/views/``, and ``make check-views`` fails when one of them is

@@ -227,6 +227,64 @@ database, and the global router routed the nets of the swapped cells again and
 took their detailed wires away. The kit's threshold flavours of a cell have
 the same pin shapes (the LEF macros differ only in their names and threshold
 layer), so the stage now leaves the global route open and keeps every wire,
-and fails if a net loses its wire (50165a5). A copy of the stage that ended
-the global route again stopped on that check, as it should (see below). The
-run was stopped and make went on from the new stage.
+and fails if a net loses its wire (50165a5). That check stopped the stage at
+once, with the global route left open as well::
+
+    Error: eco_vt.tcl, 113 net _031075_ lost its wire
+
+so the global router's bookkeeping, not the end of the incremental route,
+takes the wires away. In a session of odb alone, a swap of ``_161443_`` kept
+every wire of its five nets. The stage now chooses the swaps in its timing
+session, writes them to ``reports/5_eco_vt_swaps.txt``, and applies them to
+``5_eco.odb`` in an odb-only session (``flow/eco_vt_apply.py``), which fails
+if a cell is missing, a swap is not between threshold flavours of one cell, or
+a net loses its wire (bf3eadf). On R8's repaired database it swapped the same
+3 cells and kept all 99,710 wires; a list with a NOR2 swapped to a NAND2 made
+it stop with ``is not a threshold swap``. make went on from the stage.
+
+Sign-off of R8 (bf3eadf)::
+
+    SIGNOFF PASS lemur_bha: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: R8 in sign-off
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, func (ps)
+     - +0.46
+     - +155.8
+     - +226.6
+   * - setup, shift (ps)
+     - +583.6
+     - +710.2
+     - +778.2
+   * - hold, func and shift (ps)
+     - +27.1
+     - +13.0
+     - +4.0
+
+Clock slew at the registers 58.5 ps at worst at TT (limit 60), core_clk latency
+280.7 ps and skew 57.4 ps as sign-off measures them, port skew 22.2 ps; no pin
+over the 320 ps slew limit; 0 router markers, LVS and DRC pass; power 89.4 mW
+at TT and drop 14.6 mV (2.09%); 97,825 placed cells, 13,654 um2 of cells.
+
+Own checks on R8's final database with sign-off's parasitics: insertion
+311.3/256.2/229.1 ps at SS/TT/FF, skew 64.0/60.9/61.4 ps, gate spread
+7.6/7.6/7.8 ps (``runs/clock_trunk.rst``); 86.0% of 14,913 core_clk flops
+behind a regional gate; SLVT 930 of 97,825 cells (1.0%); the floorplan check
+passes with ``floorplan.utilization`` listed (57.0%).
+
+Still open
+----------
+
+- Setup at SS has +0.46 ps in sign-off, where the repair stages' own extraction
+  read +3.7 ps; hold at FF +4.0 ps.
+- The worst register clock pin is 58.5 ps at TT against 60 ps.
+- Every repair run from R4 to R8 stopped once on DRT-1231 at the same SE pin;
+  the second run now reroutes every net, which costs its slack estimate.
+- R8's repair databases were kept by touching them after a script change that
+  did not apply to them; a clean rebuild of bf3eadf has not been run.
+- The release run on R8 and R8's views.

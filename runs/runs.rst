@@ -219,3 +219,13 @@ are estimates.
      -
      -
      -
+   * - R8
+     - 41415ba; clean clone of c3bf4ea to the detailed route (equal to R3's), repair stages of bde78a5 to bf3eadf pulled in place
+     - make signoff at 12 threads: two clock passes, repair (second run rerouted every net after DRT-1231), threshold swaps, GDS, full sign-off: SIGNOFF PASS, 28 passed
+     - +0.46 at SS (func)
+     - 0 at SS
+     - +4.0 at FF, +13.0 at TT, +27.1 at SS
+     - 0 at global route (R3's)
+     - no router marker, no open; DRC and LVS pass
+     - 13,654 um2 of cells after routing; 57.0% start
+     - route_4.rst

@@ -8,22 +8,22 @@ active time plan gives, with every dwell starting on a slot boundary. It is buil
 flat in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) with eight 256 x 128 beam-buffer
 SRAMs and two 128 x 64 plan SRAMs.
 
-![Routed layout of run R3](runs/lemur_bha_route.png)
+![Routed layout of run R8](runs/lemur_bha_route.png)
 
-The picture shows run R3's routed block, 218.97 x 208.44 um: logic in blue, flops
+The picture shows run R8's routed block, 218.97 x 208.44 um: logic in blue, flops
 in green, the SRAMs and plan RAMs in grey and the eight regional clock gates in
 red.
 
-The block is **not signed off**. Run R3 was built by `make signoff` in a fresh
-clone at 12 threads, restarted from the tree stage after four fixes to that
-stage (`runs/route_3.rst`), through the repair on the routed database to GDS and
-the full sign-off in both modes at SS, TT and FF: `SIGNOFF FAIL`, with 26 checks
-passed and two failed. Clock slew misses at 23 of 15,804 register clock pins
-(worst 79.8 ps at TT against 60 ps), and signal slew at 3 pins (worst 337 ps at
-SS against 320 ps). Setup, hold, gate-level simulation, routing, DRC, LVS, IR
-drop and the project's own checks pass. Both misses stand in `signoff/pending`
-with R3's figures, and the repair stage has a fix for each that no complete
-sign-off run has used yet.
+Run R8 gives **`SIGNOFF PASS`**: 28 checks passed in both modes at SS, TT and FF
+(frozen, antenna, rebuilt, levels, faults and record not applicable). It was
+built by `make` in a fresh clone at 12 threads: synthesis to the detailed route
+from an empty build folder at c3bf4ea, byte for byte equal to R3's, then the
+repair stages pulled in place as they were written during the run (bde78a5 to
+bf3eadf; `runs/route_4.rst` gives each step, including one by-hand touch of
+three repair databases so that make kept them after a script change that did
+not apply to them). The project's own checks on R8's final database are in the
+targets table below. The release run (`signoff run --release`) and the hand-off
+views of R8 are listed under open items.
 
 ## RTL freeze
 
@@ -50,68 +50,71 @@ and did not move, so the starting utilization rose to 57.0%.
 ## Targets and measured results
 
 Each figure names the run that gave it. `runs/runs.rst` lists the runs and
-`runs/` keeps their records. R3 is of RTL 41415ba with the flow of 1edcc81
-(`runs/route_3.rst`).
+`runs/` keeps their records. R8 is of RTL 41415ba with the flow of bf3eadf
+(`runs/route_4.rst`); its synthesis and placement are R3's, byte for byte.
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| cells after synthesis | plan 48,000; size check 144,000 | 92,479 | 1.9 times the plan, inside the size check | R3 |
-| die area | at most 45,643 um2 | 45,642 um2 | met | R3 |
-| starting utilization | 56% | 57.0% on the outline frozen at 56.0% | missed after the depth change; listed as `floorplan.utilization` | R3 |
-| aspect | at most 1.3 | 1.05 | met | R3 |
-| hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | R3 |
-| beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R3 |
-| hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | R3 |
-| bench, design, lock, coverage, mutants | pass | pass; lines 100%, branches 99.0%, mutants 93.3% (control 70%) | met | R3 |
-| gate-level simulation | pass | pass (24 items) | met | R3 |
-| core_clk insertion | at most 350 ps | 312.7 ps at SS, 257.4 at TT, 230.3 at FF (routed, sign-off parasitics) | met | R3 |
-| core_clk skew | at most 80 ps | 72.7 ps at SS, 63.7 at TT, 64.0 at FF | met | R3 |
-| gate output spread | within 25 ps | 8.4 ps at SS, 8.3 at TT, 8.6 at FF | met | R3 |
-| core_clk flops behind a regional gate | at least 75% | 86.0% of 14,913 | met | R3 |
-| clock slew at the registers | 60 ps at TT | 23 of 15,804 pins over (worst 79.8 ps) | missed | R3 |
-| port register windows | sign-off's | pass (port skew 24.1 ps) | met | R3 |
-| SLVT cells | at most 35% | 888 of 97,914 (0.9%) | met | R3 |
-| setup, func and shift modes | 0 ps | +0.42 ps at SS in func, +156.2 at TT, +226.7 at FF; shift +590.4 at SS | met | R3 |
-| hold, func and shift modes | 0 ps | +30.0 ps at SS, +15.1 at TT, +2.1 at FF | met | R3 |
-| slew, capacitance, port buffers | Liberty's and 320 ps | 3 pins over 320 ps at SS (worst 337.2 ps); every port buffered | missed | R3 |
-| static IR drop | 3% per rail | 2.09% (14.6 mV) on the worse rail at 89.2 mW, TT | met | R3 |
-| routing | no marker, no open | none | met | R3 |
-| LVS | clean | clean | met | R3 |
-| DRC | no class beyond a stock block's | pass | met | R3 |
+| cells after synthesis | plan 48,000; size check 144,000 | 92,479 | 1.9 times the plan, inside the size check | R3, R8 |
+| die area | at most 45,643 um2 | 45,642 um2 | met | R8 |
+| starting utilization | 56% | 57.0% on the outline frozen at 56.0% | missed after the depth change; listed as `floorplan.utilization` | R8 |
+| aspect | at most 1.3 | 1.05 | met | R8 |
+| hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | R8 |
+| beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R8 |
+| hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | R8 |
+| bench, design, lock, coverage, mutants | pass | pass; lines 100%, branches 99.0%, mutants 93.3% (control 70%) | met | R8 |
+| gate-level simulation | pass | pass (24 items) | met | R8 |
+| core_clk insertion | at most 350 ps | 311.3 ps at SS, 256.2 at TT, 229.1 at FF (routed, sign-off parasitics) | met | R8 |
+| core_clk skew | at most 80 ps | 64.0 ps at SS, 60.9 at TT, 61.4 at FF | met | R8 |
+| gate output spread | within 25 ps | 7.6 ps at SS, 7.6 at TT, 7.8 at FF | met | R8 |
+| core_clk flops behind a regional gate | at least 75% | 86.0% of 14,913 | met | R8 |
+| clock slew at the registers | 60 ps at TT | 58.5 ps at worst (R3: 23 pins over, worst 79.8 ps) | met | R8 |
+| port register windows | sign-off's | pass (port skew 22.2 ps) | met | R8 |
+| SLVT cells | at most 35% | 930 of 97,825 (1.0%) | met | R8 |
+| setup, func and shift modes | 0 ps | +0.46 ps at SS in func, +155.8 at TT, +226.6 at FF; shift +583.6 at SS | met | R8 |
+| hold, func and shift modes | 0 ps | +27.1 ps at SS, +13.0 at TT, +4.0 at FF | met | R8 |
+| slew, capacitance, port buffers | Liberty's and 320 ps | none over (R3: 3 pins, worst 337.2 ps); every port buffered | met | R8 |
+| static IR drop | 3% per rail | 2.09% (14.6 mV) on the worse rail at 89.4 mW, TT | met | R8 |
+| routing | no marker, no open | none | met | R8 |
+| LVS | clean | clean | met | R8 |
+| DRC | no class beyond a stock block's | pass | met | R8 |
 | scan shift through every chain | pass | 18 chains, 15,804 flops | met | R3 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | R3 |
 | CI time | aim 20 minutes, limit 180 | 19.3 minutes on a clean clone of 832fec6 with an empty HOME at 12 threads, beside R8's repair stage; the function checks now run beside synthesis and global placement (31.2 minutes before, on 9063bf2) | met | CI |
 
 ## Open items
 
-The first two items stand in `signoff/pending` with their figures, and the
-utilization as `floorplan.utilization`. The others are weaknesses that no check
-fails. All figures are from R3.
+Only the utilization stands in `signoff/pending` (as `floorplan.utilization`,
+a key of the project's own floorplan check). The others are weaknesses that no
+check fails. Figures are from R8 unless another run is named.
 
-- 23 register clock pins are over the 60 ps clock slew limit at TT (worst
-  79.8 ps, `beam_input[13].beam_in.wake`). They hang on two leaves of the
-  ungated tree that the repair stage had already stepped up to BUFx24, whose
-  registers (beam wake and stall flags, the status sender, the bank arbiters)
-  lie far apart in the central band. The repair stage now halves such a leaf
-  by location with a copy of its buffer. On R3's repaired database that split 8
-  leaves and brought the worst pin from 82.9 ps to 54.4 ps at SS, estimated for
-  the changed nets. In trial R4 on R3's routed database the split worked (13
-  leaves, 54.3 ps at SS, estimated), but the detailed route stopped on a pin
-  without access point (DRT-1231) and its retry in the same session did not
-  route. The stage now lists such nets and stops, and make runs it again: in
-  R5 the first run stopped on the same pin and listed it, and the second run
-  was not seen to finish (`runs/route_3.rst`).
-- 3 pins are over the 320 ps slew limit at SS (worst 337.2 ps, one a scan
-  input), in both modes. The repair stage fixed slew before its 1,072 hold
-  buffers went in; it now repairs slew again after them, with 10% margin (72
-  misses and 122 buffers in R4), which no sign-off run has used yet.
-- Setup at SS has +0.42 ps and hold at FF +2.1 ps of slack, which leaves no room
-  for the block-to-top difference that flat timing can show.
+- Setup at SS has +0.46 ps and hold at FF +4.0 ps of slack in sign-off, which
+  leaves no room for the block-to-top difference that flat timing can show. The
+  repair stages' own extraction read setup at +3.7 ps where sign-off read
+  +0.46 ps.
+- The worst register clock pin is 58.5 ps at TT against the 60 ps limit.
+- The repair stage's detailed route stops with DRT-1231 (a pin without access
+  point) on a net that the repair did not touch, in every run from R4 to R8,
+  so make runs it a second time, which routes every signal net again from its
+  global route; in R8 that moved setup at SS from the +3.1 ps that the repair
+  reached, estimated, to -1.6 ps on the new extraction, and the threshold-swap
+  stage took it back to +3.7 ps (+0.46 ps in sign-off).
+- R8 reached its repair databases with one script change during the run;
+  make's stamps for the three repair stages were renewed by touching their
+  databases (`runs/route_4.rst`). A clean rebuild of bf3eadf has not been run.
+- The release run, `signoff run signoff/lemur_bha.toml --release`, was started
+  on R8's build and had not finished when this was written; R8's hand-off views
+  (`make views`) have not been written, and `doc/integration.rst` still quotes
+  R3, whose views passed `make check-views`.
+- `flow/eco_vt_apply.py` stops on a swap that is not between threshold flavours
+  (seen on a bad list); its check that every wire is kept has not been seen to
+  fail, since no odb-only swap has lost a wire. The same check in the timing
+  session did fail as intended (R8).
 - The starting utilization is 57.0%, against the 56% that sized the outline at
   freeze. The locked die area holds the die, and `OUT_FIFO_DEPTH` 4 (a design
   fault, review R22) added 391 um2 of cells. `scripts/check_floorplan.py` lists
   it as `floorplan.utilization` and does not count it while that row stands.
-- Sign-off's power (89.2 mW) counts the macros twice over: the 29.2 mW that
+- Sign-off's power (89.4 mW) counts the macros twice over: the 29.2 mW that
   their Liberty views give, and on top of it the specification's macro power
   (3.0 mW a beam SRAM, 0.6 mW a plan RAM, 25.2 mW in all). Power and drop are
   therefore pessimistic by up to that much, and both are estimates, since the
@@ -121,27 +124,20 @@ fails. All figures are from R3.
 - The abstract's obstructions stop at y = 208.031 um (R3's LEF), so a strip
   0.409 um high along the north edge is open on every layer; the block has no
   shapes there, but a top-level router could use it.
+- Eight mutants survive the bench (2 of 30 over all modules, 6 of 20 in
+  control logic), each explained in `runs/function.rst`; the bars (85% and
+  70%) are met.
 - The synthesized design has 1.9 times the planned 48,000 cells (see
   `doc/plan.rst`, "Planned size").
 
 ## Release 1.0
 
-Release 1.0 hands over run R3 (RTL 41415ba, flow of 1edcc81), the best routed
-database so far, built by `make signoff` in a fresh clone at 12 threads. It
-is **not signed off**: R3's verdict is `SIGNOFF FAIL`, with clocks and electrical
-open as listed above and in `signoff/pending`. Because checks remain open,
-`signoff run signoff/lemur_bha.toml --release` was not run. The own checks on R3
-pass: the trunk record at SS, TT and FF, the gated share, the SLVT share, the
-scan shift through all 18 chains, the four-state check and the floorplan check
-with its one listed miss. The tag `release-1.0` (3a8a25d) marks the earlier
-hand-off of run R2, which this one replaces.
-
-`make views` wrote the views from R3's final database, and they pass `make
-check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v, lemur_bha_SS.lib,
-lemur_bha_TT.lib, lemur_bha_FF.lib, lemur_bha_SS.spef, lemur_bha_TT.spef,
-lemur_bha_FF.spef, func.sdc and shift.sdc. The repair stage on this commit
-differs from R3's (a second slew repair and the split of slow clock leaves), so
-a rebuild from this commit does not give R3's layout.
+The tag `release-1.0` (3a8a25d) marks the earlier hand-off of run R2. R8 is the
+first run with `SIGNOFF PASS`; its release run and views are open (above), so
+no new release tag is set yet. R3's views, written from R3's final database,
+pass `make check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v,
+lemur_bha_SS.lib, lemur_bha_TT.lib, lemur_bha_FF.lib, lemur_bha_SS.spef,
+lemur_bha_TT.spef, lemur_bha_FF.spef, func.sdc and shift.sdc.
 
 ## Using the repository
 
