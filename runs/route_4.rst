@@ -275,7 +275,9 @@ Own checks on R8's final database with sign-off's parasitics: insertion
 311.3/256.2/229.1 ps at SS/TT/FF, skew 64.0/60.9/61.4 ps, gate spread
 7.6/7.6/7.8 ps (``runs/clock_trunk.rst``); 86.0% of 14,913 core_clk flops
 behind a regional gate; SLVT 930 of 97,825 cells (1.0%); the floorplan check
-passes with ``floorplan.utilization`` listed (57.0%).
+passes with ``floorplan.utilization`` listed (57.0%); the scan shift passes
+through 18 chains of 15,804 flops of ``6_final.v``; the four-state check passes.
+``make signoff`` ended with exit status 0.
 
 Still open
 ----------

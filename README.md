@@ -78,8 +78,8 @@ Each figure names the run that gave it. `runs/runs.rst` lists the runs and
 | routing | no marker, no open | none | met | R8 |
 | LVS | clean | clean | met | R8 |
 | DRC | no class beyond a stock block's | pass | met | R8 |
-| scan shift through every chain | pass | 18 chains, 15,804 flops | met | R3 |
-| control outputs known after reset (four-state) | none unknown | none unknown | met | R3 |
+| scan shift through every chain | pass | 18 chains, 15,804 flops | met | R8 |
+| control outputs known after reset (four-state) | none unknown | none unknown | met | R8 |
 | CI time | aim 20 minutes, limit 180 | 19.3 minutes on a clean clone of 832fec6 with an empty HOME at 12 threads, beside R8's repair stage; the function checks now run beside synthesis and global placement (31.2 minutes before, on 9063bf2) | met | CI |
 
 ## Open items
