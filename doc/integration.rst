@@ -4,21 +4,14 @@ Lemur-BHA integration notes
 Lemur-BHA is delivered as one flat hard block, ``lemur_bha``, built in ASAP7 for
 1.0625 GHz at SS, 0.63 V, 100 C. It has one supply pair (VDD, VSS), three
 asynchronous clocks and two modes, and every signal port is bounded by registers
-inside the block. The figures below come from run R3 (``runs/route_3.rst``),
-whose views were written and checked, of the RTL frozen at 3e510a3 with the beam
-ready reset of bebd7ee and ``OUT_FIFO_DEPTH`` 4 in place of 3 (design review R22),
-built with the flow of 1edcc81, unless another source is named. R3 is not signed
-off: its sign-off ended in ``SIGNOFF FAIL`` on clock slew at 23 register clock
-pins and signal slew at three pins.
-
-Run R8 (``runs/route_4.rst``) is the same design to the detailed route, byte for
-byte, with the repair stages of bf3eadf on top, and it gives ``SIGNOFF PASS``.
-Its 1,106 pins and its macros lie as in R3 (compared in the two final DEF files). Its views have not been written yet, so
-the figures that its repair changes are given here from its sign-off and
-trunk record only: core_clk insertion 311.3/256.2/229.1 ps at SS/TT/FF and skew
-64.0/60.9/61.4 ps (``runs/clock_trunk.rst``), worst register clock slew 58.5 ps
-at TT, setup +0.46 ps at SS and hold +4.0 ps at FF, 89.4 mW and 14.6 mV of drop
-(2.09%) at TT. The README and ``signoff/pending`` give each open item.
+inside the block. The figures below come from run R8 (``runs/route_4.rst``), the
+first run with ``SIGNOFF PASS`` (28 checks passed, in both modes at SS, TT and
+FF), of the RTL frozen at 3e510a3 with the beam ready reset of bebd7ee and
+``OUT_FIFO_DEPTH`` 4 in place of 3 (design review R22), built with the flow of
+bf3eadf, unless another source is named. R8's design is the same as R3's up to
+the detailed route, byte for byte, and its 1,106 pins, its macros and its scan
+chains are R3's (compared in the two final DEF files and netlists). R8's
+release run and the README's open items say what is still to come.
 
 ``make views`` writes the views listed in the README into
 ``build/lemur_bha/views/``, and ``make check-views`` fails when one of them is
@@ -28,10 +21,10 @@ arcs.
 Outline and pins
 ----------------
 
-R3's die is the outline frozen at RTL freeze, 218.97 x 208.44 um. The LEF
+R8's die is the outline frozen at RTL freeze, 218.97 x 208.44 um. The LEF
 abstract obstructs M1 to M9 over the block, so no top-level signal may cross it.
-In R3's LEF the obstruction ends at y = 208.031 um, the top of the block's own
-shapes, which leaves a strip 0.409 um high along the north edge without an
+In R8's LEF the obstruction ends at y = 208.067 um, the top of the block's own
+shapes, which leaves a strip 0.373 um high along the north edge without an
 obstruction. The top must still treat that strip as part of the block.
 
 Signal pins sit on M4 and M6 on the west and east edges and on M5 and M7 on the
@@ -40,7 +33,7 @@ the layers it may use, while the pin placer chooses the order inside a slice, so
 the order there can change from run to run. The LEF of the run is the reference
 for exact positions.
 
-.. list-table:: Pins by edge in R3
+.. list-table:: Pins by edge in R8
    :header-rows: 1
    :widths: 12 36 14 38
 
@@ -79,13 +72,13 @@ for exact positions.
      - M5
      - east end, under the east band
 
-In R3 each beam keeps all of its 51 pins on one layer: beams 0 to 3, 5 to 7 and 13
+In R8 each beam keeps all of its 51 pins on one layer: beams 0 to 3, 5 to 7 and 13
 on M4 at a 0.096 um pitch, the others on M6 at a 0.128 um pitch. The hop pins are
 on M4 at a 0.096 um pitch and the south pins on M5 at a 0.096 um pitch. The pin
 shapes are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6, 0.024 x 0.084 um on M5
 and 0.032 x 0.069 um on M7, except ``core_clk``, which is 0.032 x 0.2 um.
 
-.. list-table:: West and east pin positions in R3 (pin centres, um from the die's south edge)
+.. list-table:: West and east pin positions in R8 (pin centres, um from the die's south edge)
    :header-rows: 1
    :widths: 20 30 14 20 16
 
@@ -175,7 +168,7 @@ and 0.032 x 0.069 um on M7, except ``core_clk``, which is 0.032 x 0.2 um.
      -
      -
 
-.. list-table:: South pin positions in R3 (pin centres, um from the die's west edge)
+.. list-table:: South pin positions in R8 (pin centres, um from the die's west edge)
    :header-rows: 1
    :widths: 44 30 26
 
@@ -264,9 +257,9 @@ from the clock pin. Once the tree exists, each clock's delays refer to the
 register whose arrival is nearest the mean arrival of that clock's registers. The
 top must therefore launch and capture these signals with a clock that arrives
 about the block's mean insertion delay after the block's clock pin (see clocks).
-The timing models give the same relation as arcs from the clock pins. R3's
-models, for example, ask the beam inputs for up to 205 ps of hold after the
-core_clk pin at SS (``beam_iq[247]``) and 147 ps at FF (``beam_iq[429]``).
+The timing models give the same relation as arcs from the clock pins. R8's
+models, for example, ask the beam inputs for up to 198 ps of hold after the
+core_clk pin at SS (``beam_iq[433]``) and 144 ps at FF (``beam_iq[199]``).
 
 The three reset pins are asynchronous. Each reaches only the two-flop
 synchronizer of its own domain, within 940 ps and without a hold check, so they
@@ -313,11 +306,11 @@ because every crossing is a four-phase handshake bounded at 940 ps.
 
 Inside the block ``core_clk`` runs through a hand-built trunk to eight regional
 clock gates and an ungated tap, and the tool-built trees below them. The trunk
-record of R3 (``make clock-record`` on the final database with sign-off's
+record of R8 (``make clock-record`` on the final database with sign-off's
 parasitics, ``reports/clock_SS.txt`` and so on) gives the late arrivals at the
 14,923 ``core_clk`` register clock pins:
 
-.. list-table:: core_clk latency in R3
+.. list-table:: core_clk latency in R8
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -330,29 +323,30 @@ parasitics, ``reports/clock_SS.txt`` and so on) gives the late arrivals at the
      - 16.4 ps
      - 11.7 ps
    * - trunk input to the latest register (insertion)
-     - 312.7 ps
-     - 257.4 ps
-     - 230.3 ps
+     - 311.3 ps
+     - 256.2 ps
+     - 229.1 ps
    * - latest less earliest register (skew)
-     - 72.7 ps
-     - 63.7 ps
      - 64.0 ps
+     - 60.9 ps
+     - 61.4 ps
    * - pin to the earliest and the latest register
-     - 265.5 to 338.2 ps
-     - 210.1 to 273.8 ps
-     - 178.0 to 242.0 ps
+     - 272.8 to 336.8 ps
+     - 211.7 to 272.6 ps
+     - 179.4 to 240.8 ps
 
-R3 meets the specification's 350 ps insertion and 80 ps skew at every corner, and
-its regional gate outputs lie within 8.4 ps of each other at SS. Its clock slew at
-the registers is what fails the clocks check in sign-off.
+R8 meets the specification's 350 ps insertion and 80 ps skew at every corner, and
+its regional gate outputs lie within 7.6 ps of each other at SS. Its clock slew at
+the registers is 58.5 ps at worst at TT, against the 60 ps limit.
 
-The timing models written from R3's final database (``lemur_bha_SS.lib``,
+The timing models written from R8's final database (``lemur_bha_SS.lib``,
 ``lemur_bha_TT.lib`` and ``lemur_bha_FF.lib`` in the views) carry every clock's
 tree as a minimum and a maximum clock tree path from its pin. They leave out the
-pin's driving cell, and their core_clk figures sit below the record's. In R3 the
-views' parasitics are the same extraction as sign-off's.
+pin's driving cell, and their core_clk figures sit below the record's. In R8 the
+views' parasitics are the same extraction as sign-off's (the SS files differ
+only in their date line).
 
-.. list-table:: Clock tree paths in R3's timing models, rising edge (ps)
+.. list-table:: Clock tree paths in R8's timing models, rising edge (ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -361,17 +355,17 @@ views' parasitics are the same extraction as sign-off's.
      - TT
      - FF
    * - ``core_clk``
-     - 209.0 to 288.2
-     - 170.7 to 239.5
-     - 148.2 to 215.8
+     - 216.0 to 286.9
+     - 173.2 to 238.3
+     - 149.9 to 214.6
    * - ``tod_clk``
-     - 38.2 to 43.4
-     - 30.8 to 35.2
-     - 27.1 to 31.2
+     - 38.5 to 43.3
+     - 31.0 to 34.9
+     - 27.3 to 30.8
    * - ``ring_clk``
-     - 100.5 to 143.1
-     - 81.3 to 119.9
-     - 71.7 to 109.0
+     - 101.1 to 137.7
+     - 81.7 to 116.8
+     - 72.0 to 106.9
 
 Modes
 -----
@@ -489,7 +483,7 @@ net, running the full height of the core (y 2.151 to 206.289 um).
      - 1.6 um
      - 21.6 um
      - 4.0 um
-     - mesh and pins, in R3 VDD at x = 9.36 + 21.6 k um and VSS at
+     - mesh and pins, in R8 VDD at x = 9.36 + 21.6 k um and VSS at
        x = 6.16 + 21.6 k um (k = 0 to 9)
 
 The static drop was computed with the block fed only at the bump sites that the
@@ -512,11 +506,11 @@ bump feeds its M9 strap at three points 6 um apart, which stand for a 16 um pad.
      - 27.76, 70.96, 114.16, 157.36, 200.56
      - 50, 100, 150, 200
 
-R3's sign-off IR run, at 89.2 mW in all (TT) and 0.70 V, gives a worst drop of
+R8's sign-off IR run, at 89.4 mW in all (TT) and 0.70 V, gives a worst drop of
 13.4 mV on VDD (1.91%) and 14.6 mV on VSS (2.09%). Its voltage files give one node
 per macro:
 
-.. list-table:: Drop at the macros in R3 (mV)
+.. list-table:: Drop at the macros in R8 (mV)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -524,14 +518,14 @@ per macro:
      - VDD
      - VSS
    * - 8 beam SRAMs (``fakeram_256x128``)
-     - 7.3 to 9.9
+     - 7.3 to 10.0
      - 7.1 to 9.9
    * - plan RAM copy 0 (``fakeregfile_128x64``)
      - 12.4
      - 11.6
    * - plan RAM copy 1 (``fakeregfile_128x64``)
-     - 12.8
-     - 11.9
+     - 12.9
+     - 12.0
 
 Note that the run used 0.70 V. Against the 0.63 V of the slow corner the 14.6 mV
 on VSS is 2.32% and the 13.4 mV on VDD 2.12%, within the 3% per rail that the
@@ -551,7 +545,7 @@ the ring_clk flops, so no chain crosses a clock or a clock gate. Chain k runs fr
 ``scan_in[k]`` to ``scan_out[k]``. Every scan flop has only an inverting output,
 so a chain with an odd number of flops inverts the pattern.
 
-.. list-table:: Scan chains in R3 (traced through ``6_final.v``)
+.. list-table:: Scan chains in R8 (traced through ``6_final.v``)
    :header-rows: 1
    :widths: 10 14 32 12 32
 
@@ -651,7 +645,7 @@ so a chain with an odd number of flops inverts the pattern.
      - 850
      - same polarity
 
-R3 has 15,804 flops on the chains, and the scan shift simulation of R3's final
+R8 has 15,804 flops on the chains, and the scan shift simulation of R8's final
 netlist passes through all 18. A load of the longest chains (chains 1 and 7) takes
 1,222 shifts, 12.22 us at 100 MHz.
 
@@ -663,7 +657,7 @@ therefore holds both as empty cells of those names, placed as below, and
 integration must merge the layouts into them with each cell's origin at its LEF
 origin. The positions are the lower-left corners of the placed macros.
 
-.. list-table:: Macros in R3
+.. list-table:: Macros in R8
    :header-rows: 1
    :widths: 40 22 24 14
 
@@ -712,16 +706,16 @@ origin. The positions are the lower-left corners of the placed macros.
      - 124.464, 122.304
      - R0
 
-In R3 the plan RAMs stand upright in the gap between the north bank pairs.
+In R8 the plan RAMs stand upright in the gap between the north bank pairs.
 
 Estimates
 ---------
 
 Both SRAMs ship with a typical view only, which serves every corner with a wider
-derate (10% against 5%). Every figure that rests on it is an estimate: R3's slack
+derate (10% against 5%). Every figure that rests on it is an estimate: R8's slack
 on the paths into and out of the SRAMs and plan RAMs at every corner, and the macro
-power in the power and IR drop figures. In R3 that is 54.4 mW of the 89.2 mW, the
+power in the power and IR drop figures. In R8 that is 54.4 mW of the 89.4 mW, the
 29.2 mW that the macros' Liberty views give and, on top of it, the specification's
 3.0 mW a beam SRAM and 0.6 mW a plan RAM. No arc of the timing models passes
 through a macro, because every signal port is bounded by registers. Every other
-figure here is R3's, which is not signed off.
+figure here is R8's.

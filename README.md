@@ -103,9 +103,7 @@ check fails. Figures are from R8 unless another run is named.
   make's stamps for the three repair stages were renewed by touching their
   databases (`runs/route_4.rst`). A clean rebuild of bf3eadf has not been run.
 - The release run, `signoff run signoff/lemur_bha.toml --release`, was started
-  on R8's build and had not finished when this was written; R8's hand-off views
-  (`make views`) have not been written, and `doc/integration.rst` still quotes
-  R3, whose views passed `make check-views`.
+  on R8's build and had not finished when this was written.
 - `flow/eco_vt_apply.py` stops on a swap that is not between threshold flavours
   (seen on a bad list); its check that every wire is kept has not been seen to
   fail, since no odb-only swap has lost a wire. The same check in the timing
@@ -121,8 +119,8 @@ check fails. Figures are from R8 unless another run is named.
   macros have typical views only.
 - Sign-off measures the IR drop at 0.70 V and passes it (2.09%); the same
   14.6 mV is 2.32% of the slow corner's 0.63 V.
-- The abstract's obstructions stop at y = 208.031 um (R3's LEF), so a strip
-  0.409 um high along the north edge is open on every layer; the block has no
+- The abstract's obstructions stop at y = 208.067 um (R8's LEF), so a strip
+  0.373 um high along the north edge is open on every layer; the block has no
   shapes there, but a top-level router could use it.
 - Eight mutants survive the bench (2 of 30 over all modules, 6 of 20 in
   control logic), each explained in `runs/function.rst`; the bars (85% and
@@ -133,11 +131,12 @@ check fails. Figures are from R8 unless another run is named.
 ## Release 1.0
 
 The tag `release-1.0` (3a8a25d) marks the earlier hand-off of run R2. R8 is the
-first run with `SIGNOFF PASS`; its release run and views are open (above), so
-no new release tag is set yet. R3's views, written from R3's final database,
-pass `make check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v,
-lemur_bha_SS.lib, lemur_bha_TT.lib, lemur_bha_FF.lib, lemur_bha_SS.spef,
-lemur_bha_TT.spef, lemur_bha_FF.spef, func.sdc and shift.sdc.
+first run with `SIGNOFF PASS`, and its views are the hand-off: `make views` in
+R8's clone wrote them from R8's final database, and they pass `make
+check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v, lemur_bha_SS.lib,
+lemur_bha_TT.lib, lemur_bha_FF.lib, lemur_bha_SS.spef, lemur_bha_TT.spef,
+lemur_bha_FF.spef, func.sdc and shift.sdc. `doc/integration.rst` quotes R8.
+No new release tag is set until the release run passes.
 
 ## Using the repository
 
@@ -165,8 +164,8 @@ listed in `signoff/pending`.
 
 `make views` writes the block's views for chip integration into
 `build/lemur_bha/views/`, from the routed and filled database (`make final`, then
-`make gds`), and checks them with `make check-views`. R3's views were written
-from R3's final database and pass that check.
+`make gds`), and checks them with `make check-views`. R8's views were written
+from R8's final database and pass that check.
 
 | file | content |
 |---|---|
