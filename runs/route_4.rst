@@ -289,4 +289,17 @@ Still open
   the second run now reroutes every net, which costs its slack estimate.
 - R8's repair databases were kept by touching them after a script change that
   did not apply to them; a clean rebuild of bf3eadf has not been run.
-- The release run on R8 and R8's views.
+- A rebuild of bf3eadf or later from an empty build folder in one ``make
+  signoff``.
+
+Release run and views of R8
+---------------------------
+
+``signoff run signoff/lemur_bha.toml --release -j 12`` on R8's build, beside the
+own checks and ``make views``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lemur_bha: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views`` wrote the 11 views from R8's final database (``VIEWS PASS: 11
+views in build/lemur_bha/views``).

@@ -22,8 +22,9 @@ repair stages pulled in place as they were written during the run (bde78a5 to
 bf3eadf; `runs/route_4.rst` gives each step, including one by-hand touch of
 three repair databases so that make kept them after a script change that did
 not apply to them). The project's own checks on R8's final database are in the
-targets table below. The release run (`signoff run --release`) and the hand-off
-views of R8 are listed under open items.
+targets table below. The release run on R8's build, `signoff run
+signoff/lemur_bha.toml --release`, also gives `SIGNOFF PASS` (29 passed, the
+record check among them).
 
 ## RTL freeze
 
@@ -102,8 +103,6 @@ check fails. Figures are from R8 unless another run is named.
 - R8 reached its repair databases with one script change during the run;
   make's stamps for the three repair stages were renewed by touching their
   databases (`runs/route_4.rst`). A clean rebuild of bf3eadf has not been run.
-- The release run, `signoff run signoff/lemur_bha.toml --release`, was started
-  on R8's build and had not finished when this was written.
 - `flow/eco_vt_apply.py` stops on a swap that is not between threshold flavours
   (seen on a bad list); its check that every wire is kept has not been seen to
   fail, since no odb-only swap has lost a wire. The same check in the timing
@@ -130,13 +129,16 @@ check fails. Figures are from R8 unless another run is named.
 
 ## Release 1.0
 
-The tag `release-1.0` (3a8a25d) marks the earlier hand-off of run R2. R8 is the
-first run with `SIGNOFF PASS`, and its views are the hand-off: `make views` in
+The tag `release-1.0` (3a8a25d) marks the earlier hand-off of run R2. The tag
+`release-1.1` marks the hand-off of run R8, the first run with `SIGNOFF PASS`;
+the release run on R8's build (`signoff run signoff/lemur_bha.toml --release`)
+passes as well, with 29 checks. R8's views are the hand-off: `make views` in
 R8's clone wrote them from R8's final database, and they pass `make
 check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v, lemur_bha_SS.lib,
 lemur_bha_TT.lib, lemur_bha_FF.lib, lemur_bha_SS.spef, lemur_bha_TT.spef,
 lemur_bha_FF.spef, func.sdc and shift.sdc. `doc/integration.rst` quotes R8.
-No new release tag is set until the release run passes.
+R8 took the repair stages in place during the run (above); a rebuild of the
+tagged commit from an empty build folder in one `make signoff` has not been run.
 
 ## Using the repository
 
