@@ -127,19 +127,20 @@ check fails. Figures are from R8 unless another run is named.
 - The synthesized design has 1.9 times the planned 48,000 cells (see
   `doc/plan.rst`, "Planned size").
 
-## Release 1.0
+## Releases
 
 Release 1.0 was the hand-off of run R2, at commit 3a8a25d. Release 1.1 is the
-hand-off of run R8, the first run with `SIGNOFF PASS`, at the commit that adds
-this paragraph (flow of bf3eadf; git tag `release-1.1` where tags are kept);
+hand-off of run R8, the first run with `SIGNOFF PASS`, built with the flow of
+bf3eadf (git tag `release-1.1` where tags are kept);
 the release run on R8's build (`signoff run signoff/lemur_bha.toml --release`)
 passes as well, with 29 checks. R8's views are the hand-off: `make views` in
 R8's clone wrote them from R8's final database, and they pass `make
 check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v, lemur_bha_SS.lib,
 lemur_bha_TT.lib, lemur_bha_FF.lib, lemur_bha_SS.spef, lemur_bha_TT.spef,
 lemur_bha_FF.spef, func.sdc and shift.sdc. `doc/integration.rst` quotes R8.
-R8 took the repair stages in place during the run (above); a rebuild of this
-commit from an empty build folder in one `make signoff` has not been run.
+R8 took the repair stages in place during the run (above); a rebuild of
+bf3eadf or later from an empty build folder in one `make signoff` has not been
+run.
 
 ## Using the repository
 
