@@ -39,7 +39,7 @@ covers 3 (`doc/design_review.rst`, R22). The bench's conflict test now drives
 that case from the ports and fails at depth 3. The outline was fixed at freeze
 and did not move, so the starting utilization rose to 57.0%.
 
-| figure | freeze (3e510a3) | R3 (41415ba) |
+| figure | freeze (3e510a3) | R3 and R8 (41415ba) |
 |---|---|---|
 | cells after synthesis | 90,205 | 92,479 (plan 48,000; the size check allows 144,000) |
 | standard-cell area after synthesis | 11,148 um2 (12,502 um2 with scan flops) | 12,934 um2 with scan flops |
