@@ -229,3 +229,13 @@ are estimates.
      - no router marker, no open; DRC and LVS pass
      - 13,654 um2 of cells after routing; 57.0% start
      - route_4.rst
+   * - CI
+     - 41415ba, clean clone of 5cf6095, empty HOME
+     - .ci/run at 12 threads on an otherwise idle machine: pass in 17.2 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -

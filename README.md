@@ -81,7 +81,7 @@ Each figure names the run that gave it. `runs/runs.rst` lists the runs and
 | DRC | no class beyond a stock block's | pass | met | R8 |
 | scan shift through every chain | pass | 18 chains, 15,804 flops | met | R8 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | R8 |
-| CI time | aim 20 minutes, limit 180 | 19.3 minutes on a clean clone of 832fec6 with an empty HOME at 12 threads, beside R8's repair stage; the function checks now run beside synthesis and global placement (31.2 minutes before, on 9063bf2) | met | CI |
+| CI time | aim 20 minutes, limit 180 | 17.2 minutes on a clean clone of 5cf6095 with an empty HOME at 12 threads, on an otherwise idle machine (19.3 minutes on 832fec6 beside R8's repair stage; 31.2 before the function checks ran beside synthesis and global placement) | met | CI |
 
 ## Open items
 
