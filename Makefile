@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn gpl place cts grt route eco-clock eco-clock2 eco eco-vt clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
+.PHONY: all synth floorplan pdn gpl place cts grt route eco-clock eco-clock2 eco eco-vt check-eco-vt-bad clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -142,6 +142,25 @@ $(STAMPS)/eco_vt.stamp: $(STAMPS)/eco.stamp FORCE
 eco-vt: $(BUILD)/5_eco_vt.odb
 $(BUILD)/5_eco_vt.odb: $(STAMPS)/eco_vt.stamp $(BUILD)/5_eco.odb
 	$(RUN_STAGE) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_eco_vt.log
+
+# The apply script must fail on a swap that loses a wire and on a swap that is
+# not a threshold swap (tests/cases/eco_vt_apply), on the stage's own inputs.
+# It needs a routed build and fails without one, or with an empty swap list.
+ECO_VT_SWAPS := $(BUILD)/reports/5_eco_vt_swaps.txt
+check-eco-vt-bad:
+	@for file in $(BUILD)/5_eco.odb $(ECO_VT_SWAPS); do \
+		[ -s $$file ] || { echo "ECO VT BAD FAIL: missing or empty $$file"; exit 1; }; \
+	done
+	mkdir -p $(LOGS) $(BUILD)/bad_eco_vt && rm -f $(BUILD)/bad_eco_vt/*
+	! PROJECT_ROOT=$(CURDIR) $(OPENROAD) -python -no_init tests/cases/eco_vt_apply/lose_wire.py \
+		$(BUILD)/5_eco.odb $(ECO_VT_SWAPS) $(BUILD)/bad_eco_vt/lost.odb > $(LOGS)/bad_eco_vt_lost.log 2>&1
+	grep -q "nets lost their wires" $(LOGS)/bad_eco_vt_lost.log
+	head -1 $(ECO_VT_SWAPS) | awk '{ print $$1, "BUFx2_ASAP7_75t_SL" }' > $(BUILD)/bad_eco_vt/kind.txt
+	! $(OPENROAD) -python -no_init flow/eco_vt_apply.py \
+		$(BUILD)/5_eco.odb $(BUILD)/bad_eco_vt/kind.txt $(BUILD)/bad_eco_vt/kind.odb > $(LOGS)/bad_eco_vt_kind.log 2>&1
+	grep -q "is not a threshold swap" $(LOGS)/bad_eco_vt_kind.log
+	! ls $(BUILD)/bad_eco_vt/*.odb 2>/dev/null
+	@echo "ECO VT BAD PASS: the apply script stopped on a lost wire and on a swap of another cell"
 
 # Floorplan and scan targets, on the placed design or another of the flow
 FLOORPLAN_DATABASE ?= $(BUILD)/4_place.odb

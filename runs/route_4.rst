@@ -242,6 +242,15 @@ a net loses its wire (bf3eadf). On R8's repaired database it swapped the same
 3 cells and kept all 99,710 wires; a list with a NOR2 swapped to a NAND2 made
 it stop with ``is not a threshold swap``. make went on from the stage.
 
+Both failing inputs are now a target, ``make check-eco-vt-bad``
+(``tests/cases/eco_vt_apply``), run afterwards on R8's ``5_eco.odb`` and swap
+list (session of 2026-12-22). With each swap made to destroy one signal wire on
+its cell, the script stopped with ``eco_vt_apply: 3 nets lost their wires,
+_040628_ first``, the first time that check was seen to fail; with the first
+cell swapped to a BUFx2 it stopped with ``eco_vt_apply: _096116_
+NOR2x1_ASAP7_75t_R -> BUFx2_ASAP7_75t_SL is not a threshold swap``. Neither
+run wrote a database.
+
 Sign-off of R8 (bf3eadf)::
 
     SIGNOFF PASS lemur_bha: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

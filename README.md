@@ -103,10 +103,6 @@ check fails. Figures are from R8 unless another run is named.
 - R8 reached its repair databases with one script change during the run;
   make's stamps for the three repair stages were renewed by touching their
   databases (`runs/route_4.rst`). A clean rebuild of bf3eadf has not been run.
-- `flow/eco_vt_apply.py` stops on a swap that is not between threshold flavours
-  (seen on a bad list); its check that every wire is kept has not been seen to
-  fail, since no odb-only swap has lost a wire. The same check in the timing
-  session did fail as intended (R8).
 - The starting utilization is 57.0%, against the 56% that sized the outline at
   freeze. The locked die area holds the die, and `OUT_FIFO_DEPTH` 4 (a design
   fault, review R22) added 391 um2 of cells. `scripts/check_floorplan.py` lists
@@ -152,6 +148,7 @@ run.
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views (below), the check that each is there and not empty, and its failing input |
 | `make clock-record`, `make check-clock-record-bad` | the core_clk trunk record at SS, TT and FF (trunk and gate arrivals, insertion and skew overall and per region, gate spread, gated share), and its failing input |
 | `make check-scan-shift NETLIST=...`, `make check-scan-shift-bad` | a shift through every scan chain of a netlist in Icarus, and its failing inputs |
+| `make check-eco-vt-bad` | the threshold-swap stage's apply script run on the repaired database with a swap that loses a wire and with a swap to another cell; both must stop it (needs a routed build) |
 | `make check-four-state`, `make check-four-state-bad` | no control output unknown after reset, in a four-state simulation of the RTL |
 | `make check-floorplan`, `check-gated-share`, `check-vt-share` | floorplan and scan targets, the gated share and the SLVT share on a database |
 | `make picture`, `make picture-route` | the placed and the routed layout pictures in `runs/` |
