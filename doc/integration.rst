@@ -10,9 +10,13 @@ FF), of the RTL frozen at 3e510a3 with the beam ready reset of bebd7ee and
 ``OUT_FIFO_DEPTH`` 4 in place of 3 (design review R22), built with the flow of
 bf3eadf, unless another source is named. R8's design is the same as R3's up to
 the detailed route, byte for byte, and its 1,106 pins, its macros and its scan
-chains are R3's (compared in the two final DEF files and netlists). The
-release run on R8's build passes too (29 checks); the README's open items say
-what is still to come.
+chains are R3's (compared in the two final DEF files and netlists). Run R9
+(``runs/route_5.rst``) rebuilt the same design from an empty build folder in one
+``make signoff`` at b026065: its final database and its views equal R8's byte
+for byte (save the GDS time stamps and the parasitics' date lines), so every
+figure here that is R8's is R9's as well, and R9's views are the ones handed
+off. The release run on R9's build passes too (29 checks); the README's open
+items say what is still to come.
 
 ``make views`` writes the views listed in the README into
 ``build/lemur_bha/views/``, and ``make check-views`` fails when one of them is

@@ -297,9 +297,9 @@ Still open
 - Every repair run from R4 to R8 stopped once on DRT-1231 at the same SE pin;
   the second run now reroutes every net, which costs its slack estimate.
 - R8's repair databases were kept by touching them after a script change that
-  did not apply to them; a clean rebuild of bf3eadf has not been run.
-- A rebuild of bf3eadf or later from an empty build folder in one ``make
-  signoff``.
+  did not apply to them. A rebuild of bf3eadf or later from an empty build
+  folder in one ``make signoff`` followed as run R9 (``runs/route_5.rst``),
+  whose databases equal R8's.
 
 Release run and views of R8
 ---------------------------

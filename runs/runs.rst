@@ -239,3 +239,23 @@ are estimates.
      -
      -
      -
+   * - CI
+     - 41415ba, clean clone of 36596e9, empty HOME
+     - .ci/run at 12 threads, beside R9's synthesis and placement: pass in 18.8 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R9
+     - 41415ba; fresh clone of b026065 (flow of bf3eadf), empty build folder
+     - one make signoff at 12 threads, untouched: synthesis to GDS, full sign-off and own checks in 2 h 40 min; every database from synthesis to the final one equal to R8's (global route aside, 20 bytes); SIGNOFF PASS, 28 passed
+     - +0.46 at SS (func)
+     - 0 at SS
+     - +4.0 at FF, +13.0 at TT, +27.1 at SS
+     - 0 at global route
+     - no router marker, no open; DRC and LVS pass
+     - 13,654 um2 of cells after routing; 57.0% start
+     - route_5.rst

@@ -8,23 +8,24 @@ active time plan gives, with every dwell starting on a slot boundary. It is buil
 flat in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) with eight 256 x 128 beam-buffer
 SRAMs and two 128 x 64 plan SRAMs.
 
-![Routed layout of run R8](runs/lemur_bha_route.png)
+![Routed layout of run R9](runs/lemur_bha_route.png)
 
-The picture shows run R8's routed block, 218.97 x 208.44 um: logic in blue, flops
-in green, the SRAMs and plan RAMs in grey and the eight regional clock gates in
-red.
+The picture shows run R9's routed block (the same picture as R8's), 218.97 x
+208.44 um: logic in blue, flops in green, the SRAMs and plan RAMs in grey and
+the eight regional clock gates in red.
 
-Run R8 gives **`SIGNOFF PASS`**: 28 checks passed in both modes at SS, TT and FF
-(frozen, antenna, rebuilt, levels, faults and record not applicable). It was
-built by `make` in a fresh clone at 12 threads: synthesis to the detailed route
-from an empty build folder at c3bf4ea, byte for byte equal to R3's, then the
-repair stages pulled in place as they were written during the run (bde78a5 to
-bf3eadf; `runs/route_4.rst` gives each step, including one by-hand touch of
-three repair databases so that make kept them after a script change that did
-not apply to them). The project's own checks on R8's final database are in the
-targets table below. The release run on R8's build, `signoff run
-signoff/lemur_bha.toml --release`, also gives `SIGNOFF PASS` (29 passed, the
-record check among them).
+Run R9 gives **`SIGNOFF PASS`**: 28 checks passed in both modes at SS, TT and FF
+(frozen, antenna, rebuilt, levels, faults and record not applicable). R9 is one
+`make signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` in a fresh
+clone of b026065 with an empty build folder, left alone from synthesis to the
+last own check (2 h 40 min; `runs/route_5.rst`). Every database it wrote, from
+synthesis to the final one, equals run R8's byte for byte (the global route's
+aside, by 20 bytes, with the same log), and so does every figure of its
+sign-off report but the RTL simulation's run time; R8 had taken its repair
+stages in place during the run (`runs/route_4.rst`). The project's own checks on R9's final database, run by
+the same make call, are in the targets table below. The release run on R9's
+build, `signoff run signoff/lemur_bha.toml --release`, also gives `SIGNOFF
+PASS` (29 passed, the record check among them).
 
 ## RTL freeze
 
@@ -39,7 +40,7 @@ covers 3 (`doc/design_review.rst`, R22). The bench's conflict test now drives
 that case from the ports and fails at depth 3. The outline was fixed at freeze
 and did not move, so the starting utilization rose to 57.0%.
 
-| figure | freeze (3e510a3) | R3 and R8 (41415ba) |
+| figure | freeze (3e510a3) | R3, R8 and R9 (41415ba) |
 |---|---|---|
 | cells after synthesis | 90,205 | 92,479 (plan 48,000; the size check allows 144,000) |
 | standard-cell area after synthesis | 11,148 um2 (12,502 um2 with scan flops) | 12,934 um2 with scan flops |
@@ -51,43 +52,44 @@ and did not move, so the starting utilization rose to 57.0%.
 ## Targets and measured results
 
 Each figure names the run that gave it. `runs/runs.rst` lists the runs and
-`runs/` keeps their records. R8 is of RTL 41415ba with the flow of bf3eadf
-(`runs/route_4.rst`); its synthesis and placement are R3's, byte for byte.
+`runs/` keeps their records. R9 is of RTL 41415ba with the flow of b026065
+(the flow of bf3eadf; `runs/route_5.rst`); its databases are R8's, byte for
+byte, and its synthesis and placement are R3's.
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| cells after synthesis | plan 48,000; size check 144,000 | 92,479 | 1.9 times the plan, inside the size check | R3, R8 |
-| die area | at most 45,643 um2 | 45,642 um2 | met | R8 |
-| starting utilization | 56% | 57.0% on the outline frozen at 56.0% | missed after the depth change; listed as `floorplan.utilization` | R8 |
-| aspect | at most 1.3 | 1.05 | met | R8 |
-| hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | R8 |
-| beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R8 |
-| hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | R8 |
-| bench, design, lock, coverage, mutants | pass | pass; lines 100%, branches 99.0%, mutants 93.3% (control 70%) | met | R8 |
-| gate-level simulation | pass | pass (24 items) | met | R8 |
-| core_clk insertion | at most 350 ps | 311.3 ps at SS, 256.2 at TT, 229.1 at FF (routed, sign-off parasitics) | met | R8 |
-| core_clk skew | at most 80 ps | 64.0 ps at SS, 60.9 at TT, 61.4 at FF | met | R8 |
-| gate output spread | within 25 ps | 7.6 ps at SS, 7.6 at TT, 7.8 at FF | met | R8 |
-| core_clk flops behind a regional gate | at least 75% | 86.0% of 14,913 | met | R8 |
-| clock slew at the registers | 60 ps at TT | 58.5 ps at worst (R3: 23 pins over, worst 79.8 ps) | met | R8 |
-| port register windows | sign-off's | pass (port skew 22.2 ps) | met | R8 |
-| SLVT cells | at most 35% | 930 of 97,825 (1.0%) | met | R8 |
-| setup, func and shift modes | 0 ps | +0.46 ps at SS in func, +155.8 at TT, +226.6 at FF; shift +583.6 at SS | met | R8 |
-| hold, func and shift modes | 0 ps | +27.1 ps at SS, +13.0 at TT, +4.0 at FF | met | R8 |
-| slew, capacitance, port buffers | Liberty's and 320 ps | none over (R3: 3 pins, worst 337.2 ps); every port buffered | met | R8 |
-| static IR drop | 3% per rail | 2.09% (14.6 mV) on the worse rail at 89.4 mW, TT | met | R8 |
-| routing | no marker, no open | none | met | R8 |
-| LVS | clean | clean | met | R8 |
-| DRC | no class beyond a stock block's | pass | met | R8 |
-| scan shift through every chain | pass | 18 chains, 15,804 flops | met | R8 |
-| control outputs known after reset (four-state) | none unknown | none unknown | met | R8 |
-| CI time | aim 20 minutes, limit 180 | 17.2 minutes on a clean clone of 5cf6095 with an empty HOME at 12 threads, on an otherwise idle machine (19.3 minutes on 832fec6 beside R8's repair stage; 31.2 before the function checks ran beside synthesis and global placement) | met | CI |
+| cells after synthesis | plan 48,000; size check 144,000 | 92,479 | 1.9 times the plan, inside the size check | R3, R8, R9 |
+| die area | at most 45,643 um2 | 45,642 um2 | met | R9 |
+| starting utilization | 56% | 57.0% on the outline frozen at 56.0% | missed after the depth change; listed as `floorplan.utilization` | R9 |
+| aspect | at most 1.3 | 1.05 | met | R9 |
+| hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | R9 |
+| beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R9 |
+| hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | R9 |
+| bench, design, lock, coverage, mutants | pass | pass; lines 100%, branches 99.0%, mutants 93.3% (control 70%) | met | R9 |
+| gate-level simulation | pass | pass (24 items) | met | R9 |
+| core_clk insertion | at most 350 ps | 311.3 ps at SS, 256.2 at TT, 229.1 at FF (routed, sign-off parasitics) | met | R9 |
+| core_clk skew | at most 80 ps | 64.0 ps at SS, 60.9 at TT, 61.4 at FF | met | R9 |
+| gate output spread | within 25 ps | 7.6 ps at SS, 7.6 at TT, 7.8 at FF | met | R9 |
+| core_clk flops behind a regional gate | at least 75% | 86.0% of 14,913 | met | R9 |
+| clock slew at the registers | 60 ps at TT | 58.5 ps at worst (R3: 23 pins over, worst 79.8 ps) | met | R9 |
+| port register windows | sign-off's | pass (port skew 22.2 ps) | met | R9 |
+| SLVT cells | at most 35% | 930 of 97,825 (1.0%) | met | R9 |
+| setup, func and shift modes | 0 ps | +0.46 ps at SS in func, +155.8 at TT, +226.6 at FF; shift +583.6 at SS | met | R9 |
+| hold, func and shift modes | 0 ps | +27.1 ps at SS, +13.0 at TT, +4.0 at FF | met | R9 |
+| slew, capacitance, port buffers | Liberty's and 320 ps | none over (R3: 3 pins, worst 337.2 ps); every port buffered | met | R9 |
+| static IR drop | 3% per rail | 2.09% (14.6 mV) on the worse rail at 89.4 mW, TT | met | R9 |
+| routing | no marker, no open | none | met | R9 |
+| LVS | clean | clean | met | R9 |
+| DRC | no class beyond a stock block's | pass | met | R9 |
+| scan shift through every chain | pass | 18 chains, 15,804 flops | met | R9 |
+| control outputs known after reset (four-state) | none unknown | none unknown | met | R9 |
+| CI time | aim 20 minutes, limit 180 | 17.2 minutes on a clean clone of 5cf6095 with an empty HOME at 12 threads, on an otherwise idle machine; 18.8 minutes on 36596e9 beside R9's synthesis and placement (31.2 before the function checks ran beside synthesis and global placement) | met | CI |
 
 ## Open items
 
 Only the utilization stands in `signoff/pending` (as `floorplan.utilization`,
 a key of the project's own floorplan check). The others are weaknesses that no
-check fails. Figures are from R8 unless another run is named.
+check fails. Figures are from R9 (equal to R8's) unless another run is named.
 
 - Setup at SS has +0.46 ps and hold at FF +4.0 ps of slack in sign-off, which
   leaves no room for the block-to-top difference that flat timing can show. The
@@ -95,14 +97,12 @@ check fails. Figures are from R8 unless another run is named.
   +0.46 ps.
 - The worst register clock pin is 58.5 ps at TT against the 60 ps limit.
 - The repair stage's detailed route stops with DRT-1231 (a pin without access
-  point) on a net that the repair did not touch, in every run from R4 to R8,
+  point) on a net that the repair did not touch, in every run from R4 to R9,
   so make runs it a second time, which routes every signal net again from its
-  global route; in R8 that moved setup at SS from the +3.1 ps that the repair
-  reached, estimated, to -1.6 ps on the new extraction, and the threshold-swap
-  stage took it back to +3.7 ps (+0.46 ps in sign-off).
-- R8 reached its repair databases with one script change during the run;
-  make's stamps for the three repair stages were renewed by touching their
-  databases (`runs/route_4.rst`). A clean rebuild of bf3eadf has not been run.
+  global route (19 minutes in R9); in R8 and R9 that moved setup at SS from
+  the +3.1 ps that the repair reached, estimated, to -1.6 ps on the new
+  extraction, and the threshold-swap stage took it back to +3.7 ps (+0.46 ps
+  in sign-off).
 - The starting utilization is 57.0%, against the 56% that sized the outline at
   freeze. The locked die area holds the die, and `OUT_FIFO_DEPTH` 4 (a design
   fault, review R22) added 391 um2 of cells. `scripts/check_floorplan.py` lists
@@ -114,9 +114,9 @@ check fails. Figures are from R8 unless another run is named.
   macros have typical views only.
 - Sign-off measures the IR drop at 0.70 V and passes it (2.09%); the same
   14.6 mV is 2.32% of the slow corner's 0.63 V.
-- The abstract's obstructions stop at y = 208.067 um (R8's LEF), so a strip
-  0.373 um high along the north edge is open on every layer; the block has no
-  shapes there, but a top-level router could use it.
+- The abstract's obstructions stop at y = 208.067 um (R9's LEF, equal to
+  R8's), so a strip 0.373 um high along the north edge is open on every layer;
+  the block has no shapes there, but a top-level router could use it.
 - Eight mutants survive the bench (2 of 30 over all modules, 6 of 20 in
   control logic), each explained in `runs/function.rst`; the bars (85% and
   70%) are met.
@@ -125,18 +125,20 @@ check fails. Figures are from R8 unless another run is named.
 
 ## Releases
 
-Release 1.0 was the hand-off of run R2, at commit 3a8a25d. Release 1.1 is the
-hand-off of run R8, the first run with `SIGNOFF PASS`, built with the flow of
-bf3eadf (git tag `release-1.1` where tags are kept);
-the release run on R8's build (`signoff run signoff/lemur_bha.toml --release`)
-passes as well, with 29 checks. R8's views are the hand-off: `make views` in
-R8's clone wrote them from R8's final database, and they pass `make
-check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v, lemur_bha_SS.lib,
-lemur_bha_TT.lib, lemur_bha_FF.lib, lemur_bha_SS.spef, lemur_bha_TT.spef,
-lemur_bha_FF.spef, func.sdc and shift.sdc. `doc/integration.rst` quotes R8.
-R8 took the repair stages in place during the run (above); a rebuild of
-bf3eadf or later from an empty build folder in one `make signoff` has not been
-run.
+Release 1.0 was the hand-off of run R2, at commit 3a8a25d. Release 1.1 was
+the hand-off of run R8, the first run with `SIGNOFF PASS`, built with the flow of
+bf3eadf with its repair stages taken in place during the run (git tag
+`release-1.1`, at b026065, where tags are kept). Release 1.2 is the hand-off of
+run R9, the same design rebuilt from an empty build folder in one `make
+signoff` (git tag `release-1.2` where tags are kept; the commit that records
+R9's release run). The release run on R9's build (`signoff run
+signoff/lemur_bha.toml --release`) passes with 29 checks. R9's views are the
+hand-off: `make views` in R9's clone wrote them from R9's final database, and
+they pass `make check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v,
+lemur_bha_SS.lib, lemur_bha_TT.lib, lemur_bha_FF.lib, lemur_bha_SS.spef,
+lemur_bha_TT.spef, lemur_bha_FF.spef, func.sdc and shift.sdc. Each equals
+R8's, save the time stamps in the GDS and the parasitics' date lines, so
+`doc/integration.rst`, which quotes R8's views, holds for R9's.
 
 ## Using the repository
 
@@ -165,8 +167,8 @@ listed in `signoff/pending`.
 
 `make views` writes the block's views for chip integration into
 `build/lemur_bha/views/`, from the routed and filled database (`make final`, then
-`make gds`), and checks them with `make check-views`. R8's views were written
-from R8's final database and pass that check.
+`make gds`), and checks them with `make check-views`. R9's views were written
+from R9's final database and pass that check.
 
 | file | content |
 |---|---|
