@@ -259,3 +259,13 @@ are estimates.
      - no router marker, no open; DRC and LVS pass
      - 13,654 um2 of cells after routing; 57.0% start
      - route_5.rst
+   * - CI
+     - 41415ba, clean clone of 7e34642, empty HOME
+     - .ci/run at 12 threads on an otherwise idle machine: pass in 21.9 min (global placement 16.1 min, against 13.3 in the CI run of 36596e9)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -83,7 +83,7 @@ byte, and its synthesis and placement are R3's.
 | DRC | no class beyond a stock block's | pass | met | R9 |
 | scan shift through every chain | pass | 18 chains, 15,804 flops | met | R9 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | R9 |
-| CI time | aim 20 minutes, limit 180 | 17.2 minutes on a clean clone of 5cf6095 with an empty HOME at 12 threads, on an otherwise idle machine; 18.8 minutes on 36596e9 beside R9's synthesis and placement (31.2 before the function checks ran beside synthesis and global placement) | met | CI |
+| CI time | aim 20 minutes, limit 180 | 17.2 minutes on a clean clone of 5cf6095 with an empty HOME at 12 threads, on an otherwise idle machine; 18.8 minutes on 36596e9 beside R9's synthesis and placement, 21.9 minutes on 7e34642 on an idle machine, its global placement 16.1 minutes against 13.3 in the run before (31.2 before the function checks ran beside synthesis and global placement) | met | CI |
 
 ## Open items
 
@@ -130,8 +130,8 @@ the hand-off of run R8, the first run with `SIGNOFF PASS`, built with the flow o
 bf3eadf with its repair stages taken in place during the run (git tag
 `release-1.1`, at b026065, where tags are kept). Release 1.2 is the hand-off of
 run R9, the same design rebuilt from an empty build folder in one `make
-signoff` (git tag `release-1.2` where tags are kept; the commit that records
-R9's release run). The release run on R9's build (`signoff run
+signoff`, at commit 7e34642, which records R9's release run (git tag
+`release-1.2` where tags are kept). The release run on R9's build (`signoff run
 signoff/lemur_bha.toml --release`) passes with 29 checks. R9's views are the
 hand-off: `make views` in R9's clone wrote them from R9's final database, and
 they pass `make check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v,
