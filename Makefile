@@ -39,7 +39,7 @@ all: place
 # A stage runs again only when the content of its inputs changes, because the
 # build folder outlives checkouts whose files all carry new dates.
 $(STAMPS)/synth.stamp: FORCE
-	@scripts/content_stamp.sh $@ flow/config.mk flow/synth.tcl constraints/func.sdc $(RTL) "$(DONT_USE_CELLS)"
+	@scripts/content_stamp.sh $@ flow/config.mk flow/synth.tcl flow/abc_area.script constraints/func.sdc $(RTL) "$(DONT_USE_CELLS)"
 
 $(STAMPS)/floorplan.stamp: $(STAMPS)/synth.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/floorplan.tcl

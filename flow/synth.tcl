@@ -30,6 +30,13 @@ opt
 setundef -zero
 
 # Logic
+# ABC's area script without its buffering step, which gave 5,987 fanout
+# buffers (436 um2) for a netlist without wires. Placement buffers every
+# net again from the placed loads.
+if {[lindex $abc_args 0] ne "-script"} {
+    error "the flow's ABC arguments no longer start with -script"
+}
+set abc_args [lreplace $abc_args 1 1 $::env(PROJECT_ROOT)/flow/abc_area.script]
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge

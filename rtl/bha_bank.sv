@@ -58,6 +58,9 @@ module bha_bank (
     logic [15:0] cut;
     logic        cut_written;
     logic        cut_waiting;
+    logic        cut_taken;
+    logic        cut_kept;
+    logic        kept_next;
 
     assign written = sram_write & (write_select == c[0]);
     assign block = write_block[16*c +: 16];
@@ -69,17 +72,21 @@ module bha_bank (
     assign cut_written = next_block == cut;
     assign cut_waiting = writer_block[c] == cut;
 
+    // shared slot compares
+    // A cut and a take each touch one slot per beam, so each compares the one
+    // slot it names instead of every slot.
+    assign cut_taken = block[15:3] == cut[15:3];
+    assign cut_kept = tag[c][cut[2:0]] == cut[15:3];
+    assign kept_next = ~write_restart[c] & tag_valid[c][block[2:0]] & tag_good[c][block[2:0]]
+                       & (tag[c][block[2:0]] == block[15:3] - 13'd1);
+
     for (genvar k = 0; k < 8; k++) begin : slot
       logic        take;
       logic        valid_after;
-      logic        cut_taken;
-      logic        cut_kept;
       logic        cut_here;
 
       assign take = written & (block[2:0] == k[2:0]) & (word == 4'd0);
       assign valid_after = take | (tag_valid[c][k] & ~(written & write_restart[c]));
-      assign cut_taken = block[15:3] == cut[15:3];
-      assign cut_kept = tag[c][k] == cut[15:3];
       assign cut_here = cut_valid[c] & (cut[2:0] == k[2:0]) & valid_after & (take ? cut_taken : cut_kept);
 
       always_ff @(posedge clock) begin
@@ -94,8 +101,7 @@ module bha_bank (
       always_ff @(posedge clock) begin
         if (take) begin
           tag[c][k] <= block[15:3];
-          kept_good[c][k] <= ~write_restart[c] & tag_valid[c][k] & tag_good[c][k]
-                             & (tag[c][k] == block[15:3] - 13'd1);
+          kept_good[c][k] <= kept_next;
         end
         if (cut_here) begin
           tag_good[c][k] <= 1'b0;

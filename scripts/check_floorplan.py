@@ -9,11 +9,10 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PASSED = "no target missed beyond signoff/pending"
+PASSED = "no target missed beyond tb/pending"
 
 # Targets of the specification
 START_UTILIZATION = 0.56
-UTILIZATION_TOLERANCE = 0.005
 MAX_ASPECT = 1.3
 CHAINS = {chain: "core_clk" for chain in range(16)} | {16: "tod_clk", 17: "ring_clk"}
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}}
@@ -44,8 +43,8 @@ class Check:
 
 
 def pending_rows():
-    """This script's rows in signoff/pending (keys floorplan.*), key to reason."""
-    path = Path(os.environ.get("PENDING_FILE", ROOT / "signoff" / "pending"))
+    """This script's rows in tb/pending (keys floorplan.*), key to reason."""
+    path = Path(os.environ.get("PENDING_FILE", ROOT / "tb" / "pending"))
     rows = {}
     for line in path.read_text().splitlines():
         if line.startswith("floorplan."):
@@ -85,9 +84,12 @@ def check_outline(block, flow, check):
     start = odb.dbDoubleProperty_find(block, "start_utilization")
     if check.expect(start is not None, "outline: the database does not record its starting utilization"):
         value = start.getValue()
-        check.expect(abs(value - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     f"outline: starting utilization {100 * value:.1f}% is not {100 * START_UTILIZATION:.0f}%",
+        # The outline was sized at freeze for this figure, so a later netlist
+        # may start below it but never above.
+        check.expect(round(100 * value, 1) <= 100 * START_UTILIZATION,
+                     f"outline: starting utilization {100 * value:.1f}% is over {100 * START_UTILIZATION:.1f}%",
                      key="floorplan.utilization")
+        print(f"outline: starting utilization {100 * value:.2f}%")
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     now = area / (core.dx() * core.dy())
     print(f"outline: die {micron(block, die.dx()):.2f} x {micron(block, die.dy()):.2f} um, aspect {aspect:.3f}, "

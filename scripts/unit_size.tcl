@@ -22,6 +22,11 @@ opt
 setundef -zero
 
 # Logic, mapped module by module
+# ABC's area script without its buffering step, as in flow/synth.tcl
+if {[lindex $abc_args 0] ne "-script"} {
+    error "the flow's ABC arguments no longer start with -script"
+}
+set abc_args [lreplace $abc_args 1 1 [file dirname [file normalize [info script]]]/../flow/abc_area.script]
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge

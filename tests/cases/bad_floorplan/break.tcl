@@ -1,4 +1,4 @@
-# A copy of a placed database with five floorplan faults, which the floorplan check must report
+# A copy of a placed database with six floorplan faults, which the floorplan check must report
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -32,5 +32,9 @@ foreach inst [$block getInsts] {
 foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
     $iterm disconnect
 }
+
+# A netlist that starts over the outline's utilization
+odb::dbDoubleProperty_destroy [odb::dbDoubleProperty_find $block start_utilization]
+odb::dbDoubleProperty_create $block start_utilization 0.5606
 
 write_db $::env(BUILD_DIR)/bad_floorplan.odb
