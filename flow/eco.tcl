@@ -633,6 +633,74 @@ foreach name [dict keys $neighbour_nets] {
     }
 }
 
+# Pins that reach a sliver past a global-route cell edge
+# The detailed router's workers are made of whole global-route cells. A
+# worker that holds less than a site of an M2 pin holds none of its access
+# points, and when it rips up that pin's routed net, which runs on through
+# the worker, to clear a marker, it stops with DRT-1231. That was the stop of
+# R4 to R9: the SE pin of bank_slice[0].bank.tag_valid[1][5] ends on M2 5 nm
+# past the cell edge at x = 17.100 um, and the repair routes the flop's clock
+# leaf again beside it. On every cell with a net routed again, the net of
+# such a pin is routed again too, where its global route runs on into the
+# cell beyond the edge.
+set edges [[$block getGCellGrid] getGridX]
+set cell_width [expr {[lindex $edges 1] - [lindex $edges 0]}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rerouted [dict create]
+foreach name [concat $changed $neighbours] {
+    dict set rerouted $name 1
+}
+set touched [dict create]
+foreach name [dict keys $rerouted] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        dict set touched [$iterm getInst] 1
+    }
+}
+proc runs_into {net low high pin_low pin_high} {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMin] < $high && [$box xMax] > $low && [$box yMin] <= $pin_low && [$box yMax] >= $pin_high} {
+            return 1
+        }
+    }
+    return 0
+}
+set sliver_nets {}
+foreach inst [dict keys $touched] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} {
+            continue
+        }
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer rect
+            if {[$layer getName] ne "M2"} {
+                continue
+            }
+            set low [$rect xMin]
+            set high [$rect xMax]
+            set last [lindex $edges [lsearch -sorted -integer -bisect $edges [expr {$high - 1}]]]
+            set first [lindex $edges [expr {[lsearch -sorted -integer -bisect $edges $low] + 1}]]
+            set sliver 0
+            if {$last > $low && $high - $last < $site_width} {
+                set sliver [runs_into $net $last [expr {$last + $cell_width}] [$rect yMin] [$rect yMax]]
+            }
+            if {!$sliver && $first ne "" && $first < $high && $first - $low < $site_width} {
+                set sliver [runs_into $net [expr {$first - $cell_width}] $first [$rect yMin] [$rect yMax]]
+            }
+            if {$sliver} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                dict set rerouted [$net getName] 1
+                lappend sliver_nets [$net getName]
+                break
+            }
+        }
+    }
+}
+
 # Nets with a pin that the router found without access point
 # A net that an earlier run of this stage named in the list below is routed
 # again as well. After such a stop every other signal net is routed again
@@ -682,11 +750,12 @@ if {[llength $access_nets]} {
 }
 
 set list_file [open $build/reports/${output_stem}_nets.txt w]
-puts $list_file [join [concat $changed $global_only $neighbours $access_nets] \n]
+puts $list_file [join [concat $changed $global_only $neighbours $sliver_nets $access_nets] \n]
 close $list_file
 puts "ECO nets to route: [llength $changed] with changed pins,\
     [llength $global_only] more unwired by the global router,\
     [llength $neighbours] beside changed cells,\
+    [llength $sliver_nets] with a pin sliver past a cell edge,\
     [llength $access_nets] for pin access"
 
 # Filler and decap
