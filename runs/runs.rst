@@ -269,3 +269,23 @@ are estimates.
      -
      -
      -
+   * - A1
+     - f087385: ABC without its fanout buffers, one tag compare per beam for a cut and a take
+     - synthesis and floorplan of f087385: 86,922 cells, 11,264 um2 (12,416 um2 with scan flops)
+     -
+     -
+     -
+     -
+     -
+     - 55.8% start (R9: 57.0%)
+     - area_1.rst
+   * - R9b
+     - 41415ba; clean clone of 1973a30
+     - rebuild of R9 to the second clock part, then the timing part of the repair stage with bb70caf's rule for pins past a cell edge: one detailed route, no marker
+     - +2.9 at SS (stage's extraction)
+     - 0
+     - +6.4 at FF (stage's extraction)
+     -
+     - no router marker
+     -
+     - eco_access.rst
