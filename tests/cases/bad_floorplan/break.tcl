@@ -34,7 +34,6 @@ foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
 }
 
 # A netlist that starts over the outline's utilization
-odb::dbDoubleProperty_destroy [odb::dbDoubleProperty_find $block start_utilization]
-odb::dbDoubleProperty_create $block start_utilization 0.5606
+[odb::dbDoubleProperty_find $block start_utilization] setValue 0.5606
 
 write_db $::env(BUILD_DIR)/bad_floorplan.odb
