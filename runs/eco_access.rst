@@ -100,6 +100,15 @@ reroute::
      - +2.9 ps
      - +6.4 ps
 
+Run R11 (RTL of f087385, flow of a2e9f2f, before the fix) met the stop again
+on a third pin of the same kind, whose M2 shape ends 2 nm past the edge of
+column 16, again 2 more than a multiple of 7::
+
+    [ERROR DRT-1231] Pin beam_input\[9\].beam_in.write_data\[109\]$_DFFE_PP_/SI does not have access point
+
+    M2 8999 9122 71694 71712
+    edge 9120 column 16 mod7 2 past_by 2
+
 R9b went no further than this part: no threshold swaps, final stage or
 sign-off were run on it. The rule is a guard on a pattern that we found at two
 pins; it reroutes about 1,900 nets that never stopped the router, and a pin
