@@ -289,3 +289,23 @@ are estimates.
      - no router marker
      -
      - eco_access.rst
+   * - CI
+     - f087385 RTL; clean clone of 1d69b44, empty HOME
+     - .ci/run at 12 threads, beside R11's repair stage: fail in 32.1 min, at the floorplan check's bad case (its break script called ``odb::dbDoubleProperty_destroy``, which odb's Tcl does not have); every step before it passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CI
+     - f087385 RTL; clean clone of 57d073d, empty HOME
+     - .ci/run at 12 threads, beside R11's full reroute: pass in 33.7 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -

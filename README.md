@@ -89,7 +89,7 @@ byte, and its synthesis and placement are R3's.
 | DRC | no class beyond a stock block's | pass | met | R9 |
 | scan shift through every chain | pass | 18 chains, 15,804 flops | met | R9 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | R9 |
-| CI time | aim 20 minutes, limit 180 | 17.2 minutes on a clean clone of 5cf6095 with an empty HOME at 12 threads, on an otherwise idle machine; 18.8 minutes on 36596e9 beside R9's synthesis and placement, 21.9 minutes on 7e34642 on an idle machine, its global placement 16.1 minutes against 13.3 in the run before (31.2 before the function checks ran beside synthesis and global placement) | within the limit; over the 20 aimed at in the latest run, as global placement's time varies | CI |
+| CI time | aim 20 minutes, limit 180 | 33.7 minutes on a clean clone of 57d073d with an empty HOME, beside run R11's repair stage (the run before it, on 1d69b44, failed at the floorplan check's bad case, since mended); earlier 17.2 minutes on a clean clone of 5cf6095 with an empty HOME at 12 threads, on an otherwise idle machine; 18.8 minutes on 36596e9 beside R9's synthesis and placement, 21.9 minutes on 7e34642 on an idle machine, its global placement 16.1 minutes against 13.3 in the run before (31.2 before the function checks ran beside synthesis and global placement) | within the limit; over the 20 aimed at in the latest run, as global placement's time varies | CI |
 
 ## Open items
 
