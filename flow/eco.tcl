@@ -190,6 +190,12 @@ if {$part eq "timing"} {
     repair_design -slew_margin 10 -cap_margin 10
     elapsed "repair_design, second pass"
 
+    # Hold again
+    # In R11 the second pass put a BUFx16f on the wire from beam_iq[404] to its
+    # capture flop and left hold at FF at -18.4 ps once routed.
+    repair_timing -hold -hold_margin 12 -max_buffer_percent 2
+    elapsed "repair_timing -hold, second pass"
+
     # Clock slew at the registers after the clock part, as extracted
     set worst 0.0
     set over 0
