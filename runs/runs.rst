@@ -309,3 +309,13 @@ are estimates.
      -
      -
      -
+   * - R11
+     - f087385; fresh clone of a2e9f2f, empty build folder
+     - make signoff at 12 threads, stopped at the threshold-swap stage (hold at FF short after the repair stage); no final database, no sign-off
+     - +7.1 at SS (stage's extraction)
+     - 0
+     - -18.4 at FF on one endpoint (stage's extraction)
+     - 0 at global route
+     - no router marker; the repair stage's first route stopped on DRT-1231
+     - 55.8% start; 25,854 um2 with macros after the repair stage
+     - route_6.rst

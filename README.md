@@ -98,8 +98,13 @@ first row, which allows any item while the bench is locked. The items below
 are weaknesses that no check fails. Figures are from R9 (equal to R8's) unless
 another run is named.
 
-- The netlist after the area recovery (f087385) has not been through a
-  signed-off run yet; `make signoff` in a clean clone is the next step.
+- The netlist after the area recovery (f087385) has not been signed off.
+  Its run R11 (`runs/route_6.rst`) reached setup +7.1 ps at SS after the
+  repair stage, but hold at FF was 18.4 ps short on one input path, where the
+  stage's second slew pass had put a large buffer after the hold repair, so
+  the threshold-swap stage stopped it. Since 6a2730d the stage repairs hold
+  again after that pass; a `make signoff` in a clean clone of the current
+  commit is the next step.
 
 - Setup at SS has +0.46 ps and hold at FF +4.0 ps of slack in sign-off, which
   leaves no room for the block-to-top difference that flat timing can show. The
