@@ -72,3 +72,14 @@ inside its 12 ps margin and adds 5 buffers::
     [INFO RSZ-0046] Found 4 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 5 hold buffers.
     ECO nets to route: 4170 with changed pins, 1 more unwired by the global router, 12339 beside changed cells, 1688 with a pin sliver past a cell edge, 0 for pin access
+
+R11c then routed in one attempt, without DRT-1231, and its own extraction
+shows both misses gone::
+
+    Router markers: 0
+    Timing after, functional: setup at slow WNS 10.7 TNS 0.0, hold at fast WNS 5.2 TNS 0.0, hold at slow WNS 26.6 TNS 0.0, setup endpoints 0, hold endpoints 0
+
+These are the stage's figures; R11c went no further, so no threshold swap,
+final database or sign-off was run on it, and the margins at sign-off are not
+known. The next step is one ``make signoff`` in a clean clone of the current
+commit.

@@ -319,3 +319,13 @@ are estimates.
      - no router marker; the repair stage's first route stopped on DRT-1231
      - 55.8% start; 25,854 um2 with macros after the repair stage
      - route_6.rst
+   * - R11c
+     - f087385; R11's second clock part, repair stage of 6a2730d
+     - timing part of the repair stage only: one detailed route, no marker, no DRT-1231
+     - +10.7 at SS (stage's extraction)
+     - 0
+     - +5.2 at FF, +26.6 at SS (stage's extraction)
+     -
+     - no router marker
+     -
+     - route_6.rst

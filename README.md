@@ -103,8 +103,10 @@ another run is named.
   repair stage, but hold at FF was 18.4 ps short on one input path, where the
   stage's second slew pass had put a large buffer after the hold repair, so
   the threshold-swap stage stopped it. Since 6a2730d the stage repairs hold
-  again after that pass; a `make signoff` in a clean clone of the current
-  commit is the next step.
+  again after that pass; on a copy of R11's database (R11c) the stage then
+  routed in one attempt and read setup +10.7 ps at SS and hold +5.2 ps at FF
+  with its own extraction, not sign-off's. A `make signoff` in a clean clone
+  of the current commit is the next step.
 
 - Setup at SS has +0.46 ps and hold at FF +4.0 ps of slack in sign-off, which
   leaves no room for the block-to-top difference that flat timing can show. The
