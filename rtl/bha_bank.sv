@@ -165,13 +165,15 @@ module bha_bank (
     // would have taken its slot, so the slot's old tag no longer counts.
     assign writer_past = distance[15] & ~(&distance[15:3]);
 
+    // A block ahead of the writer is not yet even on a tag hit, because a jump of
+    // nearly 32,768 blocks can leave an older block of the same tag in its slot.
     always_comb begin
       if (stalled[c] | ~writer_valid[c]) begin
         beam_status[c] = MISSING;
       end else if (tag_hit) begin
         if (~tag_good[c][query_slot] | writer_past) begin
           beam_status[c] = MISSING;
-        end else if (writer_here & word_ahead) begin
+        end else if (~writer_ahead & (~writer_here | word_ahead)) begin
           beam_status[c] = NOT_YET;
         end else begin
           beam_status[c] = PRESENT;

@@ -12,8 +12,10 @@ module bha_config_rx (
   output logic            arm_request
 );
 
-  logic request_sync;
-  logic capture;
+  logic       request_sync;
+  logic [2:0] reset_delay;
+  logic       hold;
+  logic       capture;
 
   bha_sync request_synchronizer (
     .clock    (clock),
@@ -21,11 +23,18 @@ module bha_config_rx (
     .data_out (request_sync)
   );
 
-  assign capture = request_sync & ~config_acknowledge;
+  // A request seen in reset or up to three edges after it may have been loaded
+  // before the reset, so it is acknowledged without being taken.
+  always_ff @(posedge clock) begin
+    reset_delay <= {reset_delay[1:0], reset};
+  end
+
+  assign hold = reset | (|reset_delay);
+  assign capture = request_sync & ~config_acknowledge & ~hold;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
-      config_acknowledge <= 1'b0;
+    if (hold) begin
+      config_acknowledge <= 1'b1;
     end else begin
       config_acknowledge <= request_sync;
     end

@@ -10,8 +10,10 @@ module bha_event_rx (
   output logic       slot_event_frame
 );
 
-  logic request_sync;
-  logic capture;
+  logic       request_sync;
+  logic [2:0] reset_delay;
+  logic       hold;
+  logic       capture;
 
   bha_sync request_synchronizer (
     .clock    (clock),
@@ -19,15 +21,28 @@ module bha_event_rx (
     .data_out (request_sync)
   );
 
-  assign capture = request_sync & ~event_acknowledge;
+  // A request seen in reset or up to three edges after it may have been loaded
+  // before the reset, so it is acknowledged without being taken.
+  always_ff @(posedge clock) begin
+    reset_delay <= {reset_delay[1:0], reset};
+  end
+
+  assign hold = reset | (|reset_delay);
+  assign capture = request_sync & ~event_acknowledge & ~hold;
 
   // handshake
   always_ff @(posedge clock) begin
-    if (reset) begin
-      event_acknowledge <= 1'b0;
-      slot_event <= 1'b0;
+    if (hold) begin
+      event_acknowledge <= 1'b1;
     end else begin
       event_acknowledge <= request_sync;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      slot_event <= 1'b0;
+    end else begin
       slot_event <= capture;
     end
   end

@@ -47,6 +47,8 @@ module bha_ring_node (
   logic        status_valid;
   logic [345:0] status;
   logic        status_request_sync;
+  logic [2:0]  status_reset_delay;
+  logic        status_hold;
   logic        status_capture;
   logic        config_acknowledge_sync;
   logic        config_load;
@@ -259,15 +261,15 @@ module bha_ring_node (
     .data_out (config_acknowledge_sync)
   );
 
-  assign config_load = ~config_request & ~config_acknowledge_sync;
+  assign config_load = ~config_request & ~config_acknowledge_sync & ~reset;
 
+  // A request stays up until acknowledged, through a ring reset too, because the
+  // core may already be taking it. A core reset acknowledges it.
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (config_acknowledge_sync) begin
       config_request <= 1'b0;
     end else if (config_load) begin
       config_request <= 1'b1;
-    end else if (config_acknowledge_sync) begin
-      config_request <= 1'b0;
     end
   end
 
@@ -289,14 +291,27 @@ module bha_ring_node (
     .data_out (status_request_sync)
   );
 
-  assign status_capture = status_request_sync & ~status_acknowledge;
+  // A request seen in reset or up to three edges after it may have been loaded
+  // before the reset, so it is acknowledged without being taken.
+  always_ff @(posedge clock) begin
+    status_reset_delay <= {status_reset_delay[1:0], reset};
+  end
+
+  assign status_hold = reset | (|status_reset_delay);
+  assign status_capture = status_request_sync & ~status_acknowledge & ~status_hold;
+
+  always_ff @(posedge clock) begin
+    if (status_hold) begin
+      status_acknowledge <= 1'b1;
+    end else begin
+      status_acknowledge <= status_request_sync;
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      status_acknowledge <= 1'b0;
       status_valid <= 1'b0;
     end else begin
-      status_acknowledge <= status_request_sync;
       status_valid <= status_valid | status_capture;
     end
   end

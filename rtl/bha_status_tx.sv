@@ -25,15 +25,15 @@ module bha_status_tx (
     .data_out (acknowledge_sync)
   );
 
-  assign load = ~status_request & ~acknowledge_sync;
+  assign load = ~status_request & ~acknowledge_sync & ~reset;
 
+  // A request stays up until acknowledged, through a core reset too, because the
+  // ring may already be taking it. A ring reset acknowledges it.
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (acknowledge_sync) begin
       status_request <= 1'b0;
     end else if (load) begin
       status_request <= 1'b1;
-    end else if (acknowledge_sync) begin
-      status_request <= 1'b0;
     end
   end
 

@@ -3,6 +3,8 @@
 // the one before is a slot event. Its {frame, slot} is held while the four-phase
 // request is up. An event that comes during a transfer waits in a pending
 // register, a later one overwriting it, and is sent once the handshake is idle.
+// A tod reset clears the pending event but leaves a raised request up until the
+// core acknowledges it, because the core may already be taking it.
 module bha_tod_rx (
   input  logic       clock,
   input  logic       reset,
@@ -19,6 +21,7 @@ module bha_tod_rx (
   logic       slot_changed;
   logic       acknowledge_sync;
   logic       handshake_idle;
+  logic       send;
   logic       pending;
   logic [8:0] pending_data;
 
@@ -39,23 +42,20 @@ module bha_tod_rx (
   );
 
   assign handshake_idle = ~event_request & ~acknowledge_sync;
+  assign send = handshake_idle & ~reset & (slot_changed | pending);
 
   // request and held data
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (acknowledge_sync) begin
       event_request <= 1'b0;
-    end else if (event_request & acknowledge_sync) begin
-      event_request <= 1'b0;
-    end else if (handshake_idle & (slot_changed | pending)) begin
+    end else if (send) begin
       event_request <= 1'b1;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (handshake_idle & slot_changed) begin
-      event_data <= {frame_pin, slot_pin};
-    end else if (handshake_idle & pending) begin
-      event_data <= pending_data;
+    if (send) begin
+      event_data <= slot_changed ? {frame_pin, slot_pin} : pending_data;
     end
   end
 
