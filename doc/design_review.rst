@@ -50,8 +50,8 @@ that shows the fix.
      - Presence is judged per word: a word of block S stays present while the
        writer, already in S + 8, has not reached it. The interface gives the
        window of delay spread against dwell length, 504 - 0.54 D samples at
-       491.52 Msps. At the 531 Msps peak 512 samples are 0.96 us, so the 1 us
-       figure holds at the nominal rate only.
+       491.52 Msps. The 1 us of the requirement (492 samples at 491.52 Msps)
+       therefore holds only for dwells of up to 22 samples.
      - test=window
    * - R4
      - Reset behind a closed gate. After power-up or a scan load, a pair or port
@@ -83,8 +83,9 @@ that shows the fix.
      - medium
      - Playing starts with two words in the FIFO, the crossbar writes the FIFO
        directly, and reads go first until a write has waited 2 cycles (so a write
-       waits at most 4, inside its 8). Latency is 6 uncontested and 8 with two
-       writes waiting. ``OUT_FIFO_DEPTH`` is 3 to 8.
+       waits at most 4, inside its 8). The first sample is launched at edge
+       H + 7 uncontested and by H + 9, the limit, with writes waiting.
+       ``OUT_FIFO_DEPTH`` is 3 to 8.
      - test=conflict; test=latency; test=workload
    * - R7
      - Offsets in samples on a datapath in words. With O = 2 the first word

@@ -168,12 +168,13 @@ source may withdraw a sample that was not taken.
 
 ``beam_ready`` is driven from a flop and is 0 in the cycle after every transfer,
 so a beam takes at most one sample every two cycles. It can also be 0 while
-``beam_valid`` has been 0, and it follows ``beam_valid`` up again: if edge v is the
-first to sample ``beam_valid`` = 1, the first transfer comes no later than edge
-v + 3. From then on, while ``beam_valid`` stays 1, the beam takes exactly one
-sample every two cycles. A finished word waits at most 4 cycles for its bank and
-the input holds 8 cycles of samples, so the buffer never holds off a source.
-``beam_ready`` is 0 in reset as the resets section gives.
+``beam_valid`` has been 0, and it follows ``beam_valid`` up again: if edge v is
+the first to sample ``beam_valid`` = 1, the first transfer comes no later than
+edge v + 3. From edge v + 3 on, while ``beam_valid`` stays 1, the beam takes
+exactly one sample every two cycles. A ``beam_valid`` held at 1 through a core
+reset counts as first sampled at edge r1 + 3. A finished word waits at most 4
+cycles for its bank and the input holds 8 cycles of samples, so the buffer never
+holds off a source. ``beam_ready`` is 0 in reset as the resets section gives.
 
 Blocks and sequence numbers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,13 +207,15 @@ are tried in order.
        missing count, and block C + k starts
    * - 1 to 32,768 behind C
      - backward step: this block is cut whole (none of its samples is kept) and the
-       input resynchronizes
+       input resynchronizes. A block of the same number already in the buffer is
+       left as it is.
 
-Every error found on one sample adds one to the beam's cut count. A cut block
-reads as missing, all of its words, in every read that reaches the buffer at the
-edge after the transfer of the error sample or later. Reads before that got its
-words as they were, so a dwell that is reading the block when the error comes
-plays its first words with data and the rest, from a word boundary on, as zeros.
+A sample that brings errors adds one to the beam's cut count, however many blocks
+it cuts. A cut block reads as missing, all of its words, in every read that
+reaches the buffer at the edge after the transfer of the error sample or later.
+Reads before that got its words as they were, so a dwell that is reading the block
+when the error comes plays its first words with data and the rest, from a word
+boundary on, as zeros.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~
@@ -244,11 +247,11 @@ Slot starts
 ~~~~~~~~~~~
 
 A sample with ``beam_slot_start`` = 1 that starts a block (in step, after a jump
-or as a reference block) reports that block's number to the sequencer. The latest
-such number from the reference beam (``CONTROL`` field reference beam) is L. A
-slot start taken at edge H - 6 or earlier is part of L at a boundary at edge H,
-and one taken at edge H - 5 or later is not. Slot starts of a cut or dropped block
-are not reported.
+or as a reference block) reports that block's number to the sequencer. L is the
+number of the latest such slot start taken while its beam was the reference beam
+(``CONTROL`` field reference beam). A slot start taken at edge H - 4 or earlier is
+part of L at a boundary at edge H, and one taken at edge H - 3 or later is not.
+Slot starts of a cut or dropped block are not reported.
 
 Beam buffer
 -----------
@@ -305,7 +308,7 @@ Slots and frames
 ~~~~~~~~~~~~~~~~
 
 Time is divided into slots by the tod unit, and a frame is ``frame_length`` slots
-(``CONTROL`` field, 1 to 128). The plan has one entry per slot. Two copies of the
+(``CONTROL`` field, 2 to 128). The plan has one entry per slot. Two copies of the
 plan are held: the active copy plays, and the shadow copy is written from the
 ring. An entry is 64 bits.
 
@@ -351,8 +354,9 @@ Slot check
 ~~~~~~~~~~
 
 Every slot event carries the tod slot number and the frame flag. The sequencer
-expects the slot that follows its own count (0 after the last slot) and a frame
-flag equal to 1 exactly when that slot is 0. If both agree, the boundary plays the
+expects the slot whose entry it fetched at H + 1 of the previous boundary, and a
+frame flag equal to 1 exactly when that slot is 0. A change of ``frame_length``
+therefore counts from the next fetch. If both agree, the boundary plays the
 fetched entry. If either disagrees, the boundary is a mismatch: ``TOD_ERRORS``
 counts it, every port stays idle in that slot, and the sequencer takes the event's
 slot number (modulo 128) as its count, so the next slot is fetched from there. The
@@ -441,13 +445,14 @@ A sample whose word was read as missing is 0. ``hop_iq`` and ``hop_slot_start``
 are 0 whenever ``hop_valid`` is 0. There is no backpressure.
 
 The first sample is launched at edge H + n. With no other port reading the same
-bank in the slot (no bank conflict), n is 6. It is 7 when a write of the bank has
-waited 2 cycles by edge H + 2, which can happen when reads of the previous slot
-kept the bank busy up to the boundary, and 8 when both beams of the bank have
-such a write. A dwell that fits in one word (lane + D at most 4) starts one cycle
-earlier. n never exceeds 9 without bank conflict. The port starts once it holds
-two words of the dwell, or all of a one-word dwell; the stages are listed in the
-Lemur-BHA plan, section Latency.
+bank in the slot (no bank conflict), n is 7, and 6 for a dwell that fits in one
+word (lane + D at most 4). A longer dwell starts one cycle later when both beams
+of the bank took the fourth sample of a word at edge H - 1. Reads of the previous
+slot that keep the bank busy up to the boundary can add up to two cycles, because
+a write that has waited 2 cycles takes the bank ahead of a read. n never exceeds 9
+without bank conflict. The port starts once it holds two words of the dwell, or
+all of a one-word dwell; the stages are listed in the Lemur-BHA plan, section
+Latency.
 
 Once started, the port launches one sample per cycle as long as each word is in
 its FIFO in time. A word that is not yet written makes a gap (``hop_valid`` = 0)
@@ -460,11 +465,11 @@ Boundary during a dwell
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every boundary ends whatever a port is still playing. The last sample of the old
-dwell (data or guard) is launched at edge H at the latest, ``hop_valid`` is 0 from
-edge H + 1 until the new dwell's first sample, and nothing of the old dwell
-appears after H. A dwell whose D + G + 9 is larger than N_slot, or that gaps long
-enough, is cut this way. The plan must keep D + G + 9 no larger than N_slot for
-every dwell to play whole.
+dwell (data or guard) is launched at edge H + 1 at the latest, ``hop_valid`` is 0
+from edge H + 2 until the new dwell's first sample, and nothing of the old dwell
+appears after H + 1. A dwell whose D + G + 9 is larger than N_slot, or that gaps
+long enough, is cut this way. The plan must keep D + G + 9 no larger than N_slot
+for every dwell to play whole.
 
 Full rate and the delay window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,7 +505,7 @@ one served has the highest read priority.
 
 * Two or three ports on one bank: every port plays its dwell without gaps once its
   first sample is out, given the window above. With N ports on one bank, every
-  one of them launches its first sample by edge H + 2N + 6.
+  one of them launches its first sample by edge H + 2N + 7.
 * Four ports on one bank: the bank cannot serve them at full rate. The ports gap
   (``hop_valid`` = 0 between samples) but never play wrong data, and a dwell that
   has not finished by the next boundary is cut there.
@@ -544,8 +549,9 @@ Registers
 
 Addresses are register indices. Bits that a row does not list read as 0 and are
 ignored on write. Status registers are copies of core state (see crossings) and
-read as 0 until a status transfer has arrived after a ring reset. Counters
-saturate at their largest value and clear only by reset of their own domain.
+read as 0 until a status transfer has arrived after a ring reset, except ARM
+pending, which reads 1 (``STATUS`` reads 0x0000_0002). Counters saturate at their
+largest value and clear only by reset of their own domain.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +581,7 @@ saturate at their largest value and clear only by reset of their own domain.
      - ``STATUS``
      - RO
      - 0 active copy; 1 ARM pending; 2 status valid; 31:16 frame count at the last
-       swap
+       swap, including that boundary's own count
      - 0
    * - 0x004
      - ``FRAME``
@@ -622,10 +628,9 @@ Each ``PLAN`` write puts its 32 bits into one half of entry e of the shadow copy
 and leaves the other half as it was. The plan cannot be read back.
 
 ARM pending is 1 from a done ``ARM`` write until the swap has been reported back
-and the report has been acknowledged, and also after a ring reset until the first
-status transfer arrives. While it is 1 the shadow copy is locked and every write
-to ``ARM`` is refused. While it is 0 a write of 0 to ``ARM`` is done and has no
-effect.
+and the report has been acknowledged. While it is 1 the shadow copy is locked and
+every write to ``ARM`` is refused. While it is 0 a write of 0 to ``ARM`` is done
+and has no effect.
 
 Crossings
 ---------
@@ -760,8 +765,8 @@ Where requests meet
    * - a reset of one domain
      - As in the resets table.
    * - a slot event while a dwell plays
-     - The boundary ends the old dwell (last sample at edge H) and starts the new
-       one.
+     - The boundary ends the old dwell (last sample at edge H + 1) and starts the
+       new one.
    * - a dwell longer than its slot (D + G + 9 > N_slot)
      - Cut at the next boundary as above; the next dwell is unaffected.
    * - a slot event while the previous one is still crossing

@@ -116,14 +116,15 @@ most 2 x 0.5 / 4 = 0.25 words per cycle, 0.231 at the nominal rate.
      - gaps, correct data
 
 The plan must not put four ports on one bank. At 531 Msps on both beams three ports
-load the bank to exactly 1.0, which the write priority still absorbs because a
-write waits at most 4 cycles and the packer holds 8.
+load the bank to exactly 1.0. The write priority absorbs this load without holding
+off a source, because a write waits at most 4 cycles and the packer holds 8. The
+interface promises gap-free dwells at the nominal rate only.
 
 Latency
 -------
 
-The hop latency is n when edge H + n launches the dwell's first sample, H being
-the boundary edge. Without bank conflict the stages are:
+The hop latency is n when the beamformer captures the dwell's first sample at
+edge H + n, H being the boundary edge. Without bank conflict the stages are:
 
 .. list-table::
    :header-rows: 1
@@ -145,16 +146,19 @@ the boundary edge. Without bank conflict the stages are:
    * - H + 5
      - word 1 is in the FIFO
    * - H + 6
-     - the output register launches the first sample
+     - the output register takes the first sample
+   * - H + 7
+     - the beamformer captures the first sample from the port
 
-So n = 6. Playing waits for two words because a write can take the grant of word 1
-and leave a gap after the first word; a one-word dwell starts at H + 5. A write
-that has waited 2 cycles takes the bank ahead of a read, and each of the bank's two
-beams can have one, so n = 8 at worst against the specification's limit of 9. The
-spare cycle cannot hold a crossbar register or a second arbitration stage, so the
-read path has to close as drawn. With N ports on one bank the last one starts by
-H + 2N + 6, because the ports share the grants of their first two words in
-round-robin order.
+So n = 7. Playing waits for two words because a write can take the grant of word 1
+and leave a gap after the first word. A one-word dwell needs only word 0, so its
+output register takes the sample at H + 5 and n is 6. A write that has waited 2
+cycles takes the bank ahead of a read, and each of the bank's two beams can have
+one, so at worst n is 9 at the port, which is the specification's limit of 9 with
+no cycle to spare. A crossbar register or a second arbitration stage would break
+it, so the read path has to close as drawn. With N ports on one bank the last one
+starts by H + 2N + 7, because the ports share the grants of their first two words
+in round-robin order.
 
 Output FIFO depth
 -----------------
@@ -218,12 +222,12 @@ part of each dwell that the port plays faster than the beam arrives.
 Let the lead be the number of samples of the dwell's beam, from the start
 position P on, taken by the boundary H, and let r = 0.4626 be the beam rate.
 
-Late edge. The port plays sample i at H + 6 + i. Word k of the dwell (its last
-sample at P - lane + 4k + 3) must be at the SRAM when the reader asks for it,
-about H + 2 + 4k - lane, and a word reaches the SRAM 2 to 7 cycles after its
-fourth sample (pin register, packer, pending write, up to 4 cycles of arbitration).
-With the fourth sample taken at H + (4k - lane + 3 - lead) / r, the condition for
-the last word, 4k - lane at most D - 1, gives
+Late edge. The output register takes sample i at H + 6 + i. Word k of the dwell
+(its last sample at P - lane + 4k + 3) must be at the SRAM when the reader asks
+for it, about H + 2 + 4k - lane, and a word reaches the SRAM 2 to 7 cycles after
+its fourth sample (pin register, packer, pending write, up to 4 cycles of
+arbitration). With the fourth sample taken at H + (4k - lane + 3 - lead) / r, the
+condition for the last word, 4k - lane at most D - 1, gives
 
     lead >= (1 - r)(D - 1) + 3 + r (7 - 2) = 0.537 D + 4.8
 

@@ -1049,8 +1049,8 @@ module lemur_bha_tb;
       return 1'b0;
     if (stream_rate[b] < NOMINAL_RATE * 0.998)
       return 1'b0;
-    // Three ports and two beams above the nominal rate load a bank beyond one
-    // access per cycle, where the window promises nothing.
+    // Gap-free dwells are promised at the nominal rate only, so three ports on a
+    // bank whose beams run faster are not held to the window.
     if (dwell_bank_ports[p] == 3 && (stream_on[b & 14] && stream_rate[b & 14] > NOMINAL_RATE * 1.002 ||
                                      stream_on[b | 1] && stream_rate[b | 1] > NOMINAL_RATE * 1.002))
       return 1'b0;

@@ -71,6 +71,7 @@ byte, and its synthesis and placement are R3's.
 | hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | R9 |
 | beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R9 |
 | hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | R9 |
+| residual differential delay and hop guard absorbed | up to 1 us | 504 - 0.54 D samples (1.01 us at D = 16, 0.89 us at D = 128), derived from the buffer arithmetic in the Lemur-BHA plan, section Buffer depth and the delay window, and not from a run | the requirement's 512-sample buffer sets the figure, which reaches 1 us for dwells of up to 22 samples only | derived |
 | bench, design, lock, coverage, mutants | pass | pass; lines 100%, branches 99.0%, mutants 93.3% (control 70%) | met | R9 |
 | gate-level simulation | pass | pass (24 items) | met | R9 |
 | core_clk insertion | at most 350 ps | 311.3 ps at SS, 256.2 at TT, 229.1 at FF (routed, sign-off parasitics) | met | R9 |
