@@ -185,8 +185,8 @@ that shows the fix.
      - After a ring reset alone the ring's copy of the active-copy flag reads 0,
        so shadow writes go to copy 1 even while copy 1 plays.
      - high
-     - Plan writes are refused and counted after a ring reset until the first
-       status transfer has arrived.
+     - Plan writes are refused and counted after a ring reset until a status
+       snapshot loaded after the reset has arrived.
      - test=reset_tod_ring
    * - R19
      - A word answered "not yet" is asked for again, but the words after it are

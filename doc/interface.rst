@@ -549,7 +549,7 @@ Registers
 
 Addresses are register indices. Bits that a row does not list read as 0 and are
 ignored on write. Status registers are copies of core state (see crossings) and
-read as 0 until a status transfer has arrived after a ring reset, except ARM
+read as 0 until a status snapshot loaded after a ring reset has arrived, except ARM
 pending, which reads 1 (``STATUS`` reads 0x0000_0002). Counters saturate at their
 largest value and clear only by reset of their own domain.
 
@@ -636,7 +636,11 @@ Crossings
 ---------
 
 Three kinds of data cross between the domains, each with a four-phase request and
-acknowledge and the data held until acknowledged.
+acknowledge and the data held until acknowledged. A raised request stays up until
+it is acknowledged, through a reset of its own domain too, and a domain in reset
+raises none. The receiving domain acknowledges a request without taking it while
+in reset and for three cycles after, so a transfer loaded before a reset of the
+receiving domain never takes effect after that reset.
 
 * Slot events, tod to core (see tod slot events).
 * Configuration, ring to core: ``CONTROL``, the 16 offsets and the arm request are
@@ -692,30 +696,35 @@ the pin low be d1, and the first one that samples it high again be r1.
        reset after power-up they are 0 from edge d1 + 5, because a port's clock
        gate can start closed and opens only once the reset reaches its enable.
        Samples taken at d1 + 2 or earlier may be lost.
-     - The ring keeps its last status until the core sends again, then sees the
-       reset values: active copy 0, counts 0. An arm still pending is kept by
-       the ring and completes at the first frame end after the reset; otherwise
-       copy 0 plays, and software writes 1 to ``ARM`` to play copy 1 again. A slot
-       event in flight may be delivered after the reset, where it only
-       resynchronizes.
+     - The ring keeps its last status, or takes a snapshot requested before d1,
+       until the core sends again after the reset, then sees the reset values:
+       active copy 0, counts 0. The core takes no configuration snapshot loaded
+       before the reset ended. An arm still pending is kept by the ring and
+       completes at the first frame end after the reset; otherwise copy 0 plays,
+       and software writes 1 to ``ARM`` to play copy 1 again. Of the slot events
+       from before the release the core sees at most the latest, as the first
+       boundary, which only resynchronizes.
    * - tod
-     - The tod receiver forgets its last slot and any event in flight.
+     - The tod receiver forgets its last slot and an event waiting behind a
+       transfer. An event already requested still reaches the core.
      - Changes of ``tod_slot`` captured from edge d1 + 1 to r1 give no event; every
        change captured from r1 + 1 on gives one.
      - No boundaries come during the reset, so a dwell in play runs to its end
        and then the ports are idle. The first event after the reset is usually a
-       mismatch and is counted. One event in flight at the reset can be lost.
+       mismatch and is counted. An event waiting behind a transfer at the reset
+       is lost.
    * - ring
      - ``CONTROL``, ``OFFSET``, ``ARM`` and ``REFUSED_WRITES`` return to 0, status
-       valid is 0, and the shadow copy is locked until a status transfer arrives.
+       valid is 0, and the shadow copy is locked until a status snapshot loaded
+       after the reset arrives.
      - Flits presented at edges d1 + 1 to r1 + 1 are dropped without a response,
        including those for other nodes; ``ring_out_valid`` is 0 from edge d1 + 3
        to r1 + 3 (its flop is loaded with 0 from d1 + 2 to r1 + 2). Flits from
        edge r1 + 2 on are handled.
-     - The core keeps its last configuration during the reset and then receives
-       the reset values within 160 ns, so software must write the configuration
-       again. An arm that had not been taken is cancelled. The plan copies keep
-       their contents.
+     - The core keeps its last configuration, or takes a snapshot requested
+       before d1, during the reset and then receives the reset values within 160
+       ns, so software must write the configuration again. An arm that was not in
+       such a snapshot is cancelled. The plan copies keep their contents.
 
 Where requests meet
 -------------------
@@ -756,8 +765,8 @@ Where requests meet
      - The order is free within 160 ns: the boundary uses the old or the new
        value, never a mixture of one write's fields.
    * - plan writes after a ring reset alone
-     - Refused until the first status transfer arrives, so they never reach the
-       copy that plays.
+     - Refused until a status snapshot loaded after the reset arrives, so they
+       never reach the copy that plays.
    * - plan writes within 160 ns after a core reset alone
      - The ring may still hold the active copy of before the reset and can write
        the copy that is now active. The order is free; software writes the plan

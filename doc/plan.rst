@@ -471,8 +471,13 @@ edge of the reset. The interface gives what each reset alone does.
 
 Crossings. Slot events (tod to core), configuration (ring to core) and status
 (core to ring) each use a four-phase request and acknowledge with the data held
-until acknowledged. A one-sided reset then repeats or drops a whole transfer,
-which is harmless. Every crossing path carries ``set_max_delay
+until acknowledged. A raised request stays up until acknowledged, also through
+its own side's reset, because the other side may already be taking it. The
+receiving side acknowledges without taking anything in reset and for three
+cycles after it, which also covers a request that rose just before the release
+and is still in the synchronizer. A one-sided reset therefore drops at most the
+transfer in flight, and never lets a stale snapshot or slot event take effect
+after the receiver's reset. Every crossing path carries ``set_max_delay
 -ignore_clock_latency`` of 0.94 ns and ``set_false_path -hold``. A boundary comes
 on the fourth ``core_clk`` edge after the tod request rises, 2.82 to 4.71 ns after
 it with one edge of synchronizer resolution.
