@@ -809,6 +809,11 @@ module lemur_bha_tb;
     data_possible = 1'b0;
     zero_possible = blind_possible;
     record = find_record(b, seq, read_high);
+
+    // a block ahead of the writer's block is not yet there, whatever its slot holds
+    if (record != null && !blind_possible)
+      if (!record.cut && block_ahead_of_writer(b, seq, read_low, read_high))
+        return EXPECT_EARLY;
     if (record != null) begin
       if (record.word_done[w] >= 0) begin
         longint low;
@@ -839,6 +844,31 @@ module lemur_bha_tb;
     if (zero_possible)
       return EXPECT_ZERO;
     return EXPECT_EARLY;
+  endfunction
+
+  // Block seq is 1 to 32,767 ahead of the writer's block at every read from
+  // read_low to read_high. The writer's block is that of the latest first word
+  // written, which is known to within the write delay.
+  function automatic bit block_ahead_of_writer(int b, logic [15:0] seq, longint read_low, longint read_high);
+    for (int i = records[b].size() - 1; i >= 0; i--) begin
+      longint first_word;
+      first_word = records[b][i].word_done[0];
+      if (first_word < 0 || first_word + WRITE_EARLY + 1 > read_high)
+        continue;
+      if (!seq_ahead(seq, records[b][i].seq))
+        return 1'b0;
+      if (first_word + WRITE_LATE + 1 <= read_low)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Writer's block as of edge at, for messages
+  function automatic logic [15:0] writer_block(int b, longint at);
+    for (int i = records[b].size() - 1; i >= 0; i--)
+      if (records[b][i].word_done[0] >= 0 && records[b][i].word_done[0] + WRITE_LATE + 1 <= at)
+        return records[b][i].seq;
+    return '0;
   endfunction
 
   // Every read of beam b from read_low to read_high answers missing, because it is stalled
@@ -1249,8 +1279,13 @@ module lemur_bha_tb;
                            dwell_count[p], sample_name(value), sample_name(data)));
         end
         default:
-          fail($sformatf("port %0d: dwell of H=%0d sample %0d (%s) played before its word could be read", p,
-                         dwell_boundary[p], dwell_count[p], sample_name(value)));
+          if (value != 0 && block_ahead_of_writer(dwell_beam[p], position[21:6], read_low, read_high))
+            fail($sformatf("port %0d: dwell of H=%0d sample %0d played %s, but block %04h is %0d blocks ahead of the writer's block %04h (beam buffer: X is 1 to 32,767 blocks ahead of C, not yet)",
+                           p, dwell_boundary[p], dwell_count[p], sample_name(value), position[21:6],
+                           int'(position[21:6] - writer_block(dwell_beam[p], read_low)), writer_block(dwell_beam[p], read_low)));
+          else
+            fail($sformatf("port %0d: dwell of H=%0d sample %0d (%s) played before its word could be read", p,
+                           dwell_boundary[p], dwell_count[p], sample_name(value)));
       endcase
       dwell_last_data[p] = n;
     end else begin
@@ -2193,12 +2228,13 @@ module lemur_bha_tb;
   // ---------------------------------------------------------------------------
   // Tests
 
+  real watchdog_us = 80.0;
+
   `include "tb/lemur_bha_tests.svh"
 
   // ---------------------------------------------------------------------------
   // Watchdog and verdict
 
-  real watchdog_us = 80.0;
   bit  finished = 1'b0;
 
   initial begin
@@ -2215,8 +2251,11 @@ module lemur_bha_tb;
     finish_run();
   end
 
+  // A test may raise the limit at its start
   initial begin
-    #(watchdog_us * 1000.0);
+    #1000.0;
+    while ($realtime < watchdog_us * 1000.0)
+      #1000.0;
     fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
     finish_run();
   end

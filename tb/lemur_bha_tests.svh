@@ -299,6 +299,7 @@
     int lead_on;
     int lead_early;
     int strict_before;
+    int jump_slot;
     for (int b = 0; b < BEAMS; b++) begin
       offsets_default[b] = 0;
       beam_streams[b] = 1'b0;
@@ -341,6 +342,13 @@
     check_status("window");
     // slots 0 and 1 of five frames, two ports each
     expect_strict(strict_before + 18, "window");
+
+    // Beam 5 jumps 32,767 blocks with the block six after the one that the next
+    // slot 0 reads. That block is still in its buffer slot, but it is now 32,764
+    // blocks ahead of the writer, so port 1 must wait through the slot.
+    jump_slot = ((slot_index + 5) / 3) * 3;
+    stream_edit(5, jump_slot + 2, 0, EDIT_RENUMBER, 32766);
+    wait_slot(jump_slot + 1, 60);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -367,6 +375,7 @@
   task automatic test_reset_core();
     int k;
     longint release_edge;
+    watchdog_us = 160.0;
     offsets_spread();
     plan_reset();
     full_rate_slots();
@@ -422,6 +431,111 @@
     if (swaps != 2 || seq_active != 1)
       fail("reset_core: the swap armed before the core reset was not taken after it");
     expect_strict(20, "reset_core");
+
+    seq_uncertain = 1'b1;
+    for (int i = 0; i < CORE_RESET_SWEEP; i++)
+      core_reset_after_swap(i);
+    core_reset_over_slots();
+  endtask
+
+  // Core resets 5 to 95 ns after the boundary at which a swap plays, around the
+  // arrival of its report, each at another phase of the crossings. FRAME is read on every ring edge of the reset
+  // and must show the core state of before it. Afterwards, with ARM pending 0 the
+  // ring holds no arm, so copy 0 must play past the next frame end, and with
+  // ARM pending 1 the arm must complete there.
+  localparam int CORE_RESET_SWEEP = 20;
+
+  task automatic core_reset_after_swap(int step);
+    int k;
+    int ids [$];
+    longint delay_cycles;
+    realtime reset_time;
+    realtime release_time;
+    logic [31:0] held [2];
+    logic [31:0] data;
+    bit pending;
+    bit changed;
+
+    changed = 1'b0;
+    wait_arm_clear();
+    k = ((slot_index + 3) / 4) * 4;
+    wait_slot(k, 60);
+    reg_write(12'h002, 32'h1, 0);
+
+    delay_cycles = 5 * step + 5;
+    wait_until(slot_boundary(k + 4) + delay_cycles);
+    held[0] = {8'h0, 8'(seq_count), 16'(seq_frames)};
+    held[1] = {8'h0, 8'(prev_count), 16'(prev_frames)};
+    #(0.47 * real'(step % 2) + 0.1);
+    core_rst_n = 1'b0;
+    reset_time = $realtime;
+    for (int i = 0; i < 12; i++)
+      ids.push_back(ring_post(2'd1, 4'd0, 12'h004, 32'h0));
+    repeat (13 + step % 3) @(negedge ring_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_time = $realtime;
+    foreach (ids[i]) begin
+      realtime read_edge;
+      ring_wait(ids[i], data);
+      read_edge = ring_done_time[ids[i]] - real'(ring_half_ps) / 1000.0;
+      ring_done_time.delete(ids[i]);
+      if (read_edge > reset_time && read_edge < release_time && data != held[0] && data != held[1] && !changed) begin
+        changed = 1'b1;
+        fail($sformatf("reset_core: core reset %0.1f ns after the boundary at which a swap plays: FRAME reads %08h %0.1f ns into the reset, expected %08h or %08h from before it (resets, core: the ring keeps its last status until the core sends again)",
+                       reset_time - slot_boundary_time(k + 4), data, read_edge - reset_time, held[0], held[1]));
+      end
+    end
+
+    while ($realtime < release_time + CROSSING_NS + 100.0)
+      @(negedge ring_clk);
+    reg_read(12'h002, data);
+    pending = data[0];
+    wait_until(slot_boundary(k + 8));
+    while ($realtime < slot_boundary_time(k + 8) + CROSSING_NS + 40.0)
+      @(negedge ring_clk);
+    reg_read(12'h003, data);
+    $display("reset_core: core reset %0.1f ns after the boundary at which a swap plays: ARM pending %0d after it, STATUS %08h after the next frame end",
+             reset_time - slot_boundary_time(k + 4), pending, data);
+    if (!pending && data[0])
+      fail($sformatf("reset_core: core reset %0.1f ns after the boundary at which a swap plays: ARM pending read 0 after it, yet copy 1 plays from the next frame end (STATUS %08h); resets, core: an arm still pending completes at the first frame end after the reset, otherwise copy 0 plays",
+                     reset_time - slot_boundary_time(k + 4), data));
+    if (pending && !data[0])
+      fail($sformatf("reset_core: core reset %0.1f ns after the boundary at which a swap plays: ARM pending read 1 after it, yet copy 0 plays from the next frame end (STATUS %08h)",
+                     reset_time - slot_boundary_time(k + 4), data));
+  endtask
+
+  function automatic realtime slot_boundary_time(int k);
+    return real'(slot_boundary(k)) * real'(2 * core_half_ps) / 1000.0 - real'(core_half_ps) / 1000.0;
+  endfunction
+
+  // Core reset across three slot changes while the tod inputs run in step. After
+  // it the core sees at most the latest event from before the release, as its
+  // idle and uncounted first boundary, so TOD_ERRORS stays 0.
+  task automatic core_reset_over_slots();
+    int k;
+    logic [31:0] data;
+    wait_arm_clear();
+    // The latest event of the reset is slot 3, so slot 0 follows it in step even
+    // with the reset frame length that the core may still hold at that boundary
+    k = ((slot_index + 4) / 4) * 4;
+    wait_slot(k, 100);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_slot(k + 3, 150);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    // the mended first boundary may be the latest event from the reset, and then
+    // the next slot plays
+    @(negedge core_clk);
+    hop_quiet = 1'b0;
+    wait_slot(k + 6, 0);
+    while ($realtime - seq_last_boundary_time < CROSSING_NS + 40.0)
+      @(negedge ring_clk);
+    reg_read(12'h005, data);
+    if (data != 0)
+      fail($sformatf("reset_core: TOD_ERRORS reads %0d after a core reset across three slot changes, with every slot event in step (tod slot events: at the core only the latest is seen; the first boundary after a core reset is not counted)",
+                     data));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -514,6 +628,8 @@
       fail("reset_tod_ring: plan write done before any status transfer arrived");
     if (responses[9][0] && refused_model < 16'hffff)
       refused_model++;
+    if (responses[9] == 32'h0)
+      plan[1 - seq_active][0][31:0] = 32'(plan_entry(4'hf, four_beams(3, 7, 11, 15), 100, 10));
     if (responses[11] != 32'h0)
       fail($sformatf("reset_tod_ring: CONTROL reads %08h after the ring reset", responses[11]));
 
@@ -534,6 +650,126 @@
     check_status("after the ring reset");
     if (swaps != 1)
       fail($sformatf("reset_tod_ring: %0d swaps, expected only the one at start-up", swaps));
+    ring_reset_over_swap();
+  endtask
+
+  // Ring reset over the frame end at which the core takes a swap armed before it.
+  // The core keeps its configuration through a ring reset, so the swap is taken
+  // during the reset, and every snapshot from after the reset shows the new copy
+  // and the new frame. Flits run back to back from r1 on.
+  task automatic ring_reset_over_swap();
+    int k;
+    int ids [$];
+    logic [31:0] responses [$];
+    logic [11:0] addresses [$];
+    logic [31:0] data;
+    int old_copy;
+    int old_frame;
+    int valid_from;
+    logic [6:0]  keep_frame_minus_one;
+    logic [3:0]  keep_reference;
+    logic [11:0] keep_blocks;
+    logic [8:0]  keep_offset [BEAMS];
+
+    wait_arm_clear();
+    k = ((slot_index + 3) / 4) * 4;
+    wait_slot(k, 40);
+    reg_read(12'h003, data);
+    old_copy = int'(data[0]);
+    reg_read(12'h004, data);
+    old_frame = int'(data[15:0]);
+    reg_write(12'h002, 32'h1, 0);
+    seq_uncertain = 1'b1;
+
+    keep_frame_minus_one = config_frame_minus_one;
+    keep_reference = config_reference;
+    keep_blocks = config_blocks;
+    keep_offset = config_offset;
+    wait_slot(k + 2, 100);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge ring_clk);
+    // the core still holds the ring's configuration and the arm
+    config_frame_minus_one = keep_frame_minus_one;
+    config_reference = keep_reference;
+    config_blocks = keep_blocks;
+    config_offset = keep_offset;
+    arm_armed = 1'b1;
+
+    wait_until(slot_boundary(k + 4) + 100);
+    while (ring_queue.size() > 0 || ring_expect.size() > 0)
+      @(negedge ring_clk);
+    @(posedge ring_clk);
+    for (int i = 0; i < 2; i++) begin
+      addresses.push_back(12'h000);
+      ids.push_back(ring_post(2'd1, 4'd0, 12'h000, 32'h0));
+    end
+    for (int i = 0; i < 30; i++) begin
+      logic [11:0] addr;
+      addr = (i % 3 == 0) ? 12'h003 : (i % 3 == 1) ? 12'h004 : 12'h8fe;
+      addresses.push_back(addr);
+      ids.push_back(ring_post((i % 3 == 2) ? 2'd0 : 2'd1, 4'd0, addr, 32'h0));
+    end
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_model_reset();
+
+    // flit i + 2 is captured at r1 + 2 + i
+    foreach (ids[i]) begin
+      ring_wait(ids[i], data);
+      responses.push_back(data);
+    end
+    valid_from = -1;
+    foreach (ids[i]) begin
+      data = responses[i];
+      if (i < 2 || data == 32'hdead_0000)
+        continue;
+      case (addresses[i])
+        12'h003: begin
+          if (data[2] && valid_from < 0)
+            valid_from = i;
+          if (data != 32'h0000_0002 && !(data[2] && data[0] == !old_copy[0]))
+            fail($sformatf("reset_tod_ring: STATUS reads %08h at r1 + %0d, a snapshot from before the ring reset (copy %0d); status valid must stay 0 until a status transfer from after the ring reset arrives",
+                           data, i, old_copy));
+          if (valid_from >= 0 && !data[2])
+            fail($sformatf("reset_tod_ring: STATUS reads %08h at r1 + %0d, status valid fell", data, i));
+        end
+        12'h004:
+          if (data != 0 && int'(data[15:0]) <= old_frame)
+            fail($sformatf("reset_tod_ring: FRAME reads %08h at r1 + %0d, frame %0d of before the ring reset; a status read must show the core state of no more than 160 ns before it",
+                           data, i, data[15:0]));
+        default: begin
+          if (data[0] && refused_model < 16'hffff)
+            refused_model++;
+          // the STATUS read right after a done write shows the state that allowed it
+          if (!data[0] && i + 1 < responses.size() && !responses[i + 1][2])
+            fail($sformatf("reset_tod_ring: PLAN write at r1 + %0d done, but STATUS at r1 + %0d reads %08h; plan writes after a ring reset alone are refused until the first status transfer arrives",
+                           i, i + 1, responses[i + 1]));
+        end
+      endcase
+    end
+    foreach (ids[i])
+      if (ring_done_time.exists(ids[i]))
+        ring_done_time.delete(ids[i]);
+
+    wait_status_valid();
+    reg_read(12'h003, data);
+    if (data[0] != !old_copy[0])
+      fail($sformatf("reset_tod_ring: STATUS reads %08h after the ring reset, the swap taken during it is not shown", data));
+    wait_arm_clear();
+    reg_write(12'h001, {8'h0, 12'd3, 4'd0, 1'b0, 7'd3}, 0);
+    for (int b = 0; b < BEAMS; b++)
+      reg_write(12'h010 + 12'(b), 32'(offsets_default[b]), 0);
+    wait_cycles(400);
+    k = slot_index;
+    wait_slot(k + 1, 40);
+    rebaseline();
+    seq_uncertain = 1'b0;
+    wait_slot(k + 6, 60);
+    check_status("after the ring reset over a swap");
+    if (swaps != 2)
+      fail($sformatf("reset_tod_ring: %0d swaps, expected the one at start-up and the one during the ring reset", swaps));
   endtask
 
   // ---------------------------------------------------------------------------
