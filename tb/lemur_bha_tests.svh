@@ -374,6 +374,7 @@
 
   task automatic test_reset_core();
     int k;
+    int swaps_before;
     longint release_edge;
     watchdog_us = 160.0;
     offsets_spread();
@@ -387,6 +388,9 @@
     beam_lead[6] = -668;
     beam_lead[10] = -668;
     bring_up(4, 0, 3, offsets_default, 1'b1);
+
+    core_reset_at_report();
+    swaps_before = swaps;
 
     // reset in slot 0 of a frame, while ports 0 to 2 play; a swap armed just before
     // it is kept by the ring and taken at the first frame end after it
@@ -428,7 +432,7 @@
     // the port idle through the reset plays pair 3 in slot 2 of the next frames
     wait_slot(k + 12, 100);
     check_status("reset_core");
-    if (swaps != 2 || seq_active != 1)
+    if (swaps != swaps_before + 1 || seq_active != 1)
       fail("reset_core: the swap armed before the core reset was not taken after it");
     expect_strict(20, "reset_core");
 
@@ -447,8 +451,90 @@
 
   task automatic core_reset_after_swap(int step);
     int k;
-    int ids [$];
     longint delay_cycles;
+
+    wait_arm_clear();
+    k = ((slot_index + 3) / 4) * 4;
+    wait_slot(k, 60);
+    reg_write(12'h002, 32'h1, 0);
+
+    delay_cycles = 5 * step + 5;
+    wait_until(slot_boundary(k + 4) + delay_cycles);
+    #(0.47 * real'(step % 2) + 0.1);
+    core_reset_checked(k, 13 + step % 3);
+  endtask
+
+  // Status and configuration transfers each take 6 ring cycles while no reset comes
+  localparam real TRANSFER_NS = 60.0;
+  // The ring takes a status snapshot about 29 ns after the core loads it
+  localparam real REPORT_LOAD_NS = 29.0;
+  localparam real RELEASE_AHEAD_NS = 30.0;
+
+  // Core reset on the ring edge that takes the swap report. From the ring's reset
+  // release until the first core reset, the ring loads each configuration snapshot
+  // on an edge that also takes a status snapshot, so the report's edge loads one
+  // that still carries the arm, and the core must not take it after the reset.
+  // We find the capture edges from FRAME read on every ring edge over a boundary,
+  // pick a frame end that lies at least 5 ns from a snapshot's load, and drop
+  // core_rst_n 1 ns after the predicted edge. A stale arm would last only until
+  // the next snapshot, so the release comes 30 ns before the last slot's boundary,
+  // whose fetch would then take it. This must run before any other core reset,
+  // which moves the two transfers apart.
+  task automatic core_reset_at_report();
+    int k;
+    int ids [$];
+    logic [31:0] data;
+    logic [31:0] last;
+    realtime capture_edge;
+    realtime report_edge;
+    realtime margin;
+
+    wait_arm_clear();
+    k = ((slot_index + 3) / 4) * 4;
+    wait_slot(k, 0);
+    while (ring_queue.size() > 0 || ring_expect.size() > 0)
+      @(negedge ring_clk);
+    for (int i = 0; i < 12; i++)
+      ids.push_back(ring_post(2'd1, 4'd0, 12'h004, 32'h0));
+    capture_edge = -1.0;
+    foreach (ids[i]) begin
+      realtime read_edge;
+      ring_wait(ids[i], data);
+      read_edge = ring_done_time[ids[i]] - real'(ring_half_ps) / 1000.0;
+      ring_done_time.delete(ids[i]);
+      if (i > 0 && data != last && capture_edge < 0.0)
+        capture_edge = read_edge - real'(2 * ring_half_ps) / 1000.0;
+      last = data;
+    end
+    if (capture_edge < 0.0) begin
+      fail("reset_core: FRAME did not change within 12 ring cycles of a boundary");
+      return;
+    end
+
+    // frame end whose report has a clear capture edge
+    forever begin
+      report_edge = capture_edge;
+      while (report_edge - REPORT_LOAD_NS < slot_boundary_time(k + 4))
+        report_edge += TRANSFER_NS;
+      margin = report_edge - REPORT_LOAD_NS - slot_boundary_time(k + 4);
+      if (margin >= 5.0 && margin <= TRANSFER_NS - 5.0)
+        break;
+      k += 4;
+    end
+    wait_slot(k, 200);
+    reg_write(12'h002, 32'h1, 0);
+
+    wait_until(slot_boundary(k + 4));
+    while ($realtime < report_edge - 10.0)
+      @(negedge ring_clk);
+    #(report_edge + 1.0 - $realtime);
+    core_reset_checked(k, 0, slot_boundary_time(k + 7) - RELEASE_AHEAD_NS);
+  endtask
+
+  // Core reset now, after the swap at the boundary of slot k + 4, for ring_cycles
+  // ring cycles or until release_at
+  task automatic core_reset_checked(int k, int ring_cycles, realtime release_at = 0.0);
+    int ids [$];
     realtime reset_time;
     realtime release_time;
     logic [31:0] held [2];
@@ -457,21 +543,15 @@
     bit changed;
 
     changed = 1'b0;
-    wait_arm_clear();
-    k = ((slot_index + 3) / 4) * 4;
-    wait_slot(k, 60);
-    reg_write(12'h002, 32'h1, 0);
-
-    delay_cycles = 5 * step + 5;
-    wait_until(slot_boundary(k + 4) + delay_cycles);
     held[0] = {8'h0, 8'(seq_count), 16'(seq_frames)};
     held[1] = {8'h0, 8'(prev_count), 16'(prev_frames)};
-    #(0.47 * real'(step % 2) + 0.1);
     core_rst_n = 1'b0;
     reset_time = $realtime;
     for (int i = 0; i < 12; i++)
       ids.push_back(ring_post(2'd1, 4'd0, 12'h004, 32'h0));
-    repeat (13 + step % 3) @(negedge ring_clk);
+    repeat (ring_cycles) @(negedge ring_clk);
+    while ($realtime < release_at)
+      @(negedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
     release_time = $realtime;
