@@ -179,3 +179,59 @@ while the core is still in reset can show; no run drives that.
      - 98.0%
      - 98.0%
      - 99.0%
+
+F4 ran the coverage and mutant checks on 4d878b9, whose reset_core run starts
+with the core reset on the ring edge that takes a swap report. Coverage passed,
+and the control draw caught 12 of 20 (60%, bar 70%). That trial is itself a core
+reset, so the later reset in the run no longer found beam 8 in the state that
+the reset value of its ``have_block`` (97) shows at the ports. The trial now ends
+the plan_swap run, which has no core reset before it, with the same checks. On a
+scratch copy with the six RTL files of 5c54a18 (before the crossing repair) it
+still fails there::
+
+    BENCH ERROR cycle 26971: plan_swap: core reset 81.2 ns after the boundary at
+    which a swap plays: ARM pending read 0 after it, yet copy 1 plays from the
+    next frame end (STATUS 00010005)
+
+Two survivors of the bank got stimulus of their own. In the window run, beam 5
+(bank 2, beam 1) also plays in slot 1 with D = 128 at its early lead, so once
+its writer is past word 1 of block C, words of block C - 8 beyond it must read
+present. A take on every word of slot 6 (93) clears the kept flag and plays
+them as zeros. In the conflict run, beam 7 (bank 3, beam 1) gets slot starts 4
+to 6 samples into blocks of the slots that read bank 3 with four ports. The write
+of the first word then waits on the reads, and in slot k + 25 the cut arrives in
+the very edge that grants it, so an inverted ``cut_taken`` (91) leaves the block
+playing data where the read table gives missing. With these changes lock, design,
+bench, coverage and mutants pass; gate-level simulation was not run.
+
+Five control survivors change nothing that a port shows. ``write_half`` and its
+neighbours (92) loaded on every ring edge hold, at each edge where the plan RAM
+writes, the values of the accept one edge before. A cut of a block whose first
+word is not yet written (101) moves the writer nine blocks past the slot's old
+block, which then reads missing on any tag, and the next take sets the good flag
+again. The entry taken on the first edge after a core reset (102) reaches only
+the gate enables and the first boundary, which is idle. ``command_guard`` (103)
+is used only on the edge after a slot event, and the entry that feeds it changes
+three edges after a boundary, so it holds the same value there. A port's
+``active`` flag kept after the guard (104) keeps only its clock gate open,
+because with nothing left to play or to fill no sample is emitted. The packer
+survivor of the full draw (24) still needs a write to wait 8 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bench of 4d878b9
+     - this bench
+   * - mutants, all modules
+     - 29 of 30 (97%)
+     - 29 of 30 (97%)
+   * - mutants, control logic
+     - 12 of 20 (60%)
+     - 15 of 20 (75%)
+   * - lines
+     - 100%
+     - 100%
+   * - branches
+     - 99.3%
+     - 99.3%

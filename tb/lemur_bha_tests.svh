@@ -192,7 +192,8 @@
 
   // ---------------------------------------------------------------------------
   // plan_swap: swaps armed early and in the last slot, writes refused while armed,
-  // slot events that disagree with the count, slot changes during a crossing
+  // slot events that disagree with the count, slot changes during a crossing, and
+  // a core reset on the ring edge that takes a swap report
 
   task automatic test_plan_swap();
     int lengths [4] = '{96, 64, 128, 32};
@@ -289,6 +290,10 @@
       fail($sformatf("plan_swap: %0d mismatching slot events seen, expected 4", seq_mismatches));
     check_status("after a slot change during a crossing");
     reg_read(12'h002, data);
+
+    // the first core reset of this run, so the status and configuration
+    // transfers are still in step
+    core_reset_at_report();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -309,11 +314,13 @@
     slot_tod_origin = 0;
 
     // slot 0: D = 16, beam 2 on time, beam 5 one microsecond (491.5 samples) early
-    // slot 1: D = 128, beam 8 on time, beam 11 one microsecond early, shifted by O = 64
+    // slot 1: D = 128, beam 8 on time, beam 11 one microsecond early, shifted by O = 64,
+    //         and beam 5 as early as in slot 0, so its block eight behind the writer
+    //         is read past the writer's word
     // slot 2: D = 128 outside the window, beam 13 too early and beam 14 too late
     test_plan.delete();
     test_plan.push_back(plan_entry(4'b0011, four_beams(2, 5, 0, 0), 16, 8));
-    test_plan.push_back(plan_entry(4'b1100, four_beams(0, 0, 8, 11), 128, 8));
+    test_plan.push_back(plan_entry(4'b1101, four_beams(5, 0, 8, 11), 128, 8));
     test_plan.push_back(plan_entry(4'b0011, four_beams(13, 14, 0, 0), 128, 8));
     offsets_default[11] = 64;
     lead_on = 17;
@@ -388,8 +395,6 @@
     beam_lead[6] = -668;
     beam_lead[10] = -668;
     bring_up(4, 0, 3, offsets_default, 1'b1);
-
-    core_reset_at_report();
     swaps_before = swaps;
 
     // reset in slot 0 of a frame, while ports 0 to 2 play; a swap armed just before
@@ -507,7 +512,7 @@
       last = data;
     end
     if (capture_edge < 0.0) begin
-      fail("reset_core: FRAME did not change within 12 ring cycles of a boundary");
+      fail($sformatf("%s: FRAME did not change within 12 ring cycles of a boundary", test_name));
       return;
     end
 
@@ -562,8 +567,8 @@
       ring_done_time.delete(ids[i]);
       if (read_edge > reset_time && read_edge < release_time && data != held[0] && data != held[1] && !changed) begin
         changed = 1'b1;
-        fail($sformatf("reset_core: core reset %0.1f ns after the boundary at which a swap plays: FRAME reads %08h %0.1f ns into the reset, expected %08h or %08h from before it (resets, core: the ring keeps its last status until the core sends again)",
-                       reset_time - slot_boundary_time(k + 4), data, read_edge - reset_time, held[0], held[1]));
+        fail($sformatf("%s: core reset %0.1f ns after the boundary at which a swap plays: FRAME reads %08h %0.1f ns into the reset, expected %08h or %08h from before it (resets, core: the ring keeps its last status until the core sends again)",
+                       test_name, reset_time - slot_boundary_time(k + 4), data, read_edge - reset_time, held[0], held[1]));
       end
     end
 
@@ -575,14 +580,14 @@
     while ($realtime < slot_boundary_time(k + 8) + CROSSING_NS + 40.0)
       @(negedge ring_clk);
     reg_read(12'h003, data);
-    $display("reset_core: core reset %0.1f ns after the boundary at which a swap plays: ARM pending %0d after it, STATUS %08h after the next frame end",
-             reset_time - slot_boundary_time(k + 4), pending, data);
+    $display("%s: core reset %0.1f ns after the boundary at which a swap plays: ARM pending %0d after it, STATUS %08h after the next frame end",
+             test_name, reset_time - slot_boundary_time(k + 4), pending, data);
     if (!pending && data[0])
-      fail($sformatf("reset_core: core reset %0.1f ns after the boundary at which a swap plays: ARM pending read 0 after it, yet copy 1 plays from the next frame end (STATUS %08h); resets, core: an arm still pending completes at the first frame end after the reset, otherwise copy 0 plays",
-                     reset_time - slot_boundary_time(k + 4), data));
+      fail($sformatf("%s: core reset %0.1f ns after the boundary at which a swap plays: ARM pending read 0 after it, yet copy 1 plays from the next frame end (STATUS %08h); resets, core: an arm still pending completes at the first frame end after the reset, otherwise copy 0 plays",
+                     test_name, reset_time - slot_boundary_time(k + 4), data));
     if (pending && !data[0])
-      fail($sformatf("reset_core: core reset %0.1f ns after the boundary at which a swap plays: ARM pending read 1 after it, yet copy 0 plays from the next frame end (STATUS %08h)",
-                     reset_time - slot_boundary_time(k + 4), data));
+      fail($sformatf("%s: core reset %0.1f ns after the boundary at which a swap plays: ARM pending read 1 after it, yet copy 0 plays from the next frame end (STATUS %08h)",
+                     test_name, reset_time - slot_boundary_time(k + 4), data));
   endtask
 
   function automatic realtime slot_boundary_time(int k);
@@ -899,6 +904,15 @@
     // In slot k + 13 beam 1 has a slot start on the fifth sample of the block that
     // slot k + 14 reads second, while the write of its first word still waits
     stream_edit(1, k + 14, 1, EDIT_SLOT_AT, 4);
+
+    // While four ports read bank 3 in slots k + 11, k + 25 and k + 39, beam 7 has
+    // slot starts 4 to 6 samples into blocks that those slots read. The write of
+    // the first word waits on the reads, so a cut can come in the very edge that
+    // grants it, and the block must still read as missing.
+    stream_edit(7, k + 12, 1, EDIT_SLOT_AT, 4);
+    stream_edit(7, k + 26, 1, EDIT_SLOT_AT, 5);
+    stream_edit(7, k + 26, 2, EDIT_SLOT_AT, 4);
+    stream_edit(7, k + 40, 1, EDIT_SLOT_AT, 6);
 
     wait_slot(k + 28, 60);
     check_status("conflict");
