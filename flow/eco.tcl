@@ -321,8 +321,10 @@ if {$part eq "timing"} {
     set clock_split 0
     set clock_copies 0
     set estimated_nets [dict create]
+    set changed_slew [dict create]
     for {set round 0} {$round < 6} {incr round} {
         set slow_drivers [dict create]
+        set driver_slew [dict create]
         set worst 0.0
         foreach pin [get_pins -hierarchical */CLK] {
             set slew [get_property $pin slew_max]
@@ -334,13 +336,28 @@ if {$part eq "timing"} {
             }
             foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
                 set cell [get_cells -of_objects $driver]
-                dict set slow_drivers [get_full_name $cell] $cell
+                set name [get_full_name $cell]
+                dict set slow_drivers $name $cell
+                if {![dict exists $driver_slew $name] || $slew > [dict get $driver_slew $name]} {
+                    dict set driver_slew $name $slew
+                }
             }
         }
         puts [format "Clock slew round %d: worst %.1f ps at SS, %d drivers over %.1f ps (%.1f ps on changed nets)" \
             $round $worst [dict size $slow_drivers] $clock_slew_limit $estimated_slew_limit]
         set changes 0
-        foreach cell [dict values $slow_drivers] {
+        dict for {name cell} $slow_drivers {
+            # A leaf that a change no longer makes faster is slow from its input
+            # or its wire, not its load. In R12 a ring_clk leaf split down to two
+            # sinks kept 54.7 ps, with 114.5 ps at its input from a net across
+            # 15 leaves, so it is left to the routed second clock part.
+            set slew [dict get $driver_slew $name]
+            if {[dict exists $changed_slew $name] && $slew > [dict get $changed_slew $name] - 1.0} {
+                puts [format "  leaf of %s: %.1f ps after its last change (%.1f ps before it), left as it is" \
+                    $name $slew [dict get $changed_slew $name]]
+                continue
+            }
+            dict set changed_slew $name $slew
             set master [get_property $cell ref_name]
             if {![string match BUF* $master]} {
                 continue
@@ -361,6 +378,7 @@ if {$part eq "timing"} {
             set larger [larger_buffer $master]
             if {[llength $groups] == 1} {
                 if {$larger ne ""} {
+                    puts "  leaf [$net getName]: $master to $larger, [llength $sinks] sinks"
                     replace_cell $cell $larger
                     dict set estimated_nets [$net getName] 1
                     incr clock_resized
@@ -403,6 +421,7 @@ if {$part eq "timing"} {
                 dict set estimated_nets [$net getName] 1
                 incr clock_copies
             }
+            puts "  leaf [$net getName]: $master, [llength $sinks] sinks in [llength $groups] groups"
             incr clock_split
             incr changes
         }
