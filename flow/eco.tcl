@@ -321,7 +321,7 @@ if {$part eq "timing"} {
     set clock_split 0
     set clock_copies 0
     set estimated_nets [dict create]
-    set changed_slew [dict create]
+    set split_slew [dict create]
     for {set round 0} {$round < 6} {incr round} {
         set slow_drivers [dict create]
         set driver_slew [dict create]
@@ -347,17 +347,16 @@ if {$part eq "timing"} {
             $round $worst [dict size $slow_drivers] $clock_slew_limit $estimated_slew_limit]
         set changes 0
         dict for {name cell} $slow_drivers {
-            # A leaf that a change no longer makes faster is slow from its input
-            # or its wire, not its load. In R12 a ring_clk leaf split down to two
+            # A leaf that its last split made no faster is slow from its input or
+            # its wire, not its load. In R12 a ring_clk leaf split down to two
             # sinks kept 54.7 ps, with 114.5 ps at its input from a net across
             # 15 leaves, so it is left to the routed second clock part.
             set slew [dict get $driver_slew $name]
-            if {[dict exists $changed_slew $name] && $slew > [dict get $changed_slew $name] - 1.0} {
-                puts [format "  leaf of %s: %.1f ps after its last change (%.1f ps before it), left as it is" \
-                    $name $slew [dict get $changed_slew $name]]
+            if {[dict exists $split_slew $name] && $slew > [dict get $split_slew $name] - 1.0} {
+                puts [format "  leaf of %s: %.1f ps after its last split (%.1f ps before it), left as it is" \
+                    $name $slew [dict get $split_slew $name]]
                 continue
             }
-            dict set changed_slew $name $slew
             set master [get_property $cell ref_name]
             if {![string match BUF* $master]} {
                 continue
@@ -422,6 +421,7 @@ if {$part eq "timing"} {
                 incr clock_copies
             }
             puts "  leaf [$net getName]: $master, [llength $sinks] sinks in [llength $groups] groups"
+            dict set split_slew $name $slew
             incr clock_split
             incr changes
         }
