@@ -321,7 +321,6 @@ if {$part eq "timing"} {
     set clock_split 0
     set clock_copies 0
     set estimated_nets [dict create]
-    set split_slew [dict create]
     for {set round 0} {$round < 6} {incr round} {
         set slow_drivers [dict create]
         set driver_slew [dict create]
@@ -347,16 +346,6 @@ if {$part eq "timing"} {
             $round $worst [dict size $slow_drivers] $clock_slew_limit $estimated_slew_limit]
         set changes 0
         dict for {name cell} $slow_drivers {
-            # A leaf that its last split made no faster is slow from its input or
-            # its wire, not its load. In R12 a ring_clk leaf split down to two
-            # sinks kept 54.7 ps, with 114.5 ps at its input from a net across
-            # 15 leaves, so it is left to the routed second clock part.
-            set slew [dict get $driver_slew $name]
-            if {[dict exists $split_slew $name] && $slew > [dict get $split_slew $name] - 1.0} {
-                puts [format "  leaf of %s: %.1f ps after its last split (%.1f ps before it), left as it is" \
-                    $name $slew [dict get $split_slew $name]]
-                continue
-            }
             set master [get_property $cell ref_name]
             if {![string match BUF* $master]} {
                 continue
@@ -373,8 +362,18 @@ if {$part eq "timing"} {
                     lappend sinks [list $iterm $x $y]
                 }
             }
-            set groups [compact_groups $sinks $leaf_spread_limit]
+            # A leaf of the largest buffer with four sinks or fewer is not slow from
+            # its load. In R12 a ring_clk leaf split from 40 sinks down to 2 kept
+            # its pins over the estimated limit with 27 ps at its own output,
+            # because its input came at 114.5 ps from one buffer across 15 leaves.
+            # Such a leaf is left to the routed second clock part.
             set larger [larger_buffer $master]
+            if {$larger eq "" && [llength $sinks] <= 4} {
+                puts [format "  leaf %s: %d sinks, %.1f ps at SS, left as it is" [$net getName] [llength $sinks] \
+                    [dict get $driver_slew $name]]
+                continue
+            }
+            set groups [compact_groups $sinks $leaf_spread_limit]
             if {[llength $groups] == 1} {
                 if {$larger ne ""} {
                     puts "  leaf [$net getName]: $master to $larger, [llength $sinks] sinks"
@@ -421,7 +420,6 @@ if {$part eq "timing"} {
                 incr clock_copies
             }
             puts "  leaf [$net getName]: $master, [llength $sinks] sinks in [llength $groups] groups"
-            dict set split_slew $name $slew
             incr clock_split
             incr changes
         }
