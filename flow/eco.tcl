@@ -321,6 +321,7 @@ if {$part eq "timing"} {
     set clock_split 0
     set clock_copies 0
     set estimated_nets [dict create]
+    set changed_slew [dict create]
     for {set round 0} {$round < 6} {incr round} {
         set slow_drivers [dict create]
         set driver_slew [dict create]
@@ -346,6 +347,19 @@ if {$part eq "timing"} {
             $round $worst [dict size $slow_drivers] $clock_slew_limit $estimated_slew_limit]
         set changes 0
         dict for {name cell} $slow_drivers {
+            # A leaf that its last change made no faster, and that is already
+            # within the routed limit, is left for the routed timing to judge.
+            # In R12 the second clock part stepped a copy from BUFx8 to BUFx24,
+            # one size a round, with the worst pin at 54.6 ps throughout, until
+            # the rounds ran out.
+            set slew [dict get $driver_slew $name]
+            if {[dict exists $changed_slew $name] && $slew <= $clock_slew_limit
+                    && $slew > [dict get $changed_slew $name] - 1.0} {
+                puts [format "  leaf of %s: %.1f ps at SS after its last change (%.1f ps before it), left as it is" \
+                    $name $slew [dict get $changed_slew $name]]
+                continue
+            }
+            dict set changed_slew $name $slew
             set master [get_property $cell ref_name]
             if {![string match BUF* $master]} {
                 continue
