@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn gpl place cts grt route eco-clock eco-clock2 eco eco2 eco-vt check-eco-vt-bad clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
+.PHONY: all synth floorplan pdn gpl place cts grt route eco-clock eco-clock2 eco eco-hold eco-vt check-eco-vt-bad clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -134,38 +134,33 @@ eco: $(BUILD)/5_eco.odb
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.stamp $(BUILD)/5_eco_clock2.odb
 	$(call ECO_RUN,timing,5_eco)
 
-# The timing part once more, on its own routed and extracted output
-# The part holds hold to a 12 ps margin on estimated wires, and in R12 its
-# route took one input path (beam_iq[456] to beam_input[14] sample_iq[8]) from
-# +12.0 to -0.7 ps at FF. The part runs again unchanged in a folder of its
-# own, where 5_eco.odb stands as its input, so that only the wires it adds
-# are estimated. A run that the router stops on pins without access point is
-# repeated as in ECO_RUN.
-ECO2 := $(BUILD)/eco2
-$(STAMPS)/eco2.stamp: $(STAMPS)/eco.stamp FORCE
-	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl
+# Hold pass: the timing part once more, on its own routed and extracted output
+# A run that the router stops on pins without access point is repeated as in
+# ECO_RUN.
+ECO_HOLD := $(BUILD)/eco_hold
+$(STAMPS)/eco_hold.stamp: $(STAMPS)/eco.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl flow/eco_hold.tcl
 
-eco2: $(BUILD)/5_eco2.odb
-$(BUILD)/5_eco2.odb: $(STAMPS)/eco2.stamp $(BUILD)/5_eco.odb
-	rm -rf $(ECO2) && mkdir -p $(ECO2)/reports $(LOGS)
-	cp $(BUILD)/5_eco.odb $(ECO2)/5_eco_clock2.odb
-	export ECO_PART=timing; \
+eco-hold: $(BUILD)/5_eco_hold.odb
+$(BUILD)/5_eco_hold.odb: $(STAMPS)/eco_hold.stamp $(BUILD)/5_eco.odb
+	rm -rf $(ECO_HOLD) && mkdir -p $(ECO_HOLD)/reports $(LOGS)
+	cp $(BUILD)/5_eco.odb $(ECO_HOLD)/5_eco_clock2.odb
 	for attempt in 1 2; do \
-		PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(CURDIR)/$(ECO2) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
-			$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco2_$$attempt.log \
-			&& { cp $(LOGS)/5_eco2_$$attempt.log $(LOGS)/5_eco2.log; exit 0; }; \
-		[ -s $(ECO2)/reports/5_eco_access_nets.txt ] || exit 1; \
+		PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(CURDIR)/$(ECO_HOLD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+			$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_eco_hold_$$attempt.log \
+			&& { cp $(LOGS)/5_eco_hold_$$attempt.log $(LOGS)/5_eco_hold.log; exit 0; }; \
+		[ -s $(ECO_HOLD)/reports/5_eco_access_nets.txt ] || exit 1; \
 	done; exit 1
-	cp $(ECO2)/5_eco.spef $(BUILD)/5_eco2.spef
-	cp $(ECO2)/5_eco.odb $@
+	cp $(ECO_HOLD)/5_eco.spef $(BUILD)/5_eco_hold.spef
+	cp $(ECO_HOLD)/5_eco.odb $@
 
 # Threshold swaps in place on the failing setup paths of the repaired and
 # routed database, with the repair stage's final extraction
-$(STAMPS)/eco_vt.stamp: $(STAMPS)/eco2.stamp FORCE
+$(STAMPS)/eco_vt.stamp: $(STAMPS)/eco_hold.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco_vt.tcl flow/eco_vt_apply.py
 
 eco-vt: $(BUILD)/5_eco_vt.odb
-$(BUILD)/5_eco_vt.odb: $(STAMPS)/eco_vt.stamp $(BUILD)/5_eco2.odb
+$(BUILD)/5_eco_vt.odb: $(STAMPS)/eco_vt.stamp $(BUILD)/5_eco_hold.odb
 	$(RUN_STAGE) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_eco_vt.log
 
 # The apply script must fail on a swap that loses a wire and on a swap that is
