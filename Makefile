@@ -32,7 +32,7 @@ RUN_STAGE = mkdir -p $(LOGS) $(BUILD)/reports && $(STAGE_ENV) $(OPENROAD) -no_in
 RTL := $(sort $(wildcard rtl/*.sv))
 STAGE_COMMON := flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan pdn gpl place cts grt route eco-clock eco-clock2 eco eco-hold eco-vt check-eco-vt-bad clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
+.PHONY: all synth floorplan pdn gpl place cts grt route eco-clock eco-clock2 eco eco-hold eco-slew eco-vt check-eco-vt-bad clock-record check-clock-record-bad signoff own-checks check-floorplan check-floorplan-bad picture clean FORCE ci check-gated-share check-vt-share check-own-bad
 all: place
 
 # Content stamps
@@ -154,13 +154,32 @@ $(BUILD)/5_eco_hold.odb: $(STAMPS)/eco_hold.stamp $(BUILD)/5_eco.odb
 	cp $(ECO_HOLD)/5_eco.spef $(BUILD)/5_eco_hold.spef
 	cp $(ECO_HOLD)/5_eco.odb $@
 
+# Slew pass: the timing part's second slew repair alone, on the hold pass's
+# routed and extracted output
+ECO_SLEW := $(BUILD)/eco_slew
+$(STAMPS)/eco_slew.stamp: $(STAMPS)/eco_hold.stamp FORCE
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl flow/eco_slew.tcl
+
+eco-slew: $(BUILD)/5_eco_slew.odb
+$(BUILD)/5_eco_slew.odb: $(STAMPS)/eco_slew.stamp $(BUILD)/5_eco_hold.odb
+	rm -rf $(ECO_SLEW) && mkdir -p $(ECO_SLEW)/reports $(LOGS)
+	cp $(BUILD)/5_eco_hold.odb $(ECO_SLEW)/5_eco_clock2.odb
+	for attempt in 1 2; do \
+		PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(CURDIR)/$(ECO_SLEW) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+			$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco_slew.tcl 2>&1 | tee $(LOGS)/5_eco_slew_$$attempt.log \
+			&& { cp $(LOGS)/5_eco_slew_$$attempt.log $(LOGS)/5_eco_slew.log; exit 0; }; \
+		[ -s $(ECO_SLEW)/reports/5_eco_access_nets.txt ] || exit 1; \
+	done; exit 1
+	cp $(ECO_SLEW)/5_eco.spef $(BUILD)/5_eco_slew.spef
+	cp $(ECO_SLEW)/5_eco.odb $@
+
 # Threshold swaps in place on the failing setup paths of the repaired and
 # routed database, with the repair stage's final extraction
-$(STAMPS)/eco_vt.stamp: $(STAMPS)/eco_hold.stamp FORCE
+$(STAMPS)/eco_vt.stamp: $(STAMPS)/eco_slew.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco_vt.tcl flow/eco_vt_apply.py
 
 eco-vt: $(BUILD)/5_eco_vt.odb
-$(BUILD)/5_eco_vt.odb: $(STAMPS)/eco_vt.stamp $(BUILD)/5_eco_hold.odb
+$(BUILD)/5_eco_vt.odb: $(STAMPS)/eco_vt.stamp $(BUILD)/5_eco_slew.odb
 	$(RUN_STAGE) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_eco_vt.log
 
 # The apply script must fail on a swap that loses a wire and on a swap that is

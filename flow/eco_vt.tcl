@@ -1,4 +1,4 @@
-# Threshold-voltage ECO on the repaired and routed database (5_eco_hold.odb to
+# Threshold-voltage ECO on the repaired and routed database (5_eco_slew.odb to
 # 5_eco_vt.odb)
 #
 # The repair stage closes setup on its own extraction before its detailed
@@ -13,7 +13,7 @@
 # left short.
 
 set ::clock_tree_built 1
-set stage_database $::env(BUILD_DIR)/5_eco_hold.odb
+set stage_database $::env(BUILD_DIR)/5_eco_slew.odb
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 set block [ord::get_db_block]
 
@@ -26,9 +26,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
-# The repair stage's extraction of 5_eco_hold.odb; one rule set serves both corners
-read_spef -corner slow $build/5_eco_hold.spef
-read_spef -corner fast $build/5_eco_hold.spef
+# The repair stage's extraction of 5_eco_slew.odb; one rule set serves both corners
+read_spef -corner slow $build/5_eco_slew.spef
+read_spef -corner fast $build/5_eco_slew.spef
 
 proc picoseconds {seconds} {
     return [format %.1f [sta::time_sta_ui $seconds]]
