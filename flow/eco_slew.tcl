@@ -2,10 +2,15 @@
 # 5_eco_slew.odb)
 #
 # The timing part of flow/eco.tcl once more, in a folder of its own where
-# 5_eco_hold.odb stands as the part's input, with only its second slew pass:
-# repair_design with 10% margin. The hold pass leaves that pass out (see
+# 5_eco_hold.odb stands as the part's input, with only its second slew pass,
+# repair_design with 10% margin, and a repair of the pins that the extraction
+# still shows over the limit. The hold pass leaves the slew pass out (see
 # flow/eco_hold.tcl), and in R12 sign-off then found 10 pins over 320 ps at
-# SS, the worst 342.8 ps at beam_input[12].beam_in.sample_seq[10] D.
+# SS, the worst 342.8 ps at beam_input[12].beam_in.sample_seq[10] D. Those
+# pins read the same in this stage's extraction, but repair_design judges the
+# nets it works on from placement and left them as they were: a BUFx4f input
+# buffer at the west edge drives that pin 94 um away, and OAI22x1 gates, the
+# largest of their kind, drive 23 um.
 
 set path $::env(PROJECT_ROOT)/flow/eco.tcl
 set file [open $path]
@@ -25,6 +30,69 @@ foreach {first last} {
     }
     set script [string replace $script $start [expr {$end + [string length $last] - 1}]]
 }
+
+# Pins over the limit as extracted
+# A buffer driver steps up two sizes, any other driver gets a BUFx6f at the
+# centre of its loads.
+set repair {    repair_design -slew_margin 10 -cap_margin 10
+    set slew_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+    set slow_nets [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > 305.0} {
+            set net [get_nets -of_objects $pin]
+            if {$net ne ""} {
+                dict set slow_nets [get_full_name $net] $net
+            }
+        }
+    }
+    set slew_buffers 0
+    set slew_steps 0
+    dict for {name net} $slow_nets {
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set master [expr {$driver eq "" ? "" : [get_property [get_cells -of_objects $driver] ref_name]}]
+        if {[regexp {^BUFx([0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
+            set index [expr {min([lsearch -exact $slew_sizes $size] + 2, [llength $slew_sizes] - 1)}]
+            replace_cell [get_cells -of_objects $driver] BUFx[lindex $slew_sizes $index]_ASAP7_75t_$vt
+            puts "  slew: $name, $master to BUFx[lindex $slew_sizes $index]_ASAP7_75t_$vt"
+            incr slew_steps
+            continue
+        }
+        set db_net [$block findNet $name]
+        if {$db_net eq "NULL"} {
+            set db_net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$db_net eq "NULL"} {
+            error "net $name not found in the database"
+        }
+        set x 0
+        set y 0
+        set count 0
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+                incr count
+            }
+        }
+        set micron [$block getDbUnitsPerMicron]
+        insert_buffer -net $net -buffer_cell BUFx6f_ASAP7_75t_R \
+            -location [list [expr {double($x) / $count / $micron}] [expr {double($y) / $count / $micron}]] \
+            -buffer_name slew_buffer_$slew_buffers -net_name slew_net_$slew_buffers
+        puts "  slew: $name, driven by $master, buffered at its $count loads"
+        incr slew_buffers
+    }
+    puts "ECO: [dict size $slow_nets] nets over 305 ps as extracted, $slew_steps drivers stepped up, $slew_buffers buffered"
+}
+set line "    repair_design -slew_margin 10 -cap_margin 10\n"
+if {[string first $line $script] < 0 || [string first $line $script [expr {[string first $line $script] + 1}]] >= 0} {
+    error "$path: the second slew repair was not found once"
+}
+set script [string map [list $line "$repair\n"] $script]
 
 set ::env(ECO_PART) timing
 uplevel #0 $script
