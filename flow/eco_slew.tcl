@@ -10,7 +10,7 @@
 # pins read the same in this stage's extraction, but repair_design judges the
 # nets it works on from placement and left them as they were: a BUFx4f input
 # buffer at the west edge drives that pin 94 um away, and OAI22x1 gates, the
-# largest of their kind, drive 23 um.
+# largest of their kind, drive single loads 23 um away.
 
 set path $::env(PROJECT_ROOT)/flow/eco.tcl
 set file [open $path]
@@ -32,8 +32,8 @@ foreach {first last} {
 }
 
 # Pins over the limit as extracted
-# A buffer driver steps up two sizes, any other driver gets a BUFx6f at the
-# centre of its loads.
+# A buffer driver steps up four sizes, any other driver gets a BUFx6f beside
+# it.
 set repair {    repair_design -slew_margin 10 -cap_margin 10
     set slew_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
     set slow_nets [dict create]
@@ -55,7 +55,7 @@ set repair {    repair_design -slew_margin 10 -cap_margin 10
         set driver [get_pins -of_objects $net -filter "direction == output"]
         set master [expr {$driver eq "" ? "" : [get_property [get_cells -of_objects $driver] ref_name]}]
         if {[regexp {^BUFx([0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
-            set index [expr {min([lsearch -exact $slew_sizes $size] + 2, [llength $slew_sizes] - 1)}]
+            set index [expr {min([lsearch -exact $slew_sizes $size] + 4, [llength $slew_sizes] - 1)}]
             replace_cell [get_cells -of_objects $driver] BUFx[lindex $slew_sizes $index]_ASAP7_75t_$vt
             puts "  slew: $name, $master to BUFx[lindex $slew_sizes $index]_ASAP7_75t_$vt"
             incr slew_steps
@@ -68,22 +68,22 @@ set repair {    repair_design -slew_margin 10 -cap_margin 10
         if {$db_net eq "NULL"} {
             error "net $name not found in the database"
         }
-        set x 0
-        set y 0
-        set count 0
-        foreach iterm [$db_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set box [[$iterm getInst] getBBox]
-                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-                incr count
-            }
+        # The buffer stands at the driver, so that the weak driver sees one
+        # short wire and the buffer drives the long one.
+        set source [$db_net getFirstOutput]
+        if {$source ne "NULL"} {
+            set box [[$source getInst] getBBox]
+        } else {
+            set box [[lindex [[lindex [$db_net getBTerms] 0] getBPins] 0] getBBox]
         }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set count [expr {[llength [$db_net getITerms]] - ($source ne "NULL")}]
         set micron [$block getDbUnitsPerMicron]
         insert_buffer -net $net -buffer_cell BUFx6f_ASAP7_75t_R \
-            -location [list [expr {double($x) / $count / $micron}] [expr {double($y) / $count / $micron}]] \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
             -buffer_name slew_buffer_$slew_buffers -net_name slew_net_$slew_buffers
-        puts "  slew: $name, driven by $master, buffered at its $count loads"
+        puts "  slew: $name, driven by [expr {$master eq "" ? "a port" : $master}], buffered at the driver for its $count loads"
         incr slew_buffers
     }
     puts "ECO: [dict size $slow_nets] nets over 305 ps as extracted, $slew_steps drivers stepped up, $slew_buffers buffered"
