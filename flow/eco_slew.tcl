@@ -2,11 +2,11 @@
 # 5_eco_slew.odb)
 #
 # The timing part of flow/eco.tcl once more, in a folder of its own where
-# 5_eco_hold.odb stands as the part's input, with only its second slew pass,
-# repair_design with 10% margin, and a repair of the pins that the extraction
-# still shows over the limit. The hold pass leaves the slew pass out (see
-# flow/eco_hold.tcl), and in R12 sign-off then found 10 pins over 320 ps at
-# SS, the worst 342.8 ps at beam_input[12].beam_in.sample_seq[10] D. Those
+# 5_eco_hold.odb stands as the part's input, with only its second slew and
+# hold pass: repair_design with 10% margin, a repair of the pins that the
+# extraction still shows over the limit, and hold with 12 ps margin. The
+# hold pass leaves the slew pass out (see flow/eco_hold.tcl), and in R12
+# sign-off then found 10 pins over 320 ps at SS, the worst 342.8 ps at beam_input[12].beam_in.sample_seq[10] D. Those
 # pins read the same in this stage's extraction, but repair_design judges the
 # nets it works on from placement and left them as they were: a BUFx4f input
 # buffer at the west edge drives that pin 94 um away, and OAI22x1 gates, the
@@ -18,10 +18,10 @@ set script [read $file]
 close $file
 
 # The part's first repair steps go, from its first slew repair to its first
-# hold repair, and so does its second hold repair.
+# hold repair. Its second hold repair stays: in R12 the input buffer stepped
+# up below took hold at FF on its path to -24.3 ps once routed.
 foreach {first last} {
     "    repair_design\n    elapsed repair_design\n" "    elapsed \"repair_timing -hold\"\n"
-    "    # Hold again\n" "    elapsed \"repair_timing -hold, second pass\"\n"
 } {
     set start [string first $first $script]
     set end [string first $last $script $start]
