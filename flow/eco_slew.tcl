@@ -18,8 +18,8 @@ set script [read $file]
 close $file
 
 # The part's first repair steps go, from its first slew repair to its first
-# hold repair. Its second hold repair stays: in R12 the input buffer stepped
-# up below took hold at FF on its path to -24.3 ps once routed.
+# hold repair. Its second hold repair stays, for the paths that the new
+# buffers make faster.
 foreach {first last} {
     "    repair_design\n    elapsed repair_design\n" "    elapsed \"repair_timing -hold\"\n"
 } {
@@ -32,10 +32,11 @@ foreach {first last} {
 }
 
 # Pins over the limit as extracted
-# A buffer driver steps up four sizes, any other driver gets a BUFx6f beside
-# it.
+# Each slow net gets a BUFx6f beside its driver. A larger driver in place of
+# an input buffer sped up its input path: in R12 the input buffer of
+# beam_seq[202], a BUFx4f stepped up to BUFx10, took hold at FF on that path
+# to -24.3 ps, and the hold repair after it did not mend it.
 set repair {    repair_design -slew_margin 10 -cap_margin 10
-    set slew_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
     set slow_nets [dict create]
     foreach pin [get_pins -hierarchical *] {
         if {[get_property $pin direction] ne "input"} {
@@ -50,17 +51,9 @@ set repair {    repair_design -slew_margin 10 -cap_margin 10
         }
     }
     set slew_buffers 0
-    set slew_steps 0
     dict for {name net} $slow_nets {
         set driver [get_pins -of_objects $net -filter "direction == output"]
         set master [expr {$driver eq "" ? "" : [get_property [get_cells -of_objects $driver] ref_name]}]
-        if {[regexp {^BUFx([0-9]+f?)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
-            set index [expr {min([lsearch -exact $slew_sizes $size] + 4, [llength $slew_sizes] - 1)}]
-            replace_cell [get_cells -of_objects $driver] BUFx[lindex $slew_sizes $index]_ASAP7_75t_$vt
-            puts "  slew: $name, $master to BUFx[lindex $slew_sizes $index]_ASAP7_75t_$vt"
-            incr slew_steps
-            continue
-        }
         set db_net [$block findNet $name]
         if {$db_net eq "NULL"} {
             set db_net [$block findNet [string map {[ \\[ ] \\]} $name]]
@@ -86,7 +79,7 @@ set repair {    repair_design -slew_margin 10 -cap_margin 10
         puts "  slew: $name, driven by [expr {$master eq "" ? "a port" : $master}], buffered at the driver for its $count loads"
         incr slew_buffers
     }
-    puts "ECO: [dict size $slow_nets] nets over 305 ps as extracted, $slew_steps drivers stepped up, $slew_buffers buffered"
+    puts "ECO: [dict size $slow_nets] nets over 305 ps as extracted, $slew_buffers buffered"
 }
 set line "    repair_design -slew_margin 10 -cap_margin 10\n"
 if {[string first $line $script] < 0 || [string first $line $script [expr {[string first $line $script] + 1}]] >= 0} {
