@@ -329,3 +329,34 @@ are estimates.
      - no router marker
      -
      - route_6.rst
+   * - CI
+     - 5084fec RTL; clean clone of 2c73fa2, empty HOME
+     - .ci/run at 12 threads, beside R12's clock parts: pass in 21.1 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CI
+     - 5084fec RTL; clean clone of 47cea73, empty HOME
+     - .ci/run at 12 threads, beside R12's slew pass and sign-off: pass in 18.2 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R12
+     - 5084fec; fresh clone, empty build folder, make resumed after each flow fix up to 8564b59
+     - sign-off of 47cea73's slew pass, stopped after electrical failed (10 pins over 320 ps at SS); 8564b59's slew pass stopped at the threshold swaps (hold at FF)
+     - +2.8 at SS (sign-off, 47cea73)
+     - 0
+     - +6.8 at FF (sign-off, 47cea73); -24.4 at FF after 8564b59 (stage's extraction)
+     - 0 at global route
+     - no router marker in any route; no DRT-1231
+     - 55.8% start
+     - route_7.rst
+

@@ -1,0 +1,198 @@
+Run R12: the repaired RTL through the flow
+==========================================
+
+R12 is ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a
+fresh clone of 5084fec (the crossing and bank repair, ``repair_1.rst``) whose
+``build/`` pointed to an empty folder, started at 04:37 on 2026-12-23.
+Synthesis, floorplan, power grid, placement, the clock tree, global and
+detailed route ran once. The repair stages then stopped five times, each on a
+fault of the flow that the run showed; each fix was committed, pulled into
+the clone, and make was started again. Every stage's content stamp includes
+its scripts, so each restart ran again only the repair stages whose scripts
+had changed, and the stages before them stayed as they were. The clone ended
+at 8564b59, not signed off. CI ran beside the repair stages.
+
+.. list-table:: R12 by stage
+   :header-rows: 1
+
+   * - stage (database written)
+     - R12
+     - R11 (RTL of f087385)
+   * - floorplan
+     - cells 12,418 um2, starting utilization 55.83%
+     - 12,416 um2, 55.83%
+   * - placement
+     - setup -18.31 ps, TNS -28.42 ps at SS (ideal clocks); 1,156 buffers in
+       405 nets from ``repair_design``, 418 endpoints repaired
+     - -4.38 ps, TNS -8.49 ps; 1,169 buffers, 287 endpoints
+   * - clock tree
+     - setup +0.10 ps, hold +5.00 ps; 1,892 hold buffers
+     - +0.87 ps, +4.74 ps
+   * - global route
+     - setup +0.31 ps, hold +4.72 ps after its repair, no overflow
+     -
+   * - detailed route
+     - no marker (17 minutes)
+     - no marker
+   * - first clock part (``5_eco_clock.odb``)
+     - 8 buffer steps, 20 leaves split into 31 more groups; one route, no
+       marker; setup +1.0 ps at SS, hold -8.6 ps at FF (51 endpoints)
+     -
+   * - second clock part (``5_eco_clock2.odb``)
+     - 2 buffer steps, 1 leaf split; one route, no marker; setup +1.0 ps,
+       hold -21.5 ps at FF (157 endpoints)
+     - setup -51.5 ps, hold -17.7 ps
+   * - timing part (``5_eco.odb``)
+     - 1,858 cells added, 5 resized; one route of 18,283 nets, no marker and
+       no DRT-1231; setup +8.6 ps at SS, hold -0.7 ps at FF on one endpoint
+     - second route after DRT-1231; +7.1 ps, -18.4 ps
+   * - hold pass (``5_eco_hold.odb``)
+     - 166 hold buffers; one route of 3,827 nets, no marker; setup +3.0 ps at
+       SS, hold +6.8 ps at FF, +24.6 ps at SS
+     -
+
+All figures of the repair stages are the stages' own extraction; sign-off's
+are below.
+
+The clock parts' stops
+----------------------
+
+The first clock part stopped with::
+
+    Clock slew round 5: worst 54.7 ps at SS, 1 drivers over 55.0 ps (45.0 ps on changed nets)
+    Error: eco.tcl, 510 clock slew repair still changing leaves after 6 rounds
+
+The pass had split ``clknet_leaf_21_ring_clk`` from 40 sinks to 13, 7, 4 and
+then 2 without bringing it under the 45 ps held on changed nets. A debug print
+of the leaf's pins gave 27 ps at its own output and 114.5 ps at its input,
+which comes from one BUFx16f (``clkbuf_1_0_0_ring_clk``) driving 15 ring_clk
+leaves across 112 x 74 um. The leaf was slow from its input, not its load.
+The first rule tried (02a4f2c, leave a leaf that its last change made no
+faster) also stopped the splits that follow a step to a larger buffer, and
+left five leaves at up to 73.0 ps, so that run was stopped; the second
+(338e432, the same for splits only) did not catch the ring leaf, whose worst
+pin still fell by more than 1 ps a split. Since 2c73fa2 a BUFx24 leaf with
+four sinks or fewer is left as it is, and the first part then ended with that
+leaf at 54.6 ps, estimated.
+
+The second clock part then stopped in the same way: it stepped a copy from
+the first part (``clock_eco_leaf_net_0``, 11 sinks) from BUFx8 up to BUFx24, one
+size a round, with the worst pin at 54.6 ps throughout. Since d16c33a a leaf
+already within the routed limit of 55 ps that its last change made no faster
+is left as it is. Both clock parts ran again with that rule.
+
+The hold pass
+-------------
+
+The timing part closed hold to its 12 ps margin on estimated wires, and its
+route then left one input path short at FF::
+
+    beam_iq[456] (in)                                 204.6
+    wire16166/Y (BUFx16f_ASAP7_75t_R)                 224.4
+    wire3385/Y (BUFx12f_ASAP7_75t_R)                  255.9
+    beam_input[14].beam_in.sample_iq[8]$_DFF_P_/D     263.1 arrival
+    data required time                                263.8
+    slack (VIOLATED)                                   -0.7
+
+with 10 endpoints under 8 ps. The threshold-swap stage refused the database
+(``timing still short after the threshold swaps``). The timing part run once
+more on its own output (b4ab9d4) stopped in its second slew pass, after its
+hold repair had added 166 buffers::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place3549/Y' and net 'net3549' at grid (23085, 17385): found route to 1 pins, expected 2
+
+The hold pass (``flow/eco_hold.tcl``, 073f707) runs the timing part without
+that second pass, in a folder of its own where ``5_eco.odb`` stands as its
+input, and it routed in one attempt with hold at FF +6.8 ps.
+
+The slew pass
+-------------
+
+Sign-off of the hold pass's layout passed slack (36 items), corners, LVS,
+power and gate-level simulation, but failed electrical with 10 pins over the
+specification's 320 ps at SS, because the hold pass leaves out the timing
+part's slew repair with margin::
+
+    fail slew/func/SS: 10 pins over; worst beam_input[12].beam_in.sample_seq[10]$_DFF_P_/D 0.3428 ns (at most 0.32)
+
+That sign-off run was stopped. The slew pass (``flow/eco_slew.tcl``) took four
+tries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - commit
+     - pass
+     - outcome
+   * - 47cea73
+     - the timing part's second slew repair alone (``repair_design`` with 10%
+       margin): 20 violations, 6 buffers
+     - sign-off found the same 10 pins at the same slews. The stage's own
+       extraction reads them the same (342.8 ps), but ``repair_design`` judges
+       the nets it works on from placement and left them alone.
+   * - f65df1c
+     - after ``repair_design``, every net with a pin over 305 ps as extracted
+       (12 nets): a buffer driver two sizes larger, else a BUFx6f at the centre
+       of the loads
+     - stopped before its route: five of the nets have one load 23 um from an
+       OAI22x1, the largest of its kind, and a buffer at the load leaves that
+       driver on the same long wire
+   * - d825103
+     - the BUFx6f beside the driver, and a buffer driver four sizes larger
+       (the input buffer of ``beam_seq[202]``, a BUFx4f at the west edge 94 um
+       from its loads, became a BUFx10)
+     - routed with no marker, setup +2.5 ps at SS, but hold at FF -24.3 ps on
+       ``beam_seq[202]`` through the BUFx10 to ``sample_seq[10]`` D; the
+       threshold-swap stage refused it
+   * - 8564b59
+     - as d825103, followed by the timing part's second hold repair (12 ps
+       margin)
+     - 12 nets as before and 49 hold buffers, routed with no marker; setup
+       +2.8 ps at SS, but hold at FF -24.4 ps on one endpoint, so the
+       threshold-swap stage refused it again. The hold repair did not mend
+       that path; why was not found before the run had to stop.
+
+Sign-off
+--------
+
+No sign-off of an R12 layout ran to its end. The one of 47cea73's slew pass
+(the hold pass's layout with 6 more buffers) was stopped once electrical had
+failed; by then these had finished::
+
+    PASS lock, size, placement, structure, design, grid, bench, coverage,
+         crossings, equiv, macros, parasitics, corners, lvs, power
+    PASS slack        36 of 36 items passed
+    FAIL electrical   11 of 13 items passed
+         fail slew/func/SS: 10 pins over; worst beam_input[12].beam_in.sample_seq[10]$_DFF_P_/D 0.3428 ns (at most 0.32)
+
+The sign-off run of the hold pass's layout before it also passed gate-level
+simulation (24 items). Sign-off's worst slacks of 47cea73's layout, from its
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, func
+     - hold, func
+     - setup, shift
+   * - SS
+     - +2.8 ps
+     - +24.6 ps
+     - +535.1 ps
+   * - TT
+     - +161.2 ps
+     - +17.2 ps
+     - +648.3 ps
+   * - FF
+     - +208.6 ps
+     - +6.8 ps
+     - +716.0 ps
+
+Clocks, DRC, IR drop, routing, mutants and the record, and the own checks,
+were not reached on any R12 layout. The miss stands in ``tb/pending`` as
+``lemur_bha:electrical``. The next step is the slew pass with a buffer beside
+each slow driver, input buffers included, in place of a larger input buffer,
+so that the input path keeps its delay, and then one sign-off of the result.
+

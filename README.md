@@ -8,65 +8,77 @@ active time plan gives, with every dwell starting on a slot boundary. It is buil
 flat in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) with eight 256 x 128 beam-buffer
 SRAMs and two 128 x 64 plan SRAMs.
 
-![Routed layout of run R9](runs/lemur_bha_route.png)
+![Routed layout of run R12](runs/lemur_bha_route.png)
 
-The picture shows run R9's routed block (the same picture as R8's), 218.97 x
-208.44 um: logic in blue, flops in green, the SRAMs and plan RAMs in grey and
-the eight regional clock gates in red.
+The picture shows run R12's routed block as its last sign-off read it (the
+slew pass of 47cea73), 218.97 x 208.44 um: logic in blue,
+flops in green, the SRAMs and plan RAMs in grey and the eight regional clock
+gates in red.
 
-Run R9 gives **`SIGNOFF PASS`**: 28 checks passed in both modes at SS, TT and FF
-(frozen, antenna, rebuilt, levels, faults and record not applicable). R9 is one
-`make signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` in a fresh
-clone of b026065 with an empty build folder, left alone from synthesis to the
-last own check (2 h 40 min; `runs/route_5.rst`). Every database it wrote, from
-synthesis to the final one, equals run R8's byte for byte (the global route's
-aside, by 20 bytes, with the same log), and so does every figure of its
-sign-off report but the RTL simulation's run time; R8 had taken its repair
-stages in place during the run (`runs/route_4.rst`). The project's own checks on R9's final database, run by
-the same make call, are in the targets table below. The release run on R9's
-build, `signoff run signoff/lemur_bha.toml --release`, also gives `SIGNOFF
-PASS` (29 passed, the record check among them).
+The current RTL (5084fec, with the area recovery of f087385 and the crossing
+repair) is **not signed off**. Its run R12 (`runs/route_7.rst`) is `make
+signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` in a fresh clone
+of 5084fec with an empty build folder; synthesis to detailed route ran once,
+and make was started again after each of several fixes to the repair stages
+that the run showed, up to 8564b59. The last sign-off that ran on an R12
+layout (the slew pass of 47cea73, stopped once its result was clear) passed
+lock, design, bench, coverage, size, structure, grid, placement, crossings,
+equiv, macros, parasitics, slack (36 items; setup +2.8 ps at SS, hold +6.8 ps
+at FF), corners, LVS, power and gate-level simulation, and failed electrical
+with 10 pins over 320 ps at SS (worst 342.8 ps). The slew pass of 8564b59
+repairs those pins but leaves hold at FF at -24.4 ps on one input path, so
+the threshold-swap stage stops it; that is the next work, listed in
+`tb/pending`. Clocks, DRC, IR drop, routing, mutants and the own checks have
+not been run on an R12 layout.
 
-Since R9 the standard-cell area has come down by 518 um2 without a change of
-function (f087385, `runs/area_1.rst`): synthesis maps without ABC's fanout
-buffers, and each bank compares one tag slot per beam for a cut and a take.
-The frozen outline now starts at 55.8%, within the specification's 56%. This
-netlist has not yet been signed off; the signed-off design is still R9's.
+The signed-off design is still run R9's (**`SIGNOFF PASS`**, 28 checks in
+both modes at SS, TT and FF; `runs/route_5.rst`), of RTL 41415ba with the
+flow of b026065. Its figures fill the targets table below, and release 1.2
+(commit 7e34642) hands it off.
 
 ## RTL freeze
 
-The RTL was frozen at commit 3e510a3. Two changes came after the freeze, each
-with a failing simulation as its reason. In bebd7ee `beam_ready` falls with the
-synchronized core reset, one stage ahead of the region's reset stage, because a
-sample offered at edge d1 + 3 of a core reset was accepted while the input was
-already in reset, and lost. In 41415ba `OUT_FIFO_DEPTH` is 4 in place of 3,
-because R2's gate-level conflict test gapped a dwell by one cycle: a port that
-its bank's pointer has just passed can wait 4 cycles for a word, and depth 3
-covers 3 (`doc/design_review.rst`, R22). The bench's conflict test now drives
-that case from the ports and fails at depth 3. The outline was fixed at freeze
-and did not move, so the starting utilization rose to 57.0%.
+The RTL was frozen at commit 3e510a3. Four changes came after the freeze,
+each with its reason from a failing simulation or a report:
 
-| figure | freeze (3e510a3) | R3, R8 and R9 (41415ba) | area recovery (f087385) |
+- bebd7ee: `beam_ready` falls with the synchronized core reset, one stage
+  ahead of the region's reset stage, because a sample offered at edge d1 + 3
+  of a core reset was accepted while the input was already in reset, and lost.
+- 41415ba: `OUT_FIFO_DEPTH` is 4 in place of 3, because R2's gate-level
+  conflict test gapped a dwell by one cycle: a port that its bank's pointer has
+  just passed can wait 4 cycles for a word, and depth 3 covers 3
+  (`doc/design_review.rst`, R22).
+- f087385: 518 um2 of standard cells recovered without a change of function
+  (`runs/area_1.rst`): synthesis maps without ABC's fanout buffers, and each
+  bank compares one tag slot per beam for a cut and a take.
+- 5084fec: the three crossings take no transfer loaded before a reset of
+  their receiving side, a sender's reset no longer drops a raised request, and
+  a block 1 to 32,767 ahead of the writer reads not yet (`runs/repair_1.rst`).
+  Each fault has a testbench check that fails on the RTL before it.
+
+The outline was fixed at freeze and did not move.
+
+| figure | freeze (3e510a3) | R9 (41415ba) | R12 (5084fec) |
 |---|---|---|---|
-| cells after synthesis | 90,205 | 92,479 (plan 48,000; the size check allows 144,000) | 86,922 |
-| standard-cell area after synthesis | 11,148 um2 (12,502 um2 with scan flops) | 11,781 um2 (12,934 um2 with scan flops) | 11,264 um2 (12,416 um2 with scan flops) |
+| cells after synthesis | 90,205 | 92,469 (plan 48,000; the size check allows 144,000) | 87,119 |
+| standard cells at the floorplan stage, with scan flops | 12,502 um2 | 12,934 um2 | 12,418 um2 |
 | macro area | 11,798 um2 | 11,798 um2 | 11,798 um2 |
-| starting utilization | 56.0% | 57.0% | 55.8% |
-| core | 214.65 x 204.12 um | 214.65 x 204.12 um | the same |
+| starting utilization | 56.0% | 57.0% | 55.8% (55.83%) |
+| core | 214.65 x 204.12 um | the same | the same |
 | die | 218.97 x 208.44 um (45,642 um2, aspect 1.05) | the same | the same |
 
 ## Targets and measured results
 
 Each figure names the run that gave it. `runs/runs.rst` lists the runs and
-`runs/` keeps their records. R9 is of RTL 41415ba with the flow of b026065
-(the flow of bf3eadf; `runs/route_5.rst`); its databases are R8's, byte for
-byte, and its synthesis and placement are R3's.
+`runs/` keeps their records. R9 is the last signed-off run, of RTL 41415ba
+with the flow of b026065 (`runs/route_5.rst`); R12 is of the current RTL and
+is not signed off (`runs/route_7.rst`).
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| cells after synthesis | plan 48,000; size check 144,000 | 86,922 (R3, R8 and R9: 92,479) | 1.8 times the plan, inside the size check | f087385 |
+| cells after synthesis | plan 48,000; size check 144,000 | 87,119 (R9: 92,469) | 1.8 times the plan, inside the size check | R12 |
 | die area | at most 45,643 um2 | 45,642 um2 | met | R9 |
-| starting utilization | 56% | 55.8% on the outline frozen at 56.0% (R9: 57.0%) | met at the floorplan stage of f087385; that netlist is not yet signed off | f087385 |
+| starting utilization | 56% | 55.83% on the outline frozen at 56.0% (R9: 57.0%) | met at R12's floorplan stage; R12 is not signed off | R12 |
 | aspect | at most 1.3 | 1.05 | met | R9 |
 | hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | R9 |
 | beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R9 |
@@ -81,9 +93,9 @@ byte, and its synthesis and placement are R3's.
 | clock slew at the registers | 60 ps at TT | 58.5 ps at worst (R3: 23 pins over, worst 79.8 ps) | met | R9 |
 | port register windows | sign-off's | pass (port skew 22.2 ps) | met | R9 |
 | SLVT cells | at most 35% | 930 of 97,825 (1.0%) | met | R9 |
-| setup, func and shift modes | 0 ps | +0.46 ps at SS in func, +155.8 at TT, +226.6 at FF; shift +583.6 at SS | met | R9 |
-| hold, func and shift modes | 0 ps | +27.1 ps at SS, +13.0 at TT, +4.0 at FF | met | R9 |
-| slew, capacitance, port buffers | Liberty's and 320 ps | none over (R3: 3 pins, worst 337.2 ps); every port buffered | met | R9 |
+| setup, func and shift modes | 0 ps | +0.46 ps at SS in func, +155.8 at TT, +226.6 at FF; shift +583.6 at SS. R12's last sign-off: +2.8 ps at SS, +161.2 at TT, +208.6 at FF; shift +535.1 at SS | met | R9, R12 |
+| hold, func and shift modes | 0 ps | +27.1 ps at SS, +13.0 at TT, +4.0 at FF. R12's last sign-off: +24.6 ps at SS, +17.2 at TT, +6.8 at FF | met | R9, R12 |
+| slew, capacitance, port buffers | Liberty's and 320 ps | none over (R3: 3 pins, worst 337.2 ps); every port buffered. R12's last sign-off: 10 pins over at SS, worst 342.8 ps | met in R9; missed in R12, listed in `tb/pending` | R9, R12 |
 | static IR drop | 3% per rail | 2.09% (14.6 mV) on the worse rail at 89.4 mW, TT | met | R9 |
 | routing | no marker, no open | none | met | R9 |
 | LVS | clean | clean | met | R9 |
@@ -94,57 +106,52 @@ byte, and its synthesis and placement are R3's.
 
 ## Open items
 
-No row stands in `tb/pending`, the one list of open items, beyond its locked
-first row, which allows any item while the bench is locked. The items below
-are weaknesses that no check fails. Figures are from R9 (equal to R8's) unless
-another run is named.
+No row stands in `tb/pending`, the one list of open items. The items below
+are weaknesses that no check fails. Figures name their run.
 
-- The netlist after the area recovery (f087385) has not been signed off.
-  Its run R11 (`runs/route_6.rst`) reached setup +7.1 ps at SS after the
-  repair stage, but hold at FF was 18.4 ps short on one input path, where the
-  stage's second slew pass had put a large buffer after the hold repair, so
-  the threshold-swap stage stopped it. Since 6a2730d the stage repairs hold
-  again after that pass; on a copy of R11's database (R11c) the stage then
-  routed in one attempt and read setup +10.7 ps at SS and hold +5.2 ps at FF
-  with its own extraction, not sign-off's. A `make signoff` in a clean clone
-  of the current commit is the next step.
-
-- Setup at SS has +0.46 ps and hold at FF +4.0 ps of slack in sign-off, which
-  leaves no room for the block-to-top difference that flat timing can show. The
-  repair stages' own extraction read setup at +3.7 ps where sign-off read
-  +0.46 ps.
-- The worst register clock pin is 58.5 ps at TT against the 60 ps limit.
-- The repair stage's detailed route stopped with DRT-1231 (a pin without
-  access point) on a net that the repair did not touch, in every run from R4
-  to R9, and make ran it again with every signal net rerouted. The pin's M2
-  shape ends 5 nm past a global-route cell edge, so a router worker that
-  begins there holds none of its access points (`runs/eco_access.rst`). Since
-  bb70caf the stage also routes the nets of such pins on cells that it
-  touches; on R9's rebuild (R9b) the timing part then routed in one attempt
-  with no marker. The rule covers M2 pins and cell edges across x only, and
-  the make-level second run stays as the fallback.
-- Sign-off's power (89.4 mW) counts the macros twice over: the 29.2 mW that
-  their Liberty views give, and on top of it the specification's macro power
-  (3.0 mW a beam SRAM, 0.6 mW a plan RAM, 25.2 mW in all). Power and drop are
-  therefore pessimistic by up to that much, and both are estimates, since the
-  macros have typical views only.
-- Sign-off measures the IR drop at 0.70 V and passes it (2.09%); the same
-  14.6 mV is 2.32% of the slow corner's 0.63 V.
-- The abstract's obstructions stop at y = 208.067 um (R9's LEF, equal to
-  R8's), so a strip 0.373 um high along the north edge is open on every layer;
-  the block has no shapes there, but a top-level router could use it.
-- Eight mutants survive the bench (2 of 30 over all modules, 6 of 20 in
-  control logic), each explained in `runs/function.rst`; the bars (85% and
-  70%) are met. Since the bank change two of them fall in the bank: an
-  inverted `cut_taken` (a cut in the edge of its block's first-word write
-  would leave that word playing) and `cut_kept` stuck at 1 for one slot
-  (`runs/area_1.rst`). The bench is locked for now, so the first needs a
-  directed test at the next bench change.
+- R12's layout is not signed off (`tb/pending`, `lemur_bha:electrical`), and
+  clocks, DRC, IR drop, routing, mutants on the routed netlist and the own
+  checks (clock record, gated share, SLVT share, scan shift, four-state on
+  the final netlist) have not been run on it.
+- R9's margins are thin: setup at SS +0.46 ps and hold at FF +4.0 ps in
+  sign-off, and the worst register clock pin 58.5 ps at TT against 60 ps.
+- R12's views and a release run have not been made, so the hand-off views,
+  `doc/integration.rst` and release 1.2 are still R9's, of the RTL before the
+  area recovery and the crossing repair.
+- R12 showed faults of the repair stages, each fixed and recorded in
+  `runs/route_7.rst`: the clock parts' leaf repair now ends where a change no
+  longer helps, a hold pass (`eco-hold`) and a slew pass (`eco-slew`) follow
+  the timing part. Both passes run `flow/eco.tcl` with parts of its text cut
+  out or replaced, and stop if the text they look for is not found exactly
+  once, so a change to that file must keep those lines. The slew pass still
+  leaves one input path short of hold at FF (-24.4 ps), which is open. No
+  repair route of R12 stopped on DRT-1231; the sliver rule covers M2 pins
+  and cell edges across x only, and the make-level second run stays as the
+  fallback.
+- The testbench's check of a configuration snapshot taken across a core reset
+  (plan_swap) reaches the fault's window only because the configuration and
+  status transfers keep the phase that they have from start-up until the
+  first core reset. If the start-up order changed, the check would silently
+  stop reaching it; on the repaired RTL that does not show.
+- Sign-off's power in R9 (89.4 mW) counts the macros twice over: the 29.2 mW
+  that their Liberty views give, and on top of it the specification's macro
+  power (25.2 mW in all). Power and drop are therefore pessimistic by up to
+  that much, and both are estimates, since the macros have typical views only.
+- Sign-off measures the IR drop at 0.70 V and passed it in R9 (2.09%); the
+  same 14.6 mV is 2.32% of the slow corner's 0.63 V.
+- The abstract's obstructions stop at y = 208.067 um in R9's LEF, so a strip
+  0.373 um high along the north edge is open on every layer; the block has no
+  shapes there, but a top-level router could use it. R12's LEF has not been
+  written.
+- Six mutants survive the bench (1 of 30 over all modules, 5 of 20 in control
+  logic), each explained in `runs/function.rst` (F4); the bars (85% and 70%)
+  are met.
 - The synthesized design has 1.8 times the planned 48,000 cells (see
   `doc/plan.rst`, "Planned size").
 
 ## Releases
 
+No release has been made of the current RTL, since R12 is not signed off.
 Release 1.0 was the hand-off of run R2, at commit 3a8a25d. Release 1.1 was
 the hand-off of run R8, the first run with `SIGNOFF PASS`, built with the flow of
 bf3eadf with its repair stages taken in place during the run (git tag
@@ -165,7 +172,7 @@ R8's, save the time stamps in the GDS and the parasitics' date lines, so
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants`; the four-state reset check and its failing input; the flow through global placement; the floorplan, scan, gated-share and SLVT checks with their failing inputs; and `signoff run --early` on the globally placed database; `.ci/run` runs it as `make ci NUM_CORES=12 SIGNOFF_JOBS=12` |
-| `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco-clock`, `eco-clock2`, `eco`, `eco-vt`, `final`, `gds` | the flow stage by stage; each saves its database in `build/lemur_bha/` and runs again only when the content of its inputs changes. On the routed database: two passes of clock leaf repair (`eco-clock`, `eco-clock2`), then port buffers, slew, setup and hold (`eco`), each routed and extracted, then threshold swaps in place on any setup path left short (`eco-vt`) |
+| `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco-clock`, `eco-clock2`, `eco`, `eco-hold`, `eco-slew`, `eco-vt`, `final`, `gds` | the flow stage by stage; each saves its database in `build/lemur_bha/` and runs again only when the content of its inputs changes. On the routed database: two passes of clock leaf repair (`eco-clock`, `eco-clock2`), then port buffers, slew, setup and hold (`eco`), hold again on the routed wires (`eco-hold`) and slew again (`eco-slew`), each routed and extracted, then threshold swaps in place on any setup path left short (`eco-vt`) |
 | `make signoff` | the flow to GDS, then `signoff run signoff/lemur_bha.toml` (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) and every own check below with sign-off's parasitics; each part runs even when another fails |
 | `make views`, `make check-views`, `make check-views-bad` | the hand-off views (below), the check that each is there and not empty, and its failing input |
 | `make clock-record`, `make check-clock-record-bad` | the core_clk trunk record at SS, TT and FF (trunk and gate arrivals, insertion and skew overall and per region, gate spread, gated share), and its failing input |
@@ -188,7 +195,7 @@ listed in `tb/pending`.
 `make views` writes the block's views for chip integration into
 `build/lemur_bha/views/`, from the routed and filled database (`make final`, then
 `make gds`), and checks them with `make check-views`. R9's views were written
-from R9's final database and pass that check.
+from R9's final database and pass that check; R12's have not been written.
 
 | file | content |
 |---|---|
