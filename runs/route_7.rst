@@ -191,8 +191,15 @@ reports:
      - +716.0 ps
 
 Clocks, DRC, IR drop, routing, mutants and the record, and the own checks,
-were not reached on any R12 layout. The miss stands in ``tb/pending`` as
-``lemur_bha:electrical``. The next step is the slew pass with a buffer beside
+were not reached on any R12 layout by make. ``scripts/clock_record.tcl``, run
+by hand on the same final database with that sign-off's parasitics, read
+core_clk insertion 365.1 ps at SS (limit 350) and skew 90.7, 85.6 and
+84.8 ps at SS, TT and FF (limit 80), the latest register on the ungated taps
+and the earliest behind ``pair_region[0]``; R9 had 311.3 ps and 64.0 ps at SS.
+The cause has not been traced. The same hand runs gave 15.3 mV of drop on
+each rail at 90.3 mW from the stopped sign-off's IR step, and the scan shift
+simulation of that netlist passed (18 chains, 15,810 flops). The misses stand in ``tb/pending`` as
+``lemur_bha:electrical`` and ``clock_record``. The next step is the slew pass with a buffer beside
 each slow driver, input buffers included, in place of a larger input buffer,
 so that the input path keeps its delay, and then one sign-off of the result.
 

@@ -86,8 +86,8 @@ is not signed off (`runs/route_7.rst`).
 | residual differential delay and hop guard absorbed | up to 1 us | 504 - 0.54 D samples (1.01 us at D = 16, 0.89 us at D = 128), derived from the buffer arithmetic in the Lemur-BHA plan, section Buffer depth and the delay window, and not from a run | the requirement's 512-sample buffer sets the figure, which reaches 1 us for dwells of up to 22 samples only | derived |
 | bench, design, lock, coverage, mutants | pass | pass; lines 100%, branches 99.0%, mutants 93.3% (control 70%) | met | R9 |
 | gate-level simulation | pass | pass (24 items) | met | R9 |
-| core_clk insertion | at most 350 ps | 311.3 ps at SS, 256.2 at TT, 229.1 at FF (routed, sign-off parasitics) | met | R9 |
-| core_clk skew | at most 80 ps | 64.0 ps at SS, 60.9 at TT, 61.4 at FF | met | R9 |
+| core_clk insertion | at most 350 ps | 311.3 ps at SS, 256.2 at TT, 229.1 at FF (routed, sign-off parasitics). R12's last sign-off layout: 365.1 ps at SS (the record's script run by hand) | met in R9; missed in R12, listed in `tb/pending` | R9, R12 |
+| core_clk skew | at most 80 ps | 64.0 ps at SS, 60.9 at TT, 61.4 at FF. R12's last sign-off layout: 90.7, 85.6 and 84.8 ps | met in R9; missed in R12, listed in `tb/pending` | R9, R12 |
 | gate output spread | within 25 ps | 7.6 ps at SS, 7.6 at TT, 7.8 at FF | met | R9 |
 | core_clk flops behind a regional gate | at least 75% | 86.0% of 14,913 | met | R9 |
 | clock slew at the registers | 60 ps at TT | 58.5 ps at worst (R3: 23 pins over, worst 79.8 ps) | met | R9 |
@@ -110,9 +110,14 @@ No row stands in `tb/pending`, the one list of open items. The items below
 are weaknesses that no check fails. Figures name their run.
 
 - R12's layout is not signed off (`tb/pending`, `lemur_bha:electrical`), and
-  clocks, DRC, IR drop, routing, mutants on the routed netlist and the own
-  checks (clock record, gated share, SLVT share, scan shift, four-state on
-  the final netlist) have not been run on it.
+  sign-off's clocks, DRC, IR drop, routing, mutants and record checks and the
+  project's own checks have not been run on it by `make signoff`. The clock
+  record's script, run by hand on the layout of R12's last sign-off with
+  sign-off's parasitics, reads core_clk insertion 365.1 ps at SS against 350
+  and skew 90.7, 85.6 and 84.8 ps at SS, TT and FF against 80, the latest
+  register on the ungated taps and the earliest behind `pair_region[0]`
+  (`tb/pending`, `clock_record`). The cause has not been traced; the clock
+  parts' new rules leave some leaves slower than before and are a suspect.
 - R9's margins are thin: setup at SS +0.46 ps and hold at FF +4.0 ps in
   sign-off, and the worst register clock pin 58.5 ps at TT against 60 ps.
 - R12's views and a release run have not been made, so the hand-off views,
