@@ -134,44 +134,40 @@ eco: $(BUILD)/5_eco.odb
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.stamp $(BUILD)/5_eco_clock2.odb
 	$(call ECO_RUN,timing,5_eco)
 
-# Hold pass: the timing part once more, on its own routed and extracted output
-# A run that the router stops on pins without access point is repeated as in
-# ECO_RUN.
-ECO_HOLD := $(BUILD)/eco_hold
+# Passes after the timing part: flow/eco.tcl's timing part again, in a folder
+# of its own where the previous database stands as the part's input, by a
+# script that cuts parts of it out. A run that the router stops on pins
+# without access point is repeated as in ECO_RUN.
+# $(1): pass (hold or slew), $(2): input stem
+define ECO_PASS
+rm -rf $(BUILD)/eco_$(1) && mkdir -p $(BUILD)/eco_$(1)/reports $(LOGS)
+cp $(BUILD)/$(2).odb $(BUILD)/eco_$(1)/5_eco_clock2.odb
+for attempt in 1 2; do \
+	PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(CURDIR)/$(BUILD)/eco_$(1) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco_$(1).tcl 2>&1 | tee $(LOGS)/5_eco_$(1)_$$attempt.log \
+		&& { cp $(LOGS)/5_eco_$(1)_$$attempt.log $(LOGS)/5_eco_$(1).log; exit 0; }; \
+	[ -s $(BUILD)/eco_$(1)/reports/5_eco_access_nets.txt ] || exit 1; \
+done; exit 1
+cp $(BUILD)/eco_$(1)/5_eco.spef $(BUILD)/5_eco_$(1).spef
+cp $(BUILD)/eco_$(1)/5_eco.odb $(BUILD)/5_eco_$(1).odb
+endef
+
+# Hold pass: hold on the routed wires, without the second slew and hold repair
 $(STAMPS)/eco_hold.stamp: $(STAMPS)/eco.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl flow/eco_hold.tcl
 
 eco-hold: $(BUILD)/5_eco_hold.odb
 $(BUILD)/5_eco_hold.odb: $(STAMPS)/eco_hold.stamp $(BUILD)/5_eco.odb
-	rm -rf $(ECO_HOLD) && mkdir -p $(ECO_HOLD)/reports $(LOGS)
-	cp $(BUILD)/5_eco.odb $(ECO_HOLD)/5_eco_clock2.odb
-	for attempt in 1 2; do \
-		PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(CURDIR)/$(ECO_HOLD) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
-			$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_eco_hold_$$attempt.log \
-			&& { cp $(LOGS)/5_eco_hold_$$attempt.log $(LOGS)/5_eco_hold.log; exit 0; }; \
-		[ -s $(ECO_HOLD)/reports/5_eco_access_nets.txt ] || exit 1; \
-	done; exit 1
-	cp $(ECO_HOLD)/5_eco.spef $(BUILD)/5_eco_hold.spef
-	cp $(ECO_HOLD)/5_eco.odb $@
+	$(call ECO_PASS,hold,5_eco)
 
-# Slew pass: the timing part's second slew repair alone, on the hold pass's
-# routed and extracted output
-ECO_SLEW := $(BUILD)/eco_slew
+# Slew pass: the second slew and hold repair alone, with the pins still slow
+# as extracted buffered at their drivers
 $(STAMPS)/eco_slew.stamp: $(STAMPS)/eco_hold.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl flow/eco_slew.tcl
 
 eco-slew: $(BUILD)/5_eco_slew.odb
 $(BUILD)/5_eco_slew.odb: $(STAMPS)/eco_slew.stamp $(BUILD)/5_eco_hold.odb
-	rm -rf $(ECO_SLEW) && mkdir -p $(ECO_SLEW)/reports $(LOGS)
-	cp $(BUILD)/5_eco_hold.odb $(ECO_SLEW)/5_eco_clock2.odb
-	for attempt in 1 2; do \
-		PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(CURDIR)/$(ECO_SLEW) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
-			$(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/eco_slew.tcl 2>&1 | tee $(LOGS)/5_eco_slew_$$attempt.log \
-			&& { cp $(LOGS)/5_eco_slew_$$attempt.log $(LOGS)/5_eco_slew.log; exit 0; }; \
-		[ -s $(ECO_SLEW)/reports/5_eco_access_nets.txt ] || exit 1; \
-	done; exit 1
-	cp $(ECO_SLEW)/5_eco.spef $(BUILD)/5_eco_slew.spef
-	cp $(ECO_SLEW)/5_eco.odb $@
+	$(call ECO_PASS,slew,5_eco_hold)
 
 # Threshold swaps in place on the failing setup paths of the repaired and
 # routed database, with the repair stage's final extraction

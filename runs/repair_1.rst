@@ -1,5 +1,5 @@
 Repair of the crossings after a reset, and of blocks ahead of the writer
-=======================================================================
+========================================================================
 
 Three faults of the RTL of 5c54a18 broke rules of the interface
 specification. 5084fec mends their causes, f2ffc34, 4d878b9 and c251807 add
