@@ -10,7 +10,7 @@ fault of the flow that the run showed; each fix was committed, pulled into
 the clone, and make was started again. Every stage's content stamp includes
 its scripts, so each restart ran again only the repair stages whose scripts
 had changed, and the stages before them stayed as they were. The clone ended
-at 8564b59, not signed off. CI ran beside the repair stages.
+at 3d1e726, not signed off. CI ran beside the repair stages.
 
 .. list-table:: R12 by stage
    :header-rows: 1
@@ -151,55 +151,83 @@ tries:
      - 12 nets as before and 49 hold buffers, routed with no marker; setup
        +2.8 ps at SS, but hold at FF -24.4 ps on one endpoint, so the
        threshold-swap stage refused it again. The hold repair did not mend
-       that path; why was not found before the run had to stop.
+       that path; why was not traced.
+   * - 3d1e726
+     - a BUFx6f beside every slow driver, input buffers included, then the
+       second hold repair (12 nets, 51 hold buffers)
+     - routed with no marker; setup +2.5 ps at SS, hold +10.5 ps at FF,
+       +24.5 ps at SS (stage's extraction)
 
 Sign-off
 --------
 
-No sign-off of an R12 layout ran to its end. The one of 47cea73's slew pass
-(the hold pass's layout with 6 more buffers) was stopped once electrical had
-failed; by then these had finished::
+The sign-off of 3d1e726's layout (make's own sign-off step, in the clone at
+3d1e726) had passed these checks when the session had to land, and was
+stopped then, so it has no verdict::
 
-    PASS lock, size, placement, structure, design, grid, bench, coverage,
-         crossings, equiv, macros, parasitics, corners, lvs, power
+    PASS lock, placement, size, structure, grid, bench, design, crossings,
+         coverage, equiv, macros, lvs, parasitics, corners
     PASS slack        36 of 36 items passed
-    FAIL electrical   11 of 13 items passed
-         fail slew/func/SS: 10 pins over; worst beam_input[12].beam_in.sample_seq[10]$_DFF_P_/D 0.3428 ns (at most 0.32)
+    FAIL electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row lemur_bha:electrical: remove the row
 
-The sign-off run of the hold pass's layout before it also passed gate-level
-simulation (24 items). Sign-off's worst slacks of 47cea73's layout, from its
-reports:
+Electrical's only failing item is the pending row written for the layout
+before: no pin is over the limits any more. That row is removed. Power,
+gate-level simulation, DRC, IR drop, routing, clocks, mutants and the record,
+and make's own checks, had not finished.
+
+Sign-off's worst slacks and slew of 3d1e726's layout, from its reports:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - setup, func
-     - hold, func
+     - hold, func and shift
      - setup, shift
    * - SS
-     - +2.8 ps
-     - +24.6 ps
+     - +2.5 ps
+     - +24.5 ps
      - +535.1 ps
    * - TT
      - +161.2 ps
-     - +17.2 ps
+     - +17.1 ps
      - +648.3 ps
    * - FF
-     - +208.6 ps
-     - +6.8 ps
-     - +716.0 ps
+     - +209.0 ps
+     - +10.5 ps
+     - +715.9 ps
 
-Clocks, DRC, IR drop, routing, mutants and the record, and the own checks,
-were not reached on any R12 layout by make. ``scripts/clock_record.tcl``, run
-by hand on the same final database with that sign-off's parasitics, read
-core_clk insertion 365.1 ps at SS (limit 350) and skew 90.7, 85.6 and
-84.8 ps at SS, TT and FF (limit 80), the latest register on the ungated taps
-and the earliest behind ``pair_region[0]``; R9 had 311.3 ps and 64.0 ps at SS.
-The cause has not been traced. The same hand runs gave 15.3 mV of drop on
-each rail at 90.3 mW from the stopped sign-off's IR step, and the scan shift
-simulation of that netlist passed (18 chains, 15,810 flops). The misses stand in ``tb/pending`` as
-``lemur_bha:electrical`` and ``clock_record``. The next step is the slew pass with a buffer beside
-each slow driver, input buffers included, in place of a larger input buffer,
-so that the input path keeps its delay, and then one sign-off of the result.
+The worst slew at SS is 298.4 ps (``place8686/A``) against 320 ps.
 
+The earlier sign-off of 47cea73's slew pass (the hold pass's layout with 6
+more buffers) was stopped once electrical had failed with 10 pins over 320 ps
+at SS::
+
+    fail slew/func/SS: 10 pins over; worst beam_input[12].beam_in.sample_seq[10]$_DFF_P_/D 0.3428 ns (at most 0.32)
+
+and the sign-off of the hold pass's layout before it had also passed gate-level
+simulation (24 items). ``scripts/clock_record.tcl``, run by hand on 47cea73's
+final database with that sign-off's parasitics, read core_clk insertion
+365.1 ps at SS (limit 350) and skew 90.7, 85.6 and 84.8 ps at SS, TT and FF
+(limit 80), the latest register on the ungated taps and the earliest behind
+``pair_region[0]``; R9 had 311.3 ps and 64.0 ps at SS. The same hand runs gave
+15.3 mV of drop on each rail at 90.3 mW from the stopped sign-off's IR step, and
+the scan shift simulation of that netlist passed (18 chains, 15,810 flops).
+
+The same script, run by hand on 3d1e726's final database with its stopped
+sign-off's parasitics::
+
+    CLOCK SS INSERTION FAIL: 365.0 ps (limit max 350 ps)
+    CLOCK SS SKEW FAIL: 90.7 ps (limit max 80 ps)
+    CLOCK TT SKEW FAIL: 85.5 ps (limit max 80 ps)
+    CLOCK FF SKEW FAIL: 84.7 ps (limit max 80 ps)
+    CLOCK SS GATE_SPREAD PASS: 11.5 ps (limit max 25 ps)
+    CLOCK SS GATED_SHARE PASS: 86.0 % (limit min 75 %)
+
+with insertion 304.7 ps at TT and 275.3 ps at FF. The miss stands in
+``tb/pending`` as ``clock_record``.
+
+R12 is therefore not signed off. The next step is one ``make signoff`` (its
+sign-off step and own checks) on 3d1e726's layout, which the stages' content
+stamps let start from that layout, and a trace of the clock record's skew.

@@ -349,12 +349,22 @@ are estimates.
      -
      -
      -
+   * - CI
+     - 5084fec RTL; clean clone of 949d611, empty HOME
+     - .ci/run at 12 threads, beside R12's last slew pass: pass in 18.0 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - R12
-     - 5084fec; fresh clone, empty build folder, make resumed after each flow fix up to 8564b59
-     - sign-off of 47cea73's slew pass, stopped after electrical failed (10 pins over 320 ps at SS); 8564b59's slew pass stopped at the threshold swaps (hold at FF)
-     - +2.8 at SS (sign-off, 47cea73)
+     - 5084fec; fresh clone, empty build folder, make resumed after each flow fix up to 3d1e726
+     - sign-off of 3d1e726's slew pass stopped at the landing before its verdict: slack, LVS, corners pass, no slew over; clock record by hand: skew 90.7 ps at SS over 80
+     - +2.5 at SS (sign-off, 3d1e726)
      - 0
-     - +6.8 at FF (sign-off, 47cea73); -24.4 at FF after 8564b59 (stage's extraction)
+     - +10.5 at FF (sign-off, 3d1e726)
      - 0 at global route
      - no router marker in any route; no DRT-1231
      - 55.8% start

@@ -10,8 +10,9 @@ SRAMs and two 128 x 64 plan SRAMs.
 
 ![Routed layout of run R12](runs/lemur_bha_route.png)
 
-The picture shows run R12's routed block as its last sign-off read it (the
-slew pass of 47cea73), 218.97 x 208.44 um: logic in blue,
+The picture shows run R12's routed block after the slew pass of 47cea73 (the
+last one before 3d1e726's, which adds 12 buffers and 51 hold buffers),
+218.97 x 208.44 um: logic in blue,
 flops in green, the SRAMs and plan RAMs in grey and the eight regional clock
 gates in red.
 
@@ -20,16 +21,16 @@ repair) is **not signed off**. Its run R12 (`runs/route_7.rst`) is `make
 signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` in a fresh clone
 of 5084fec with an empty build folder; synthesis to detailed route ran once,
 and make was started again after each of several fixes to the repair stages
-that the run showed, up to 8564b59. The last sign-off that ran on an R12
-layout (the slew pass of 47cea73, stopped once its result was clear) passed
-lock, design, bench, coverage, size, structure, grid, placement, crossings,
-equiv, macros, parasitics, slack (36 items; setup +2.8 ps at SS, hold +6.8 ps
-at FF), corners, LVS, power and gate-level simulation, and failed electrical
-with 10 pins over 320 ps at SS (worst 342.8 ps). The slew pass of 8564b59
-repairs those pins but leaves hold at FF at -24.4 ps on one input path, so
-the threshold-swap stage stops it; that is the next work, listed in
-`tb/pending`. Clocks, DRC, IR drop, routing, mutants and the own checks have
-not been run on an R12 layout.
+that the run showed, up to 3d1e726. The sign-off of that last layout was
+stopped at the landing without a verdict, having passed lock, placement,
+size, structure, grid, bench, design, crossings, coverage, equiv, macros,
+LVS, parasitics, corners and slack (36 items; setup +2.5 ps at SS, hold
++10.5 ps at FF); its electrical check failed only on a pending row written
+for the layout before it (no pin over the limits; the row is removed). Power,
+gate-level simulation, DRC, IR drop, routing, clocks, mutants, the record and
+the own checks were not reached on it. The clock record's script, run by hand
+on R12's layouts, reads core_clk skew over the specification's 80 ps
+(`tb/pending`, `clock_record`).
 
 The signed-off design is still run R9's (**`SIGNOFF PASS`**, 28 checks in
 both modes at SS, TT and FF; `runs/route_5.rst`), of RTL 41415ba with the
@@ -86,35 +87,35 @@ is not signed off (`runs/route_7.rst`).
 | residual differential delay and hop guard absorbed | up to 1 us | 504 - 0.54 D samples (1.01 us at D = 16, 0.89 us at D = 128), derived from the buffer arithmetic in the Lemur-BHA plan, section Buffer depth and the delay window, and not from a run | the requirement's 512-sample buffer sets the figure, which reaches 1 us for dwells of up to 22 samples only | derived |
 | bench, design, lock, coverage, mutants | pass | pass; lines 100%, branches 99.0%, mutants 93.3% (control 70%) | met | R9 |
 | gate-level simulation | pass | pass (24 items) | met | R9 |
-| core_clk insertion | at most 350 ps | 311.3 ps at SS, 256.2 at TT, 229.1 at FF (routed, sign-off parasitics). R12's last sign-off layout: 365.1 ps at SS (the record's script run by hand) | met in R9; missed in R12, listed in `tb/pending` | R9, R12 |
-| core_clk skew | at most 80 ps | 64.0 ps at SS, 60.9 at TT, 61.4 at FF. R12's last sign-off layout: 90.7, 85.6 and 84.8 ps | met in R9; missed in R12, listed in `tb/pending` | R9, R12 |
+| core_clk insertion | at most 350 ps | 311.3 ps at SS, 256.2 at TT, 229.1 at FF (routed, sign-off parasitics). R12 (3d1e726): 365.0 ps at SS, 304.7 at TT, 275.3 at FF (the record's script run by hand) | met in R9; missed in R12, listed in `tb/pending` | R9, R12 |
+| core_clk skew | at most 80 ps | 64.0 ps at SS, 60.9 at TT, 61.4 at FF. R12 (3d1e726): 90.7, 85.5 and 84.7 ps (by hand) | met in R9; missed in R12, listed in `tb/pending` | R9, R12 |
 | gate output spread | within 25 ps | 7.6 ps at SS, 7.6 at TT, 7.8 at FF | met | R9 |
 | core_clk flops behind a regional gate | at least 75% | 86.0% of 14,913 | met | R9 |
 | clock slew at the registers | 60 ps at TT | 58.5 ps at worst (R3: 23 pins over, worst 79.8 ps) | met | R9 |
 | port register windows | sign-off's | pass (port skew 22.2 ps) | met | R9 |
 | SLVT cells | at most 35% | 930 of 97,825 (1.0%) | met | R9 |
-| setup, func and shift modes | 0 ps | +0.46 ps at SS in func, +155.8 at TT, +226.6 at FF; shift +583.6 at SS. R12's last sign-off: +2.8 ps at SS, +161.2 at TT, +208.6 at FF; shift +535.1 at SS | met | R9, R12 |
-| hold, func and shift modes | 0 ps | +27.1 ps at SS, +13.0 at TT, +4.0 at FF. R12's last sign-off: +24.6 ps at SS, +17.2 at TT, +6.8 at FF | met | R9, R12 |
-| slew, capacitance, port buffers | Liberty's and 320 ps | none over (R3: 3 pins, worst 337.2 ps); every port buffered. R12's last sign-off: 10 pins over at SS, worst 342.8 ps | met in R9; missed in R12, listed in `tb/pending` | R9, R12 |
+| setup, func and shift modes | 0 ps | +0.46 ps at SS in func, +155.8 at TT, +226.6 at FF; shift +583.6 at SS. R12 (3d1e726, sign-off stopped before its verdict): +2.5 ps at SS, +161.2 at TT, +209.0 at FF; shift +535.1 at SS | met | R9, R12 |
+| hold, func and shift modes | 0 ps | +27.1 ps at SS, +13.0 at TT, +4.0 at FF. R12 (3d1e726, sign-off stopped before its verdict): +24.5 ps at SS, +17.1 at TT, +10.5 at FF | met | R9, R12 |
+| slew, capacitance, port buffers | Liberty's and 320 ps | none over (R3: 3 pins, worst 337.2 ps); every port buffered. R12 (3d1e726, sign-off stopped before its verdict): none over, worst 298.4 ps at SS | met in R9 and in R12's checks | R9, R12 |
 | static IR drop | 3% per rail | 2.09% (14.6 mV) on the worse rail at 89.4 mW, TT | met | R9 |
 | routing | no marker, no open | none | met | R9 |
 | LVS | clean | clean | met | R9 |
 | DRC | no class beyond a stock block's | pass | met | R9 |
 | scan shift through every chain | pass | 18 chains, 15,804 flops | met | R9 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | R9 |
-| CI time | aim 20 minutes, limit 180 | 33.7 minutes on a clean clone of 57d073d with an empty HOME, beside run R11's repair stage (the run before it, on 1d69b44, failed at the floorplan check's bad case, since mended); earlier 17.2 minutes on a clean clone of 5cf6095 with an empty HOME at 12 threads, on an otherwise idle machine; 18.8 minutes on 36596e9 beside R9's synthesis and placement, 21.9 minutes on 7e34642 on an idle machine, its global placement 16.1 minutes against 13.3 in the run before (31.2 before the function checks ran beside synthesis and global placement) | within the limit; over the 20 aimed at in the latest run, as global placement's time varies | CI |
+| CI time | aim 20 minutes, limit 180 | 18.0 minutes on a clean clone of 949d611 with an empty HOME at 12 threads, beside R12's last slew pass (18.2 on 47cea73, 21.1 on 2c73fa2, each beside R12's repair stages) | met | CI |
 
 ## Open items
 
 No row stands in `tb/pending`, the one list of open items. The items below
 are weaknesses that no check fails. Figures name their run.
 
-- R12's layout is not signed off (`tb/pending`, `lemur_bha:electrical`), and
-  sign-off's clocks, DRC, IR drop, routing, mutants and record checks and the
-  project's own checks have not been run on it by `make signoff`. The clock
-  record's script, run by hand on the layout of R12's last sign-off with
-  sign-off's parasitics, reads core_clk insertion 365.1 ps at SS against 350
-  and skew 90.7, 85.6 and 84.8 ps at SS, TT and FF against 80, the latest
+- R12's layout is not signed off: its sign-off was stopped at the landing,
+  and sign-off's power, gate-level, DRC, IR drop, routing, clocks, mutants and
+  record checks and the project's own checks have not been run on it by
+  `make signoff`. The clock record's script, run by hand on 3d1e726's layout
+  with sign-off's parasitics, reads core_clk insertion 365.0 ps at SS against 350
+  and skew 90.7, 85.5 and 84.7 ps at SS, TT and FF against 80, the latest
   register on the ungated taps and the earliest behind `pair_region[0]`
   (`tb/pending`, `clock_record`). The cause has not been traced; the clock
   parts' new rules leave some leaves slower than before and are a suspect.
@@ -128,8 +129,7 @@ are weaknesses that no check fails. Figures name their run.
   longer helps, a hold pass (`eco-hold`) and a slew pass (`eco-slew`) follow
   the timing part. Both passes run `flow/eco.tcl` with parts of its text cut
   out or replaced, and stop if the text they look for is not found exactly
-  once, so a change to that file must keep those lines. The slew pass still
-  leaves one input path short of hold at FF (-24.4 ps), which is open. No
+  once, so a change to that file must keep those lines. No
   repair route of R12 stopped on DRT-1231; the sliver rule covers M2 pins
   and cell edges across x only, and the make-level second run stays as the
   fallback.
