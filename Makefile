@@ -63,13 +63,13 @@ $(STAMPS)/route.stamp: $(STAMPS)/grt.stamp FORCE
 	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/detail_route.tcl
 
 $(STAMPS)/eco_clock.stamp: $(STAMPS)/route.stamp FORCE
-	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl flow/clock_pins.tcl
 
 $(STAMPS)/eco_clock2.stamp: $(STAMPS)/eco_clock.stamp FORCE
-	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl flow/clock_pins.tcl
 
 $(STAMPS)/eco.stamp: $(STAMPS)/eco_clock2.stamp FORCE
-	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl flow/clock_pins.tcl
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -154,7 +154,7 @@ endef
 
 # Hold pass: hold on the routed wires, without the second slew and hold repair
 $(STAMPS)/eco_hold.stamp: $(STAMPS)/eco.stamp FORCE
-	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl flow/eco_hold.tcl
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl flow/clock_pins.tcl flow/eco_hold.tcl
 
 eco-hold: $(BUILD)/5_eco_hold.odb
 $(BUILD)/5_eco_hold.odb: $(STAMPS)/eco_hold.stamp $(BUILD)/5_eco.odb
@@ -163,7 +163,7 @@ $(BUILD)/5_eco_hold.odb: $(STAMPS)/eco_hold.stamp $(BUILD)/5_eco.odb
 # Slew pass: the second slew and hold repair alone, with the pins still slow
 # as extracted buffered at their drivers
 $(STAMPS)/eco_slew.stamp: $(STAMPS)/eco_hold.stamp FORCE
-	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl flow/eco_slew.tcl
+	@scripts/content_stamp.sh $@ $< $(STAGE_COMMON) flow/eco.tcl flow/clock_pins.tcl flow/eco_slew.tcl
 
 eco-slew: $(BUILD)/5_eco_slew.odb
 $(BUILD)/5_eco_slew.odb: $(STAMPS)/eco_slew.stamp $(BUILD)/5_eco_hold.odb

@@ -317,6 +317,127 @@ if {$part eq "timing"} {
         return [expr {$copy eq "NULL" ? $master : $copy}]
     }
 
+    # A copy of a clock buffer beside it, fed from the same net, takes over
+    # the given sinks on a net of its own
+    proc copy_beside {driver master name net_name sinks} {
+        set block [ord::get_db_block]
+        set copy [odb::dbInst_create $block $master $name]
+        set copy_net [odb::dbNet_create $block $net_name]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        $copy setLocation {*}[$driver getLocation]
+        $copy setPlacementStatus PLACED
+        foreach sink $sinks {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        return $copy_net
+    }
+
+    # Late registers
+    # A tree buffer that feeds leaves spread far apart reaches the far ones
+    # with a slow edge. In R12 one net of the ungated tree fed 14 leaf buffers
+    # over 110 um, the far leaf's input saw 258 ps of slew, and its registers
+    # came 365 ps after the trunk at SS (limit 350) and 48 ps after the mean
+    # of the port registers. A buffer on the clock path of a register later
+    # than the target, whose input slew is over 100 ps, moves to a copy of its
+    # driver placed beside the driver and fed from the same net. Where every
+    # load of a net is such a buffer, the farther half moves. The target
+    # leaves room for the 3.4 ps that R12's later passes added.
+    set late_target 335.0
+    set late_input_slew 100.0
+    set late_prefix [expr {$part eq "clock" ? "clock_eco_late" : "clock_eco2_late"}]
+    source $::env(PROJECT_ROOT)/flow/clock_pins.tcl
+    proc core_arrival {pin} {
+        sta::redirect_string_begin
+        report_arrival -scene slow $pin
+        set text [sta::redirect_string_end]
+        if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> value]} {
+            return ""
+        }
+        return $value
+    }
+    set trunk_arrival [core_arrival [get_pins clock_trunk_root/A]]
+    if {$trunk_arrival eq ""} {
+        error "no core_clk arrival at clock_trunk_root/A"
+    }
+    set late_loads [dict create]
+    set late_registers 0
+    set latest 0.0
+    foreach inst [$block getInsts] {
+        set clock_pin [register_clock_pin $inst]
+        if {$clock_pin eq "NULL"} {
+            continue
+        }
+        set arrival [core_arrival [get_pins [$inst getName]/[[$clock_pin getMTerm] getName]]]
+        if {$arrival eq ""} {
+            continue
+        }
+        set arrival [expr {$arrival - $trunk_arrival}]
+        set latest [expr {max($latest, $arrival)}]
+        if {$arrival <= $late_target} {
+            continue
+        }
+        incr late_registers
+        set net [$clock_pin getNet]
+        while {1} {
+            set buffer [$net getFirstDriverInst]
+            if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+                break
+            }
+            set above [[$buffer findITerm A] getNet]
+            set driver [$above getFirstDriverInst]
+            if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+                    || [$driver getPlacementStatus] ne "PLACED"} {
+                break
+            }
+            if {[get_property [get_pins [$buffer getName]/A] slew_max] > $late_input_slew} {
+                dict set late_loads [$above getName] [$buffer getName] 1
+            }
+            set net $above
+        }
+    }
+    puts [format "Late registers: %d over %.1f ps after the trunk at SS, latest %.1f ps, %d nets to relieve" \
+        $late_registers $late_target $latest [dict size $late_loads]]
+    set late_copies 0
+    dict for {name loads} $late_loads {
+        set net [$block findNet $name]
+        set driver [$net getFirstDriverInst]
+        set sinks {}
+        set moved {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+            if {[dict exists $loads [[$iterm getInst] getName]]} {
+                lappend moved [list $iterm $x $y]
+            }
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        if {[llength $moved] == [llength $sinks]} {
+            if {[llength $sinks] < 2} {
+                continue
+            }
+            set farther {}
+            foreach half [halves $sinks] {
+                lassign [centre $half] x y
+                set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                if {$farther eq "" || $distance > $farther_distance} {
+                    set farther $half
+                    set farther_distance $distance
+                }
+            }
+            set moved $farther
+        }
+        copy_beside $driver [$driver getMaster] ${late_prefix}_$late_copies ${late_prefix}_net_$late_copies $moved
+        puts "  net $name: [llength $moved] of [llength $sinks] loads to ${late_prefix}_$late_copies"
+        incr late_copies
+    }
+
     set clock_resized 0
     set clock_split 0
     set clock_copies 0
@@ -417,18 +538,8 @@ if {$part eq "timing"} {
                 if {$group eq $nearest} {
                     continue
                 }
-                set copy [odb::dbInst_create $block [copy_master [$driver getMaster] [llength $group]] ${copy_prefix}_$clock_copies]
-                set copy_net [odb::dbNet_create $block ${copy_prefix}_net_$clock_copies]
-                $copy_net setSigType CLOCK
-                [$copy findITerm A] connect [[$driver findITerm A] getNet]
-                [$copy findITerm Y] connect $copy_net
-                $copy setLocation $driver_x $driver_y
-                $copy setPlacementStatus PLACED
-                foreach sink $group {
-                    set iterm [lindex $sink 0]
-                    $iterm disconnect
-                    $iterm connect $copy_net
-                }
+                set copy_net [copy_beside $driver [copy_master [$driver getMaster] [llength $group]] \
+                    ${copy_prefix}_$clock_copies ${copy_prefix}_net_$clock_copies $group]
                 dict set estimated_nets [$copy_net getName] 1
                 dict set estimated_nets [$net getName] 1
                 incr clock_copies
@@ -474,7 +585,7 @@ if {$part eq "timing"} {
     }
     set added_load [dict create]
     foreach inst [$block getInsts] {
-        if {[string match ${copy_prefix}_* [$inst getName]]} {
+        if {[string match ${copy_prefix}_* [$inst getName]] || [string match ${late_prefix}_* [$inst getName]]} {
             set parent [[$inst findITerm A] getNet]
             if {![dict exists $added_load [$parent getName]]} {
                 dict set added_load [$parent getName] 0.0

@@ -121,19 +121,15 @@ proc region_of {net} {
 }
 
 # Register clock pins of core_clk, macros included
+source $::env(PROJECT_ROOT)/flow/clock_pins.tcl
 set arrivals {}
 array set region_arrivals {}
 set flops 0
 set gated 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] || [string match DFF* $master]} {
-        set clock_pin [$inst findITerm CLK]
-    } elseif {$master eq "fakeram_256x128"} {
-        set clock_pin [$inst findITerm clk]
-    } elseif {$master eq "fakeregfile_128x64"} {
-        set clock_pin [$inst findITerm rclk]
-    } else {
+    set clock_pin [register_clock_pin $inst]
+    if {$clock_pin eq "NULL"} {
         continue
     }
     set pin [pin_of $clock_pin]
