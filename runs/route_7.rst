@@ -9,8 +9,12 @@ detailed route ran once. The repair stages then stopped five times, each on a
 fault of the flow that the run showed; each fix was committed, pulled into
 the clone, and make was started again. Every stage's content stamp includes
 its scripts, so each restart ran again only the repair stages whose scripts
-had changed, and the stages before them stayed as they were. The clone ended
-at 3d1e726, not signed off. CI ran beside the repair stages.
+had changed, and the stages before them stayed as they were. The sign-off of
+3d1e726's layout failed on core_clk's port skew and the clock record on
+insertion and skew. The cause was one overloaded net of the ungated tree, and
+the clock parts' fix of b4619a1 gave the layout that is signed off
+(``SIGNOFF PASS``, 28 checks, and every own check). CI ran beside the repair
+stages.
 
 .. list-table:: R12 by stage
    :header-rows: 1
@@ -158,23 +162,14 @@ tries:
      - routed with no marker; setup +2.5 ps at SS, hold +10.5 ps at FF,
        +24.5 ps at SS (stage's extraction)
 
-Sign-off
---------
+Sign-off of 3d1e726's layout
+----------------------------
 
-The sign-off of 3d1e726's layout (make's own sign-off step, in the clone at
-3d1e726) had passed these checks when the session had to land, and was
-stopped then, so it has no verdict::
-
-    PASS lock, placement, size, structure, grid, bench, design, crossings,
-         coverage, equiv, macros, lvs, parasitics, corners
-    PASS slack        36 of 36 items passed
-    FAIL electrical   13 of 14 items passed
-         fail pending/*: nothing fails under the pending row lemur_bha:electrical: remove the row
-
-Electrical's only failing item is the pending row written for the layout
-before: no pin is over the limits any more. That row is removed. Power,
-gate-level simulation, DRC, IR drop, routing, clocks, mutants and the record,
-and make's own checks, had not finished.
+The first sign-off of 3d1e726's layout was stopped at a landing, having
+passed lock, placement, size, structure, grid, bench, design, crossings,
+coverage, equiv, macros, LVS, parasitics, corners and slack. Its electrical
+check failed only on the pending row written for the layout before (no pin
+over the limits), and that row was removed.
 
 Sign-off's worst slacks and slew of 3d1e726's layout, from its reports:
 
@@ -206,28 +201,109 @@ at SS::
 
     fail slew/func/SS: 10 pins over; worst beam_input[12].beam_in.sample_seq[10]$_DFF_P_/D 0.3428 ns (at most 0.32)
 
-and the sign-off of the hold pass's layout before it had also passed gate-level
-simulation (24 items). ``scripts/clock_record.tcl``, run by hand on 47cea73's
-final database with that sign-off's parasitics, read core_clk insertion
-365.1 ps at SS (limit 350) and skew 90.7, 85.6 and 84.8 ps at SS, TT and FF
-(limit 80), the latest register on the ungated taps and the earliest behind
-``pair_region[0]``; R9 had 311.3 ps and 64.0 ps at SS. The same hand runs gave
-15.3 mV of drop on each rail at 90.3 mW from the stopped sign-off's IR step, and
-the scan shift simulation of that netlist passed (18 chains, 15,810 flops).
+``make signoff`` was then started again in the clone at 99fd836, and the
+content stamps let it begin at sign-off. Every check but one passed::
 
-The same script, run by hand on 3d1e726's final database with its stopped
-sign-off's parasitics::
+    SIGNOFF FAIL lemur_bha (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail port_skew/func/SS/core_clk: 0.047832 ns (at most 0.047059), beam_input[14].beam_in.idle_count[2]$_SDFFE_PP0N_/CLK at 0.3607, mean 0.3129; 2 of 1138 port registers over
+
+The port skew also failed at TT (49.4 ps) and FF (51.7 ps). The clock record
+in the same make call read::
 
     CLOCK SS INSERTION FAIL: 365.0 ps (limit max 350 ps)
     CLOCK SS SKEW FAIL: 90.7 ps (limit max 80 ps)
     CLOCK TT SKEW FAIL: 85.5 ps (limit max 80 ps)
     CLOCK FF SKEW FAIL: 84.7 ps (limit max 80 ps)
-    CLOCK SS GATE_SPREAD PASS: 11.5 ps (limit max 25 ps)
-    CLOCK SS GATED_SHARE PASS: 86.0 % (limit min 75 %)
 
-with insertion 304.7 ps at TT and 275.3 ps at FF. The miss stands in
-``tb/pending`` as ``clock_record``.
+with insertion 304.7 ps at TT and 275.3 ps at FF.
 
-R12 is therefore not signed off. The next step is one ``make signoff`` (its
-sign-off step and own checks) on 3d1e726's layout, which the stages' content
-stamps let start from that layout, and a trace of the clock record's skew.
+Late registers
+--------------
+
+The latest registers were the idle counters of ``beam_input[13]`` and
+``beam_input[14]`` in the south-east corner. Their leaf buffer
+``clkbuf_leaf_33_clock_tap_part1`` at (214.4, 25.4) um hangs on
+``clknet_2_1_0_clock_tap_part1``, where one BUFx16f at (141.4, 54.0) um
+drives 14 leaf buffers spread over 110 um. At SS the leaf's input saw
+258.1 ps of slew and arrived 86.0 ps after its driver's output, and eight of
+the net's loads had over 200 ps. The same registers came at 353.5 ps in the
+detailed route's own extraction, before any clock part, so the tree stage
+built this net and the clock parts' leaf rules were not the cause. The tree
+stage had estimated its latest register at 372.5 ps before balance.
+
+In b4619a1 the clock parts first relieve late registers. For every core_clk
+register later than 335 ps after the trunk at SS, each buffer on its clock
+path whose input slew is over 100 ps moves to a copy of its driver beside
+the driver, fed from the same net (``flow/eco.tcl``). The first clock part
+found 453 registers over 335 ps (latest 362.6 ps on its extraction) and
+moved 8 of the 14 loads of ``clknet_2_1_0_clock_tap_part1`` and 3 of the 8
+of ``clknet_1_0_0_clock_tap_part0``. The second found 37 registers over,
+the latest at 337.8 ps, and none with a slow input. The timing part, the
+hold pass (144 hold buffers) and the slew pass (12 nets buffered) followed,
+and the threshold-swap stage swapped no cell.
+
+.. list-table:: Layout of 3d1e726 and of b4619a1, sign-off parasitics
+   :header-rows: 1
+
+   * - figure
+     - 3d1e726
+     - b4619a1
+   * - core_clk insertion, SS / TT / FF (clock record)
+     - 365.0 / 304.7 / 275.3 ps
+     - 342.1 / 286.8 / 259.5 ps
+   * - core_clk skew, SS / TT / FF (clock record)
+     - 90.7 / 85.5 / 84.7 ps
+     - 67.0 / 66.6 / 68.0 ps
+   * - latest register of the ungated taps at SS
+     - 365.0 ps
+     - 329.8 ps
+   * - port skew of core_clk, FF (sign-off, limit 47.1 ps)
+     - 51.7 ps
+     - 33.5 ps
+   * - register clock slew at TT (limit 60 ps)
+     - 56.0 ps
+     - 55.0 ps
+   * - setup at SS, func
+     - +2.5 ps
+     - +11.2 ps
+   * - hold at FF / TT / SS
+     - +10.5 / +17.1 / +24.5 ps
+     - +3.7 / +21.3 / +34.0 ps
+   * - worst slew at SS (limit 320 ps)
+     - 298.4 ps
+     - 305.7 ps
+   * - placed cells, cell area
+     - 100,941, 13,810.9 um2
+     - 100,681, 13,791.9 um2
+   * - power at TT, IR drop
+     - 90.3 mW, 2.19%
+     - 90.2 mW, 2.18%
+
+Sign-off
+--------
+
+``make signoff`` in the clone at b4619a1 ran the five repair stages again
+(12:50 to 14:06) and signed off::
+
+    SIGNOFF PASS lemur_bha: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup in func is +11.2 ps at SS, +167.4 ps at TT and +209.4 ps at FF, and in
+shift +536.1, +648.6 and +716.4 ps. Hold in both modes is +34.0, +21.3 and
++3.7 ps. Sign-off reads core_clk latency 313.0 ps and skew 71.2 ps at SS,
+port skew 33.5 ps at worst, the worst register clock pin 55.0 ps at TT, no pin
+over 320 ps (worst 305.7 ps), 0 router markers, 0 DRC markers, LVS clean,
+90.2 mW at TT and 15.3 mV of drop (2.18%) on each rail. Lines 100%, branches
+99.3%, mutants 96.7% (control 75.0%).
+
+The own checks in the same make call pass: the clock record
+(``clock_trunk.rst``), 86.0% of 14,916 core_clk flops behind a regional gate,
+SLVT 851 of 100,681 cells (0.8%), the scan shift through 18 chains of 15,810
+flops, the four-state check and the floorplan check::
+
+    CLOCK SS INSERTION PASS: 342.1 ps (limit max 350 ps)
+    CLOCK SS SKEW PASS: 67.0 ps (limit max 80 ps)
+    CLOCK TT SKEW PASS: 66.6 ps (limit max 80 ps)
+    CLOCK FF SKEW PASS: 68.0 ps (limit max 80 ps)
+    SCAN SHIFT PASS: 18 chains, 15810 flops, 223 s
+
+Hold at FF (+3.7 ps) is the thinnest margin, as in R9 (+4.0 ps).

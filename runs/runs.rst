@@ -360,13 +360,13 @@ are estimates.
      -
      -
    * - R12
-     - 5084fec; fresh clone, empty build folder, make resumed after each flow fix up to 3d1e726
-     - sign-off of 3d1e726's slew pass stopped at the landing before its verdict: slack, LVS, corners pass, no slew over; clock record by hand: skew 90.7 ps at SS over 80
-     - +2.5 at SS (sign-off, 3d1e726)
+     - 5084fec; fresh clone, empty build folder, make resumed after each flow fix up to b4619a1
+     - SIGNOFF PASS at b4619a1 (28 checks) and every own check; 3d1e726's layout had failed port skew (51.7 ps at FF) and the clock record (365.0 ps, skew 90.7 ps at SS)
+     - +11.2 at SS (sign-off)
      - 0
-     - +10.5 at FF (sign-off, 3d1e726)
+     - +3.7 at FF, +21.3 at TT, +34.0 at SS (sign-off)
      - 0 at global route
-     - no router marker in any route; no DRT-1231
-     - 55.8% start
+     - 0 router and 0 DRC markers; no DRT-1231
+     - 55.8% start, 13,792 um2 of cells at sign-off
      - route_7.rst
 

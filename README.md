@@ -10,32 +10,20 @@ SRAMs and two 128 x 64 plan SRAMs.
 
 ![Routed layout of run R12](runs/lemur_bha_route.png)
 
-The picture shows run R12's routed block after the slew pass of 47cea73 (the
-last one before 3d1e726's, which adds 12 buffers and 51 hold buffers),
-218.97 x 208.44 um: logic in blue,
-flops in green, the SRAMs and plan RAMs in grey and the eight regional clock
-gates in red.
+The picture shows run R12's final routed block, 218.97 x 208.44 um: logic in
+blue, flops in green, the SRAMs and plan RAMs in grey and the eight regional
+clock gates in red.
 
 The current RTL (5084fec, with the area recovery of f087385 and the crossing
-repair) is **not signed off**. Its run R12 (`runs/route_7.rst`) is `make
+repair) is signed off in run R12 (**`SIGNOFF PASS`**, 28 checks in both modes
+at SS, TT and FF, and every own check; `runs/route_7.rst`). R12 is `make
 signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` in a fresh clone
-of 5084fec with an empty build folder; synthesis to detailed route ran once,
-and make was started again after each of several fixes to the repair stages
-that the run showed, up to 3d1e726. The sign-off of that last layout was
-stopped at the landing without a verdict, having passed lock, placement,
-size, structure, grid, bench, design, crossings, coverage, equiv, macros,
-LVS, parasitics, corners and slack (36 items; setup +2.5 ps at SS, hold
-+10.5 ps at FF); its electrical check failed only on a pending row written
-for the layout before it (no pin over the limits; the row is removed). Power,
-gate-level simulation, DRC, IR drop, routing, clocks, mutants, the record and
-the own checks were not reached on it. The clock record's script, run by hand
-on R12's layouts, reads core_clk skew over the specification's 80 ps
-(`tb/pending`, `clock_record`).
-
-The signed-off design is still run R9's (**`SIGNOFF PASS`**, 28 checks in
-both modes at SS, TT and FF; `runs/route_5.rst`), of RTL 41415ba with the
-flow of b026065. Its figures fill the targets table below, and release 1.2
-(commit 7e34642) hands it off.
+of 5084fec with an empty build folder. Synthesis to detailed route ran once,
+and make was started again after each fix to the repair stages that the run
+showed, the last of them b4619a1, whose flow made the signed-off layout. A
+fresh clone of b4619a1 or later rebuilds it with one `make signoff` at 12
+threads. Its figures fill the targets table below, and release 1.3 hands it
+off.
 
 ## RTL freeze
 
@@ -61,7 +49,7 @@ The outline was fixed at freeze and did not move.
 
 | figure | freeze (3e510a3) | R9 (41415ba) | R12 (5084fec) |
 |---|---|---|---|
-| cells after synthesis | 90,205 | 92,469 (plan 48,000; the size check allows 144,000) | 87,119 |
+| cells after synthesis | 90,205 | 92,469 (plan 48,000; the size check allows 144,000) | 87,109 |
 | standard cells at the floorplan stage, with scan flops | 12,502 um2 | 12,934 um2 | 12,418 um2 |
 | macro area | 11,798 um2 | 11,798 um2 | 11,798 um2 |
 | starting utilization | 56.0% | 57.0% | 55.8% (55.83%) |
@@ -71,38 +59,38 @@ The outline was fixed at freeze and did not move.
 ## Targets and measured results
 
 Each figure names the run that gave it. `runs/runs.rst` lists the runs and
-`runs/` keeps their records. R9 is the last signed-off run, of RTL 41415ba
-with the flow of b026065 (`runs/route_5.rst`); R12 is of the current RTL and
-is not signed off (`runs/route_7.rst`).
+`runs/` keeps their records. R12 is the signed-off run of the current RTL
+(5084fec, flow of b4619a1, `runs/route_7.rst`); R9 was the last signed-off
+run of RTL 41415ba (`runs/route_5.rst`).
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| cells after synthesis | plan 48,000; size check 144,000 | 87,119 (R9: 92,469) | 1.8 times the plan, inside the size check | R12 |
-| die area | at most 45,643 um2 | 45,642 um2 | met | R9 |
-| starting utilization | 56% | 55.83% on the outline frozen at 56.0% (R9: 57.0%) | met at R12's floorplan stage; R12 is not signed off | R12 |
-| aspect | at most 1.3 | 1.05 | met | R9 |
-| hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | R9 |
-| beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R9 |
-| hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | R9 |
+| cells after synthesis | plan 48,000; size check 144,000 | 87,109 (R9: 92,469) | 1.8 times the plan, inside the size check | R12 |
+| die area | at most 45,643 um2 | 45,642 um2 | met | R12 |
+| starting utilization | 56% | 55.83% on the outline frozen at 56.0% (R9: 57.0%) | met | R12 |
+| aspect | at most 1.3 | 1.05 | met | R12 |
+| hop port rate | 1 sample per cycle | 1.0 (`bench_hop_samples_per_cycle`) | met | R12 |
+| beam rate | 0.5 sample per cycle | 0.5 (`bench_beam_samples_per_cycle`) | met | R12 |
+| hop latency without bank conflict | at most 9 cycles | 7 (`bench_hop_latency_cycles`) | met | R12 |
 | residual differential delay and hop guard absorbed | up to 1 us | 504 - 0.54 D samples (1.01 us at D = 16, 0.89 us at D = 128), derived from the buffer arithmetic in the Lemur-BHA plan, section Buffer depth and the delay window, and not from a run | the requirement's 512-sample buffer sets the figure, which reaches 1 us for dwells of up to 22 samples only | derived |
-| bench, design, lock, coverage, mutants | pass | pass; lines 100%, branches 99.0%, mutants 93.3% (control 70%) | met | R9 |
-| gate-level simulation | pass | pass (24 items) | met | R9 |
-| core_clk insertion | at most 350 ps | 311.3 ps at SS, 256.2 at TT, 229.1 at FF (routed, sign-off parasitics). R12 (3d1e726): 365.0 ps at SS, 304.7 at TT, 275.3 at FF (the record's script run by hand) | met in R9; missed in R12, listed in `tb/pending` | R9, R12 |
-| core_clk skew | at most 80 ps | 64.0 ps at SS, 60.9 at TT, 61.4 at FF. R12 (3d1e726): 90.7, 85.5 and 84.7 ps (by hand) | met in R9; missed in R12, listed in `tb/pending` | R9, R12 |
-| gate output spread | within 25 ps | 7.6 ps at SS, 7.6 at TT, 7.8 at FF | met | R9 |
-| core_clk flops behind a regional gate | at least 75% | 86.0% of 14,913 | met | R9 |
-| clock slew at the registers | 60 ps at TT | 58.5 ps at worst (R3: 23 pins over, worst 79.8 ps) | met | R9 |
-| port register windows | sign-off's | pass (port skew 22.2 ps) | met | R9 |
-| SLVT cells | at most 35% | 930 of 97,825 (1.0%) | met | R9 |
-| setup, func and shift modes | 0 ps | +0.46 ps at SS in func, +155.8 at TT, +226.6 at FF; shift +583.6 at SS. R12 (3d1e726, sign-off stopped before its verdict): +2.5 ps at SS, +161.2 at TT, +209.0 at FF; shift +535.1 at SS | met | R9, R12 |
-| hold, func and shift modes | 0 ps | +27.1 ps at SS, +13.0 at TT, +4.0 at FF. R12 (3d1e726, sign-off stopped before its verdict): +24.5 ps at SS, +17.1 at TT, +10.5 at FF | met | R9, R12 |
-| slew, capacitance, port buffers | Liberty's and 320 ps | none over (R3: 3 pins, worst 337.2 ps); every port buffered. R12 (3d1e726, sign-off stopped before its verdict): none over, worst 298.4 ps at SS | met in R9 and in R12's checks | R9, R12 |
-| static IR drop | 3% per rail | 2.09% (14.6 mV) on the worse rail at 89.4 mW, TT | met | R9 |
-| routing | no marker, no open | none | met | R9 |
-| LVS | clean | clean | met | R9 |
-| DRC | no class beyond a stock block's | pass | met | R9 |
-| scan shift through every chain | pass | 18 chains, 15,804 flops | met | R9 |
-| control outputs known after reset (four-state) | none unknown | none unknown | met | R9 |
+| bench, design, lock, coverage, mutants | pass | pass; lines 100%, branches 99.3%, mutants 96.7% (control 75.0%) | met | R12 |
+| gate-level simulation | pass | pass (24 items) | met | R12 |
+| core_clk insertion | at most 350 ps | 342.1 ps at SS, 286.8 at TT, 259.5 at FF (routed, sign-off parasitics; R9: 311.3 at SS) | met | R12 |
+| core_clk skew | at most 80 ps | 67.0 ps at SS, 66.6 at TT, 68.0 at FF (R9: 64.0 at SS) | met | R12 |
+| gate output spread | within 25 ps | 11.6 ps at SS, 10.6 at TT, 10.3 at FF | met | R12 |
+| core_clk flops behind a regional gate | at least 75% | 86.0% of 14,916 | met | R12 |
+| clock slew at the registers | 60 ps at TT | 55.0 ps at worst | met | R12 |
+| port register windows | sign-off's | pass (core_clk port skew 33.5 ps at worst, limit 47.1) | met | R12 |
+| SLVT cells | at most 35% | 851 of 100,681 (0.8%) | met | R12 |
+| setup, func and shift modes | 0 ps | +11.2 ps at SS in func, +167.4 at TT, +209.4 at FF; shift +536.1 at SS | met | R12 |
+| hold, func and shift modes | 0 ps | +34.0 ps at SS, +21.3 at TT, +3.7 at FF | met | R12 |
+| slew, capacitance, port buffers | Liberty's and 320 ps | none over, worst slew 305.7 ps at SS; every port buffered | met | R12 |
+| static IR drop | 3% per rail | 2.18% (15.3 mV) on each rail at 90.2 mW, TT | met | R12 |
+| routing | no marker, no open | none | met | R12 |
+| LVS | clean | clean | met | R12 |
+| DRC | no class beyond a stock block's | pass | met | R12 |
+| scan shift through every chain | pass | 18 chains, 15,810 flops | met | R12 |
+| control outputs known after reset (four-state) | none unknown | none unknown | met | R12 |
 | CI time | aim 20 minutes, limit 180 | 18.0 minutes on a clean clone of 949d611 with an empty HOME at 12 threads, beside R12's last slew pass (18.2 on 47cea73, 21.1 on 2c73fa2, each beside R12's repair stages) | met | CI |
 
 ## Open items
@@ -110,44 +98,37 @@ is not signed off (`runs/route_7.rst`).
 No row stands in `tb/pending`, the one list of open items. The items below
 are weaknesses that no check fails. Figures name their run.
 
-- R12's layout is not signed off: its sign-off was stopped at the landing,
-  and sign-off's power, gate-level, DRC, IR drop, routing, clocks, mutants and
-  record checks and the project's own checks have not been run on it by
-  `make signoff`. The clock record's script, run by hand on 3d1e726's layout
-  with sign-off's parasitics, reads core_clk insertion 365.0 ps at SS against 350
-  and skew 90.7, 85.5 and 84.7 ps at SS, TT and FF against 80, the latest
-  register on the ungated taps and the earliest behind `pair_region[0]`
-  (`tb/pending`, `clock_record`). The cause has not been traced; the clock
-  parts' new rules leave some leaves slower than before and are a suspect.
-- R9's margins are thin: setup at SS +0.46 ps and hold at FF +4.0 ps in
-  sign-off, and the worst register clock pin 58.5 ps at TT against 60 ps.
-- R12's views and a release run have not been made, so the hand-off views,
-  `doc/integration.rst` and release 1.2 are still R9's, of the RTL before the
-  area recovery and the crossing repair.
+- R12's margins are thin: hold at FF +3.7 ps and setup at SS +11.2 ps in
+  sign-off, core_clk insertion 342.1 ps at SS against 350, and the worst
+  data pin slew 305.7 ps at SS against 320.
+- The tree stage still builds tree nets that feed leaves far apart: in R12
+  one BUFx16f fed 14 leaf buffers over 110 um, with 258 ps of slew at its
+  far leaf. The repair stage's clock parts relieve such a net only where it
+  makes a register later than 335 ps at SS (`runs/route_7.rst`); the tree
+  stage itself does not limit the slew at buffer inputs.
 - R12 showed faults of the repair stages, each fixed and recorded in
   `runs/route_7.rst`: the clock parts' leaf repair now ends where a change no
-  longer helps, a hold pass (`eco-hold`) and a slew pass (`eco-slew`) follow
-  the timing part. Both passes run `flow/eco.tcl` with parts of its text cut
-  out or replaced, and stop if the text they look for is not found exactly
-  once, so a change to that file must keep those lines. No
-  repair route of R12 stopped on DRT-1231; the sliver rule covers M2 pins
-  and cell edges across x only, and the make-level second run stays as the
-  fallback.
+  longer helps, they relieve late registers first, and a hold pass
+  (`eco-hold`) and a slew pass (`eco-slew`) follow the timing part. Both
+  passes run `flow/eco.tcl` with parts of its text cut out or replaced, and
+  stop if the text they look for is not found exactly once, so a change to
+  that file must keep those lines. No repair route of R12 stopped on
+  DRT-1231; the sliver rule covers M2 pins and cell edges across x only, and
+  the make-level second run stays as the fallback.
 - The testbench's check of a configuration snapshot taken across a core reset
   (plan_swap) reaches the fault's window only because the configuration and
   status transfers keep the phase that they have from start-up until the
   first core reset. If the start-up order changed, the check would silently
   stop reaching it; on the repaired RTL that does not show.
-- Sign-off's power in R9 (89.4 mW) counts the macros twice over: the 29.2 mW
+- Sign-off's power (R12: 90.2 mW) counts the macros twice over: the power
   that their Liberty views give, and on top of it the specification's macro
   power (25.2 mW in all). Power and drop are therefore pessimistic by up to
   that much, and both are estimates, since the macros have typical views only.
-- Sign-off measures the IR drop at 0.70 V and passed it in R9 (2.09%); the
-  same 14.6 mV is 2.32% of the slow corner's 0.63 V.
-- The abstract's obstructions stop at y = 208.067 um in R9's LEF, so a strip
-  0.373 um high along the north edge is open on every layer; the block has no
-  shapes there, but a top-level router could use it. R12's LEF has not been
-  written.
+- Sign-off measures the IR drop at 0.70 V and passed it in R12 (2.18%); the
+  same 15.3 mV is 2.42% of the slow corner's 0.63 V.
+- The abstract's obstructions stop at y = 207.959 um in R12's LEF, so a strip
+  0.481 um high along the north edge is open on every layer; the block has no
+  shapes there, but a top-level router could use it.
 - Six mutants survive the bench (1 of 30 over all modules, 5 of 20 in control
   logic), each explained in `runs/function.rst` (F4); the bars (85% and 70%)
   are met.
