@@ -4,19 +4,12 @@ Lemur-BHA integration notes
 Lemur-BHA is delivered as one flat hard block, ``lemur_bha``, built in ASAP7 for
 1.0625 GHz at SS, 0.63 V, 100 C. It has one supply pair (VDD, VSS), three
 asynchronous clocks and two modes, and every signal port is bounded by registers
-inside the block. The figures below come from run R8 (``runs/route_4.rst``), the
-first run with ``SIGNOFF PASS`` (28 checks passed, in both modes at SS, TT and
-FF), of the RTL frozen at 3e510a3 with the beam ready reset of bebd7ee and
-``OUT_FIFO_DEPTH`` 4 in place of 3 (design review R22), built with the flow of
-bf3eadf, unless another source is named. R8's design is the same as R3's up to
-the detailed route, byte for byte, and its 1,106 pins, its macros and its scan
-chains are R3's (compared in the two final DEF files and netlists). Run R9
-(``runs/route_5.rst``) rebuilt the same design from an empty build folder in one
-``make signoff`` at b026065: its final database and its views equal R8's byte
-for byte (save the GDS time stamps and the parasitics' date lines), so every
-figure here that is R8's is R9's as well, and R9's views are the ones handed
-off. The release run on R9's build passes too (29 checks); the README's open
-items say what is still to come.
+inside the block. The figures below come from run R12 (``runs/route_7.rst``),
+which built the RTL of 5084fec and made its final layout with the flow of
+b4619a1, unless another source is named. R12's final layout passes sign-off
+(``SIGNOFF PASS``, 28 checks passed, in both modes at SS, TT and FF) and ``make
+own-checks``, and its views are the ones to be handed off as release 1.3. The
+README's open items say what is still to come.
 
 ``make views`` writes the views listed in the README into
 ``build/lemur_bha/views/``, and ``make check-views`` fails when one of them is
@@ -26,19 +19,19 @@ arcs.
 Outline and pins
 ----------------
 
-R8's die is the outline frozen at RTL freeze, 218.97 x 208.44 um. The LEF
+R12's die is the outline frozen at RTL freeze, 218.97 x 208.44 um. The LEF
 abstract obstructs M1 to M9 over the block, so no top-level signal may cross it.
-In R8's LEF the obstruction ends at y = 208.067 um, the top of the block's own
-shapes, which leaves a strip 0.373 um high along the north edge without an
+In R12's LEF the obstruction ends at y = 207.959 um, the top of the block's own
+shapes, which leaves a strip 0.481 um high along the north edge without an
 obstruction. The top must still treat that strip as part of the block.
 
-Signal pins sit on M4 and M6 on the west and east edges and on M5 and M7 on the
-south edge. The floorplan script fixes each pin's edge, its slice of the edge and
-the layers it may use, while the pin placer chooses the order inside a slice, so
-the order there can change from run to run. The LEF of the run is the reference
-for exact positions.
+The 1,106 signal pins sit on M4 and M6 on the west and east edges and on M5 and
+M7 on the south edge. The floorplan script fixes each pin's edge, its slice of the
+edge and the layers it may use, while the pin placer chooses the order inside a
+slice, so the order there can change from run to run. The LEF of the run is the
+reference for exact positions.
 
-.. list-table:: Pins by edge in R8
+.. list-table:: Pins by edge in R12
    :header-rows: 1
    :widths: 12 36 14 38
 
@@ -77,13 +70,13 @@ for exact positions.
      - M5
      - east end, under the east band
 
-In R8 each beam keeps all of its 51 pins on one layer: beams 0 to 3, 5 to 7 and 13
-on M4 at a 0.096 um pitch, the others on M6 at a 0.128 um pitch. The hop pins are
-on M4 at a 0.096 um pitch and the south pins on M5 at a 0.096 um pitch. The pin
+In R12 each beam keeps all of its 51 pins on one layer: beams 0 to 3, 5 to 7 and
+13 on M4 at a 0.096 um pitch, the others on M6 at a 0.128 um pitch. The hop pins
+are on M4 at a 0.096 um pitch and the south pins on M5 at a 0.096 um pitch. The pin
 shapes are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6, 0.024 x 0.084 um on M5
 and 0.032 x 0.069 um on M7, except ``core_clk``, which is 0.032 x 0.2 um.
 
-.. list-table:: West and east pin positions in R8 (pin centres, um from the die's south edge)
+.. list-table:: West and east pin positions in R12 (pin centres, um from the die's south edge)
    :header-rows: 1
    :widths: 20 30 14 20 16
 
@@ -173,7 +166,7 @@ and 0.032 x 0.069 um on M7, except ``core_clk``, which is 0.032 x 0.2 um.
      -
      -
 
-.. list-table:: South pin positions in R8 (pin centres, um from the die's west edge)
+.. list-table:: South pin positions in R12 (pin centres, um from the die's west edge)
    :header-rows: 1
    :widths: 44 30 26
 
@@ -262,9 +255,9 @@ from the clock pin. Once the tree exists, each clock's delays refer to the
 register whose arrival is nearest the mean arrival of that clock's registers. The
 top must therefore launch and capture these signals with a clock that arrives
 about the block's mean insertion delay after the block's clock pin (see clocks).
-The timing models give the same relation as arcs from the clock pins. R8's
-models, for example, ask the beam inputs for up to 198 ps of hold after the
-core_clk pin at SS (``beam_iq[433]``) and 144 ps at FF (``beam_iq[199]``).
+The timing models give the same relation as arcs from the clock pins. R12's
+models, for example, ask the beam inputs for up to 244 ps of hold after the
+core_clk pin at SS (``beam_iq[222]``) and 171 ps at FF (``beam_seq[202]``).
 
 The three reset pins are asynchronous. Each reaches only the two-flop
 synchronizer of its own domain, within 940 ps and without a hold check, so they
@@ -311,11 +304,11 @@ because every crossing is a four-phase handshake bounded at 940 ps.
 
 Inside the block ``core_clk`` runs through a hand-built trunk to eight regional
 clock gates and an ungated tap, and the tool-built trees below them. The trunk
-record of R8 (``make clock-record`` on the final database with sign-off's
+record of R12 (``make clock-record`` on the final database with sign-off's
 parasitics, ``reports/clock_SS.txt`` and so on) gives the late arrivals at the
-14,923 ``core_clk`` register clock pins:
+14,926 ``core_clk`` register clock pins:
 
-.. list-table:: core_clk latency in R8
+.. list-table:: core_clk latency in R12
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -324,34 +317,34 @@ parasitics, ``reports/clock_SS.txt`` and so on) gives the late arrivals at the
      - TT
      - FF
    * - pin to trunk input
-     - 25.5 ps
+     - 25.6 ps
      - 16.4 ps
      - 11.7 ps
    * - trunk input to the latest register (insertion)
-     - 311.3 ps
-     - 256.2 ps
-     - 229.1 ps
+     - 342.1 ps
+     - 286.8 ps
+     - 259.5 ps
    * - latest less earliest register (skew)
-     - 64.0 ps
-     - 60.9 ps
-     - 61.4 ps
+     - 67.0 ps
+     - 66.6 ps
+     - 68.0 ps
    * - pin to the earliest and the latest register
-     - 272.8 to 336.8 ps
-     - 211.7 to 272.6 ps
-     - 179.4 to 240.8 ps
+     - 300.7 to 367.7 ps
+     - 236.6 to 303.2 ps
+     - 203.2 to 271.2 ps
 
-R8 meets the specification's 350 ps insertion and 80 ps skew at every corner, and
-its regional gate outputs lie within 7.6 ps of each other at SS. Its clock slew at
-the registers is 58.5 ps at worst at TT, against the 60 ps limit.
+R12 meets the specification's 350 ps insertion and 80 ps skew at every corner, and
+its regional gate outputs lie within 11.6 ps of each other at SS. Its clock slew
+at the registers is 55.0 ps at worst at TT, against the 60 ps limit.
 
-The timing models written from R8's final database (``lemur_bha_SS.lib``,
+The timing models written from R12's final database (``lemur_bha_SS.lib``,
 ``lemur_bha_TT.lib`` and ``lemur_bha_FF.lib`` in the views) carry every clock's
 tree as a minimum and a maximum clock tree path from its pin. They leave out the
-pin's driving cell, and their core_clk figures sit below the record's. In R8 the
-views' parasitics are the same extraction as sign-off's (the SS files differ
-only in their date line).
+pin's driving cell, and their core_clk figures sit below the record's. In R12 the
+views' parasitics are the same extraction as sign-off's (each of the three files
+differs only in its date line).
 
-.. list-table:: Clock tree paths in R8's timing models, rising edge (ps)
+.. list-table:: Clock tree paths in R12's timing models, rising edge (ps)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -360,17 +353,17 @@ only in their date line).
      - TT
      - FF
    * - ``core_clk``
-     - 216.0 to 286.9
-     - 173.2 to 238.3
-     - 149.9 to 214.6
+     - 240.8 to 316.3
+     - 195.2 to 267.4
+     - 171.6 to 243.7
    * - ``tod_clk``
-     - 38.5 to 43.3
-     - 31.0 to 34.9
-     - 27.3 to 30.8
+     - 36.1 to 39.9
+     - 29.0 to 32.2
+     - 25.4 to 28.4
    * - ``ring_clk``
-     - 101.1 to 137.7
-     - 81.7 to 116.8
-     - 72.0 to 106.9
+     - 132.1 to 214.6
+     - 111.8 to 190.0
+     - 102.0 to 179.0
 
 Modes
 -----
@@ -422,22 +415,22 @@ names the moment at which a flop outside the block captures the port.
        ``hop_slot_start`` are 0 from edge d1 + 4 until the first dwell after the
        reset. At the first reset after power-up they are 0 from d1 + 5, because
        a port's clock gate can start closed.
-     - The ring keeps its last status until the core sends a new one. Both plan
-       copies keep their contents.
+     - The ring keeps its last status, or takes a snapshot requested before d1,
+       until the core sends a new one. Both plan copies keep their contents.
    * - ``tod_rst_n``
      - Changes of ``tod_slot`` captured from edge d1 + 1 to r1 give no slot event,
        and every change captured from r1 + 1 on gives one.
      - No hop boundary comes during the reset, so a dwell in play runs to its end
        and the hop ports then stay idle. The first event after the reset is
        usually a mismatch, which is counted and leaves the ports idle for that
-       slot. An event still crossing at the reset can be lost.
+       slot. An event waiting behind a transfer at the reset is lost.
    * - ``ring_rst_n``
      - Flits presented at edges d1 + 1 to r1 + 1 are dropped without a response,
        including those for other nodes, and flits from r1 + 2 on are handled.
        ``ring_out_valid`` is 0 at every edge from d1 + 3 to r1 + 3.
-     - The core keeps its last configuration until the ring sends the reset
-       values, within 160 ns after the release. An arm not yet taken is
-       cancelled.
+     - The core keeps its last configuration, or takes a snapshot requested
+       before d1, until the ring sends the reset values, within 160 ns after the
+       release. An arm that was not in such a snapshot is cancelled.
 
 The interface specification gives the full rules for each case.
 
@@ -488,7 +481,7 @@ net, running the full height of the core (y 2.151 to 206.289 um).
      - 1.6 um
      - 21.6 um
      - 4.0 um
-     - mesh and pins, in R8 VDD at x = 9.36 + 21.6 k um and VSS at
+     - mesh and pins, in R12 VDD at x = 9.36 + 21.6 k um and VSS at
        x = 6.16 + 21.6 k um (k = 0 to 9)
 
 The static drop was computed with the block fed only at the bump sites that the
@@ -511,11 +504,10 @@ bump feeds its M9 strap at three points 6 um apart, which stand for a 16 um pad.
      - 27.76, 70.96, 114.16, 157.36, 200.56
      - 50, 100, 150, 200
 
-R8's sign-off IR run, at 89.4 mW in all (TT) and 0.70 V, gives a worst drop of
-13.4 mV on VDD (1.91%) and 14.6 mV on VSS (2.09%). Its voltage files give one node
-per macro:
+R12's sign-off IR run, at 90.2 mW in all (TT) and 0.70 V, gives a worst drop of
+15.3 mV on each rail (2.18%). Its voltage files give one node per macro:
 
-.. list-table:: Drop at the macros in R8 (mV)
+.. list-table:: Drop at the macros in R12 (mV)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -524,19 +516,18 @@ per macro:
      - VSS
    * - 8 beam SRAMs (``fakeram_256x128``)
      - 7.3 to 10.0
-     - 7.1 to 9.9
+     - 7.2 to 9.9
    * - plan RAM copy 0 (``fakeregfile_128x64``)
-     - 12.4
-     - 11.6
+     - 12.3
+     - 11.5
    * - plan RAM copy 1 (``fakeregfile_128x64``)
-     - 12.9
-     - 12.0
+     - 12.8
+     - 11.9
 
-Note that the run used 0.70 V. Against the 0.63 V of the slow corner the 14.6 mV
-on VSS is 2.32% and the 13.4 mV on VDD 2.12%, within the 3% per rail that the
-specification allows in all. The drop of the top's grid and bumps adds to the
-block's, so the two levels have to share that budget, and the top has about
-4.3 mV left on VSS.
+Note that the run used 0.70 V. Against the 0.63 V of the slow corner the 15.3 mV
+is 2.42% on either rail, within the 3% per rail that the specification allows in
+all. The drop of the top's grid and bumps adds to the block's, so the two levels
+have to share that budget, and the top has about 3.6 mV left on each rail.
 
 Scan chains
 -----------
@@ -544,13 +535,15 @@ Scan chains
 There are 18 chains. They are stitched by placement after global placement, and
 the tree stage stitches chains 0 to 15 again inside the regional clock trees, so
 their lengths and their order change with every run. Chains 0 to 15 hold the
-core_clk flops, each behind one regional gate, behind the two gates of a pair of
-port regions or on the ungated taps. Chain 16 holds the tod_clk flops and chain 17
-the ring_clk flops, so no chain crosses a clock or a clock gate. Chain k runs from
+core_clk flops, each chain those of one regional gate or of the ungated taps,
+except that a region with fewer flops than an average chain shares chains with
+its nearest region. In R12 the four port regions share chains 3 and 7, which are
+the only chains that cross a clock gate. Chain 16 holds the tod_clk flops and
+chain 17 the ring_clk flops, so no chain crosses a clock. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``. Every scan flop has only an inverting output,
 so a chain with an odd number of flops inverts the pattern.
 
-.. list-table:: Scan chains in R8 (traced through ``6_final.v``)
+.. list-table:: Scan chains in R12 (traced through ``6_final.v``)
    :header-rows: 1
    :widths: 10 14 32 12 32
 
@@ -561,42 +554,42 @@ so a chain with an odd number of flops inverts the pattern.
      - ``scan_out`` against ``scan_in``
    * - 0
      - core_clk
-     - ``pair_region[3]``
-     - 865
-     - inverted
+     - ungated taps
+     - 1,044
+     - same polarity
    * - 1
      - core_clk
-     - ``port_region[2]`` and ``port_region[3]``
-     - 1,222
+     - ungated taps
+     - 1,044
      - same polarity
    * - 2
-     - core_clk
-     - ``pair_region[1]``
-     - 865
-     - inverted
-   * - 3
-     - core_clk
-     - ``pair_region[2]``
-     - 866
-     - same polarity
-   * - 4
      - core_clk
      - ``pair_region[0]``
      - 865
      - inverted
+   * - 3
+     - core_clk
+     - ``port_region[0]`` to ``port_region[3]``
+     - 1,222
+     - same polarity
+   * - 4
+     - core_clk
+     - ``pair_region[1]``
+     - 865
+     - inverted
    * - 5
      - core_clk
-     - ``pair_region[3]``
-     - 866
-     - same polarity
+     - ``pair_region[2]``
+     - 865
+     - inverted
    * - 6
      - core_clk
-     - ungated taps
-     - 1,042
+     - ``pair_region[2]``
+     - 866
      - same polarity
    * - 7
      - core_clk
-     - ``port_region[0]`` and ``port_region[1]``
+     - ``port_region[0]`` to ``port_region[3]``
      - 1,222
      - same polarity
    * - 8
@@ -621,14 +614,14 @@ so a chain with an odd number of flops inverts the pattern.
      - inverted
    * - 12
      - core_clk
-     - ``pair_region[2]``
+     - ``pair_region[3]``
      - 865
      - inverted
    * - 13
      - core_clk
-     - ungated taps
-     - 1,043
-     - inverted
+     - ``pair_region[3]``
+     - 866
+     - same polarity
    * - 14
      - core_clk
      - ``pair_region[2]``
@@ -647,11 +640,11 @@ so a chain with an odd number of flops inverts the pattern.
    * - 17
      - ring_clk
      - the whole ring_clk tree
-     - 850
-     - same polarity
+     - 853
+     - inverted
 
-R8 has 15,804 flops on the chains, and the scan shift simulation of R8's final
-netlist passes through all 18. A load of the longest chains (chains 1 and 7) takes
+R12 has 15,810 flops on the chains, and the scan shift simulation of R12's final
+netlist passes through all 18. A load of the longest chains (chains 3 and 7) takes
 1,222 shifts, 12.22 us at 100 MHz.
 
 SRAM layouts
@@ -662,7 +655,7 @@ therefore holds both as empty cells of those names, placed as below, and
 integration must merge the layouts into them with each cell's origin at its LEF
 origin. The positions are the lower-left corners of the placed macros.
 
-.. list-table:: Macros in R8
+.. list-table:: Macros in R12
    :header-rows: 1
    :widths: 40 22 24 14
 
@@ -711,16 +704,16 @@ origin. The positions are the lower-left corners of the placed macros.
      - 124.464, 122.304
      - R0
 
-In R8 the plan RAMs stand upright in the gap between the north bank pairs.
+In R12 the plan RAMs stand upright in the gap between the north bank pairs.
 
 Estimates
 ---------
 
 Both SRAMs ship with a typical view only, which serves every corner with a wider
-derate (10% against 5%). Every figure that rests on it is an estimate: R8's slack
+derate (10% against 5%). Every figure that rests on it is an estimate: R12's slack
 on the paths into and out of the SRAMs and plan RAMs at every corner, and the macro
-power in the power and IR drop figures. In R8 that is 54.4 mW of the 89.4 mW, the
-29.2 mW that the macros' Liberty views give and, on top of it, the specification's
-3.0 mW a beam SRAM and 0.6 mW a plan RAM. No arc of the timing models passes
-through a macro, because every signal port is bounded by registers. Every other
-figure here is R8's.
+power in the power and IR drop figures. In R12 that is 54.3 mW of the 90.2 mW,
+the 29.1 mW that the macros' Liberty views give and, on top of it, the
+specification's 3.0 mW a beam SRAM and 0.6 mW a plan RAM. No arc of the timing
+models passes through a macro, because every signal port is bounded by registers.
+Every other figure here is R12's.
