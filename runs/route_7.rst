@@ -307,3 +307,21 @@ flops, the four-state check and the floorplan check::
     SCAN SHIFT PASS: 18 chains, 15810 flops, 223 s
 
 Hold at FF (+3.7 ps) is the thinnest margin, as in R9 (+4.0 ps).
+
+Release run and views
+---------------------
+
+The release run on R12's build (``signoff run signoff/lemur_bha.toml
+--release``, its own output folder, after the clone took the renewed
+``runs/signoff.csv``) gave::
+
+    SIGNOFF PASS lemur_bha: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A first release run, with the clone still holding R9's ``runs/signoff.csv``,
+failed its record check on ``synth_cells`` (87,109 against the recorded
+92,469) and passed the other 28.
+
+``make views`` and ``make check-views`` in the clone wrote and passed the 11
+views (``VIEWS PASS: 11 views``). Each timing-view session reports 222 drivers
+without parasitics; 198 of them are the tree's dummy loads (``clkload*``),
+whose outputs float, and the other 24 were not traced.

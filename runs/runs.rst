@@ -369,4 +369,14 @@ are estimates.
      - 0 router and 0 DRC markers; no DRT-1231
      - 55.8% start, 13,792 um2 of cells at sign-off
      - route_7.rst
+   * - CI
+     - 5084fec RTL; clean clone of 505a46c, empty HOME
+     - .ci/run at 12 threads, beside R12's release run: pass in 17.5 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 

@@ -91,7 +91,7 @@ run of RTL 41415ba (`runs/route_5.rst`).
 | DRC | no class beyond a stock block's | pass | met | R12 |
 | scan shift through every chain | pass | 18 chains, 15,810 flops | met | R12 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | R12 |
-| CI time | aim 20 minutes, limit 180 | 18.0 minutes on a clean clone of 949d611 with an empty HOME at 12 threads, beside R12's last slew pass (18.2 on 47cea73, 21.1 on 2c73fa2, each beside R12's repair stages) | met | CI |
+| CI time | aim 20 minutes, limit 180 | 17.5 minutes on a clean clone of 505a46c with an empty HOME at 12 threads, beside R12's release run (18.0 on 949d611, 21.1 on 2c73fa2, each beside R12's repair stages) | met | CI |
 
 ## Open items
 
@@ -137,21 +137,21 @@ are weaknesses that no check fails. Figures name their run.
 
 ## Releases
 
-No release has been made of the current RTL, since R12 is not signed off.
-Release 1.0 was the hand-off of run R2, at commit 3a8a25d. Release 1.1 was
-the hand-off of run R8, the first run with `SIGNOFF PASS`, built with the flow of
-bf3eadf with its repair stages taken in place during the run (git tag
-`release-1.1`, at b026065, where tags are kept). Release 1.2 is the hand-off of
-run R9, the same design rebuilt from an empty build folder in one `make
-signoff`, at commit 7e34642, which records R9's release run (git tag
-`release-1.2` where tags are kept). The release run on R9's build (`signoff run
-signoff/lemur_bha.toml --release`) passes with 29 checks. R9's views are the
-hand-off: `make views` in R9's clone wrote them from R9's final database, and
-they pass `make check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v,
-lemur_bha_SS.lib, lemur_bha_TT.lib, lemur_bha_FF.lib, lemur_bha_SS.spef,
-lemur_bha_TT.spef, lemur_bha_FF.spef, func.sdc and shift.sdc. Each equals
-R8's, save the time stamps in the GDS and the parasitics' date lines, so
-`doc/integration.rst`, which quotes R8's views, holds for R9's.
+Release 1.3 is the hand-off of run R12, the current RTL (5084fec) laid out
+with the flow of b4619a1, at the commit that records its release run (git tag
+`release-1.3` where tags are kept). The release run on R12's build
+(`signoff run signoff/lemur_bha.toml --release`) passes with 29 checks. R12's
+views are the hand-off: `make views` in R12's clone wrote them from R12's
+final database, and they pass `make check-views`: lemur_bha.gds,
+lemur_bha.lef, lemur_bha.v, lemur_bha_SS.lib, lemur_bha_TT.lib,
+lemur_bha_FF.lib, lemur_bha_SS.spef, lemur_bha_TT.spef, lemur_bha_FF.spef,
+func.sdc and shift.sdc. `doc/integration.rst` quotes them.
+
+Earlier releases are of RTL 41415ba. Release 1.0 was the hand-off of run R2,
+at commit 3a8a25d. Release 1.1 was the hand-off of run R8, the first run with
+`SIGNOFF PASS` (git tag `release-1.1`, at b026065). Release 1.2 was the
+hand-off of run R9, the same design rebuilt from an empty build folder in one
+`make signoff`, at commit 7e34642 (git tag `release-1.2`).
 
 ## Using the repository
 
@@ -180,8 +180,8 @@ listed in `tb/pending`.
 
 `make views` writes the block's views for chip integration into
 `build/lemur_bha/views/`, from the routed and filled database (`make final`, then
-`make gds`), and checks them with `make check-views`. R9's views were written
-from R9's final database and pass that check; R12's have not been written.
+`make gds`), and checks them with `make check-views`. R12's views were written
+from R12's final database and pass that check.
 
 | file | content |
 |---|---|
