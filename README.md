@@ -20,10 +20,11 @@ at SS, TT and FF, and every own check; `runs/route_7.rst`). R12 is `make
 signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` in a fresh clone
 of 5084fec with an empty build folder. Synthesis to detailed route ran once,
 and make was started again after each fix to the repair stages that the run
-showed, the last of them b4619a1, whose flow made the signed-off layout. A
-fresh clone of b4619a1 or later rebuilds it with one `make signoff` at 12
-threads. Its figures fill the targets table below, and release 1.3 hands it
-off.
+showed, the last of them b4619a1. Its make call ran every repair stage from
+the routed database in order, so the signed-off layout is b4619a1's flow from
+synthesis on, since no stage before the repair changed after 5084fec. One
+`make signoff` at 12 threads in a fresh clone of b4619a1 has not been run.
+Its figures fill the targets table below, and release 1.3 hands it off.
 
 ## RTL freeze
 
