@@ -24,7 +24,7 @@ showed, the last of them b4619a1. Its make call ran every repair stage from
 the routed database in order, so the signed-off layout is b4619a1's flow from
 synthesis on, since no stage before the repair changed after 5084fec. One
 `make signoff` at 12 threads in a fresh clone of b4619a1 has not been run.
-Its figures fill the targets table below, and release 1.3 hands it off.
+R12's figures fill the targets table below, and release 1.3 hands it off.
 
 ## RTL freeze
 
