@@ -55,8 +55,9 @@ $(VIEWS)/lemur_bha.lef $(VIEW_SPEFS) &: $(STAMPS)/views_physical.stamp $(BUILD)/
 $(VIEWS)/lemur_bha_%.lib: $(VIEWS)/lemur_bha_%.spef $(STAMPS)/views_timing.stamp
 	export VIEW_CORNER=$* && $(RUN_STAGE) flow/views_timing.tcl 2>&1 | tee $(LOGS)/6_views_$*.log
 
-# Every view present and not empty, and every timing model with the block's
-# cell and its arcs
+# Every view present and not empty, every timing model with the block's cell
+# and its arcs, and the abstract obstructed over the whole outline on each
+# metal layer that it obstructs
 VIEWS_FOLDER ?= $(VIEWS)
 VIEW_FILES := lemur_bha.gds lemur_bha.v lemur_bha.lef $(VIEW_CORNERS:%=lemur_bha_%.spef) \
 	$(VIEW_CORNERS:%=lemur_bha_%.lib) func.sdc shift.sdc
@@ -71,19 +72,31 @@ check-views:
 		grep -Eq '^\s*cell\s*\(\s*"?lemur_bha"?\s*\)' $$model || { echo "no cell lemur_bha in $$model"; status=1; }; \
 		grep -Eq '^\s*timing\s*\(' $$model || { echo "no timing arcs in $$model"; status=1; }; \
 	done; \
+	lef=$(VIEWS_FOLDER)/lemur_bha.lef; \
+	if [ -s $$lef ]; then \
+		awk '$$1 == "SIZE" { width = $$2 + 0; height = $$4 + 0 } \
+			$$1 == "OBS" { inside = 1 } \
+			inside && $$1 == "LAYER" { layer = ($$2 ~ /^M[0-9]$$/) ? $$2 : ""; if (layer != "" && !(layer in full)) full[layer] = 0 } \
+			inside && $$1 == "RECT" && layer != "" && $$2 + 0 == 0 && $$3 + 0 == 0 && $$4 + 0 == width && $$5 + 0 == height { full[layer] = 1 } \
+			END { count = 0; for (layer in full) { count++; if (!full[layer]) { print "obstruction short of the outline on " layer " in " FILENAME; bad = 1 } } \
+				if (count == 0) { print "no metal obstruction in " FILENAME; bad = 1 } exit bad }' $$lef || status=1; \
+	fi; \
 	if [ $$status -eq 0 ]; then echo "VIEWS PASS: $(words $(VIEW_FILES)) views in $(VIEWS_FOLDER)"; \
 	else echo "VIEWS FAIL: $(VIEWS_FOLDER)"; fi; \
 	exit $$status
 
 # The check must fail on a folder of empty views whose TT model has the cell
-# but no arcs
+# but no arcs and whose abstract leaves a strip of M2 open
 check-views-bad:
 	rm -rf $(BUILD)/bad_views && mkdir -p $(BUILD)/bad_views $(LOGS)
 	cd $(BUILD)/bad_views && touch $(VIEW_FILES)
 	printf 'library (lemur_bha_TT) {\n  cell (lemur_bha) {\n    area : 1.0;\n  }\n}\n' > $(BUILD)/bad_views/lemur_bha_TT.lib
+	printf 'MACRO lemur_bha\n  SIZE 218.97 BY 208.44 ;\n  OBS\n    LAYER M1 ;\n     RECT  0 0 218.97 208.44 ;\n    LAYER M2 ;\n     RECT  0 0 218.97 207.959 ;\n  END\nEND lemur_bha\n' > $(BUILD)/bad_views/lemur_bha.lef
 	! $(MAKE) --no-print-directory check-views VIEWS_FOLDER=$(BUILD)/bad_views > $(LOGS)/bad_views.log 2>&1
 	grep -q "missing or empty: .*/lemur_bha.gds" $(LOGS)/bad_views.log
 	grep -q "no timing arcs in .*/lemur_bha_TT.lib" $(LOGS)/bad_views.log
+	grep -q "obstruction short of the outline on M2 in .*/lemur_bha.lef" $(LOGS)/bad_views.log
+	! grep -q "obstruction short of the outline on M1" $(LOGS)/bad_views.log
 	grep -q "VIEWS FAIL" $(LOGS)/bad_views.log
 
 # Routed layout picture

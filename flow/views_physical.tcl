@@ -5,7 +5,17 @@ set views $build/views
 file mkdir $views
 read_db $build/6_final.odb
 
+# Abstract
+# The abstract's obstructions span the bounding box of the block's shapes,
+# which ends 0.48 um short of the die's north edge. An obstruction over the
+# whole die, held only while the abstract is written, makes them cover the
+# outline.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set outline [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M1] \
+    [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 write_abstract_lef -bloat_occupied_layers $views/lemur_bha.lef
+odb::dbObstruction_destroy $outline
 
 # Parasitics
 # The kit has one set of extraction rules, so the three corners share one

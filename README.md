@@ -161,7 +161,7 @@ hand-off of run R9, the same design rebuilt from an empty build folder in one
 | `make ci` | the test command: model tests; `signoff run --only lock,design,bench,coverage,mutants`; the four-state reset check and its failing input; the flow through global placement; the floorplan, scan, gated-share and SLVT checks with their failing inputs; and `signoff run --early` on the globally placed database; `.ci/run` runs it as `make ci NUM_CORES=12 SIGNOFF_JOBS=12` |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco-clock`, `eco-clock2`, `eco`, `eco-hold`, `eco-slew`, `eco-vt`, `final`, `gds` | the flow stage by stage; each saves its database in `build/lemur_bha/` and runs again only when the content of its inputs changes. On the routed database: two passes of clock leaf repair (`eco-clock`, `eco-clock2`), then port buffers, slew, setup and hold (`eco`), hold again on the routed wires (`eco-hold`) and slew again (`eco-slew`), each routed and extracted, then threshold swaps in place on any setup path left short (`eco-vt`) |
 | `make signoff` | the flow to GDS, then `signoff run signoff/lemur_bha.toml` (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) and every own check below with sign-off's parasitics; each part runs even when another fails |
-| `make views`, `make check-views`, `make check-views-bad` | the hand-off views (below), the check that each is there and not empty, and its failing input |
+| `make views`, `make check-views`, `make check-views-bad` | the hand-off views (below), the check that each is there and not empty, that each timing model has arcs and that the abstract is obstructed over the whole outline, and its failing input |
 | `make clock-record`, `make check-clock-record-bad` | the core_clk trunk record at SS, TT and FF (trunk and gate arrivals, insertion and skew overall and per region, gate spread, gated share), and its failing input |
 | `make check-scan-shift NETLIST=...`, `make check-scan-shift-bad` | a shift through every scan chain of a netlist in Icarus, and its failing inputs |
 | `make check-eco-vt-bad` | the threshold-swap stage's apply script run on the repaired database with a swap that loses a wire and with a swap to another cell; both must stop it (needs a routed build) |
