@@ -8,22 +8,21 @@ inside the block. The figures below come from run R12 (``runs/route_7.rst``),
 which built the RTL of 5084fec and made its final layout with the flow of
 b4619a1, unless another source is named. R12's final layout passes sign-off
 (``SIGNOFF PASS``, 28 checks passed, in both modes at SS, TT and FF) and ``make
-own-checks``, and its views are the ones to be handed off as release 1.3. The
-README's open items say what is still to come.
+own-checks``. Run R13 (``runs/route_8.rst``) rebuilt the same layout in one
+``make signoff`` with every sign-off figure equal, and its views are the ones
+handed off as release 1.4. The README's open items say what is still to come.
 
 ``make views`` writes the views listed in the README into
 ``build/lemur_bha/views/``, and ``make check-views`` fails when one of them is
-missing or empty, or when a timing model has no ``lemur_bha`` cell or no timing
-arcs.
+missing or empty, when a timing model has no ``lemur_bha`` cell or no timing
+arcs, or when a metal obstruction of the abstract stops short of the outline.
 
 Outline and pins
 ----------------
 
 R12's die is the outline frozen at RTL freeze, 218.97 x 208.44 um. The LEF
-abstract obstructs M1 to M9 over the block, so no top-level signal may cross it.
-In R12's LEF the obstruction ends at y = 207.959 um, the top of the block's own
-shapes, which leaves a strip 0.481 um high along the north edge without an
-obstruction. The top must still treat that strip as part of the block.
+abstract obstructs M1 to M9 over the whole outline, so no top-level signal may
+cross the block.
 
 The 1,106 signal pins sit on M4 and M6 on the west and east edges and on M5 and
 M7 on the south edge. The floorplan script fixes each pin's edge, its slice of the
@@ -344,7 +343,7 @@ pin's driving cell, and their core_clk figures sit below the record's. In R12 th
 views' parasitics are the same extraction as sign-off's (each of the three files
 differs only in its date line).
 
-.. list-table:: Clock tree paths in R12's timing models, rising edge (ps)
+.. list-table:: Clock tree paths in R12's and R13's timing models, rising edge (ps)
    :header-rows: 1
    :widths: 25 25 25 25
 

@@ -324,4 +324,5 @@ failed its record check on ``synth_cells`` (87,109 against the recorded
 ``make views`` and ``make check-views`` in the clone wrote and passed the 11
 views (``VIEWS PASS: 11 views``). Each timing-view session reports 222 drivers
 without parasitics; 198 of them are the tree's dummy loads (``clkload*``),
-whose outputs float, and the other 24 were not traced.
+whose outputs float, and the other 24 are the unread read-data bits 52 to 63
+of both plan RAMs (traced on R13's final database, ``route_8.rst``).

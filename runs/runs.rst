@@ -379,4 +379,23 @@ are estimates.
      -
      -
      -
-
+   * - CI
+     - 5084fec RTL; clean clone of 0124e61, empty HOME
+     - .ci/run at 12 threads, beside R13's synthesis and placement: pass in 16.9 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R13
+     - 5084fec; fresh clone of 0124e61 (flow of b4619a1), empty build folder, one make signoff
+     - SIGNOFF PASS (28 checks), every own check, release run PASS (29 checks); every sign-off figure as in R12
+     - +11.2 at SS (sign-off)
+     - 0
+     - +3.7 at FF, +21.3 at TT, +34.0 at SS (sign-off)
+     - 0 at global route
+     - 0 router and 0 DRC markers; no DRT-1231
+     - 55.8% start, 13,792 um2 of cells at sign-off
+     - route_8.rst

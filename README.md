@@ -12,7 +12,8 @@ SRAMs and two 128 x 64 plan SRAMs.
 
 The picture shows run R12's final routed block, 218.97 x 208.44 um: logic in
 blue, flops in green, the SRAMs and plan RAMs in grey and the eight regional
-clock gates in red.
+clock gates in red. R13's final database gives the same picture, byte for
+byte.
 
 The current RTL (5084fec, with the area recovery of f087385 and the crossing
 repair) is signed off in run R12 (**`SIGNOFF PASS`**, 28 checks in both modes
@@ -22,9 +23,11 @@ of 5084fec with an empty build folder. Synthesis to detailed route ran once,
 and make was started again after each fix to the repair stages that the run
 showed, the last of them b4619a1. Its make call ran every repair stage from
 the routed database in order, so the signed-off layout is b4619a1's flow from
-synthesis on, since no stage before the repair changed after 5084fec. One
-`make signoff` at 12 threads in a fresh clone of b4619a1 has not been run.
-R12's figures fill the targets table below, and release 1.3 hands it off.
+synthesis on, since no stage before the repair changed after 5084fec. Run R13,
+one `make signoff` in a fresh clone of 0124e61 (the same RTL and flow) with an
+empty build folder, rebuilt that layout alone in 2 h 53 min and passed
+sign-off and every own check with every figure of R12 (`runs/route_8.rst`).
+R12's figures fill the targets table below, and release 1.4 hands off R13.
 
 ## RTL freeze
 
@@ -61,8 +64,9 @@ The outline was fixed at freeze and did not move.
 
 Each figure names the run that gave it. `runs/runs.rst` lists the runs and
 `runs/` keeps their records. R12 is the signed-off run of the current RTL
-(5084fec, flow of b4619a1, `runs/route_7.rst`); R9 was the last signed-off
-run of RTL 41415ba (`runs/route_5.rst`).
+(5084fec, flow of b4619a1, `runs/route_7.rst`), and R13 repeated each of its
+sign-off figures in one make call (`runs/route_8.rst`); R9 was the last
+signed-off run of RTL 41415ba (`runs/route_5.rst`).
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
@@ -92,7 +96,7 @@ run of RTL 41415ba (`runs/route_5.rst`).
 | DRC | no class beyond a stock block's | pass | met | R12 |
 | scan shift through every chain | pass | 18 chains, 15,810 flops | met | R12 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | R12 |
-| CI time | aim 20 minutes, limit 180 | 17.5 minutes on a clean clone of 505a46c with an empty HOME at 12 threads, beside R12's release run (18.0 on 949d611, 21.1 on 2c73fa2, each beside R12's repair stages) | met | CI |
+| CI time | aim 20 minutes, limit 180 | 16.9 minutes on a clean clone of 0124e61 with an empty HOME at 12 threads, beside R13's synthesis and placement (17.5 on 505a46c beside R12's release run, 21.1 on 2c73fa2 beside R12's repair stages) | met | CI |
 
 ## Open items
 
@@ -127,9 +131,6 @@ are weaknesses that no check fails. Figures name their run.
   that much, and both are estimates, since the macros have typical views only.
 - Sign-off measures the IR drop at 0.70 V and passed it in R12 (2.18%); the
   same 15.3 mV is 2.42% of the slow corner's 0.63 V.
-- The abstract's obstructions stop at y = 207.959 um in R12's LEF, so a strip
-  0.481 um high along the north edge is open on every layer; the block has no
-  shapes there, but a top-level router could use it.
 - Six mutants survive the bench (1 of 30 over all modules, 5 of 20 in control
   logic), each explained in `runs/function.rst` (F4); the bars (85% and 70%)
   are met.
@@ -138,17 +139,20 @@ are weaknesses that no check fails. Figures name their run.
 
 ## Releases
 
-Release 1.3 is the hand-off of run R12, the current RTL (5084fec) laid out
-with the flow of b4619a1, at the commit that records its release run (git tag
-`release-1.3` where tags are kept). The release run on R12's build
-(`signoff run signoff/lemur_bha.toml --release`) passes with 29 checks. R12's
-views are the hand-off: `make views` in R12's clone wrote them from R12's
-final database, and they pass `make check-views`: lemur_bha.gds,
-lemur_bha.lef, lemur_bha.v, lemur_bha_SS.lib, lemur_bha_TT.lib,
-lemur_bha_FF.lib, lemur_bha_SS.spef, lemur_bha_TT.spef, lemur_bha_FF.spef,
-func.sdc and shift.sdc. `doc/integration.rst` quotes them.
+Release 1.4 is the hand-off of run R13, the current RTL (5084fec) laid out
+with the flow of b4619a1 in one `make signoff`, at the commit that records
+its release run (git tag `release-1.4` where tags are kept). The release run
+on R13's build (`signoff run signoff/lemur_bha.toml --release`) passes with
+29 checks. R13's views are the hand-off: `make views` in R13's clone at
+ea3f099 wrote them from R13's final database, and they pass `make
+check-views`: lemur_bha.gds, lemur_bha.lef, lemur_bha.v, lemur_bha_SS.lib,
+lemur_bha_TT.lib, lemur_bha_FF.lib, lemur_bha_SS.spef, lemur_bha_TT.spef,
+lemur_bha_FF.spef, func.sdc and shift.sdc. `doc/integration.rst` quotes them.
 
-Earlier releases are of RTL 41415ba. Release 1.0 was the hand-off of run R2,
+Release 1.3 was the hand-off of run R12, the same layout, whose abstract left
+a strip 0.481 um high along the north edge without obstruction; from ea3f099
+the abstract is obstructed over the whole outline. Earlier releases are of
+RTL 41415ba. Release 1.0 was the hand-off of run R2,
 at commit 3a8a25d. Release 1.1 was the hand-off of run R8, the first run with
 `SIGNOFF PASS` (git tag `release-1.1`, at b026065). Release 1.2 was the
 hand-off of run R9, the same design rebuilt from an empty build folder in one
@@ -181,8 +185,8 @@ listed in `tb/pending`.
 
 `make views` writes the block's views for chip integration into
 `build/lemur_bha/views/`, from the routed and filled database (`make final`, then
-`make gds`), and checks them with `make check-views`. R12's views were written
-from R12's final database and pass that check.
+`make gds`), and checks them with `make check-views`. R13's views were written
+from R13's final database and pass that check.
 
 | file | content |
 |---|---|
