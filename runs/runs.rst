@@ -399,3 +399,13 @@ are estimates.
      - 0 router and 0 DRC markers; no DRT-1231
      - 55.8% start, 13,792 um2 of cells at sign-off
      - route_8.rst
+   * - CI
+     - 5084fec RTL; clean clone of 93aa3c6, empty HOME
+     - .ci/run at 12 threads on an idle machine: pass in 17.5 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -26,8 +26,11 @@ the routed database in order, so the signed-off layout is b4619a1's flow from
 synthesis on, since no stage before the repair changed after 5084fec. Run R13,
 one `make signoff` in a fresh clone of 0124e61 (the same RTL and flow) with an
 empty build folder, rebuilt that layout alone in 2 h 53 min and passed
-sign-off and every own check with every figure of R12 (`runs/route_8.rst`).
-R12's figures fill the targets table below, and release 1.4 hands off R13.
+sign-off and every own check with every sign-off figure of R12
+(`runs/route_8.rst`). R12's figures fill the targets table below, and release
+1.4 hands off R13. The layout is a new run from synthesis, not a change to an
+earlier layout, so no ECO script, patch or metal change stands outside the
+flow, and every repair stage in `flow/` runs in R13.
 
 ## RTL freeze
 
@@ -96,7 +99,7 @@ signed-off run of RTL 41415ba (`runs/route_5.rst`).
 | DRC | no class beyond a stock block's | pass | met | R12 |
 | scan shift through every chain | pass | 18 chains, 15,810 flops | met | R12 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | R12 |
-| CI time | aim 20 minutes, limit 180 | 16.9 minutes on a clean clone of 0124e61 with an empty HOME at 12 threads, beside R13's synthesis and placement (17.5 on 505a46c beside R12's release run, 21.1 on 2c73fa2 beside R12's repair stages) | met | CI |
+| CI time | aim 20 minutes, limit 180 | 17.5 minutes on a clean clone of 93aa3c6 with an empty HOME at 12 threads on an idle machine (16.9 on 0124e61 beside R13's synthesis and placement, 21.1 on 2c73fa2 beside R12's repair stages) | met | CI |
 
 ## Open items
 
