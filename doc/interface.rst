@@ -421,8 +421,8 @@ time, H follows T1 by more than 2.82 ns and by at most 4.71 ns.
 
 An event that comes while the previous one is still crossing waits, and a later
 event replaces it, so at the core only the latest is seen. With slots of at least
-32 tod_clk cycles this never happens in normal operation. A lost event shows as a
-mismatch at the next one.
+32 tod_clk cycles this happens only right after a core reset (see Resets). A lost
+event shows as a mismatch at the next one.
 
 The number of core cycles between two boundaries is the slot length N_slot. For a
 slot of n tod_clk cycles, N_slot is floor(8.6466 n) or one more or less.
@@ -703,7 +703,11 @@ the pin low be d1, and the first one that samples it high again be r1.
        completes at the first frame end after the reset; otherwise copy 0 plays,
        and software writes 1 to ``ARM`` to play copy 1 again. Of the slot events
        from before the release the core sees at most the latest, as the first
-       boundary, which only resynchronizes.
+       boundary, which only resynchronizes. That boundary comes within 40 ns of
+       r1. A slot event whose T1 comes less than 90 ns after r1 can wait while
+       it crosses. Its boundary then comes up to 50 ns after the fourth
+       core_clk edge after T1, and a dwell that fills its slot is cut at the
+       next boundary.
    * - tod
      - The tod receiver forgets its last slot and an event waiting behind a
        transfer. An event already requested still reaches the core.

@@ -476,8 +476,9 @@ its own side's reset, because the other side may already be taking it. The
 receiving side acknowledges without taking anything in reset and for three
 cycles after it, which also covers a request that rose just before the release
 and is still in the synchronizer. A one-sided reset therefore drops at most the
-transfer in flight, and never lets a stale snapshot or slot event take effect
-after the receiver's reset. Every crossing path carries ``set_max_delay
+transfer in flight, and never lets a stale snapshot take effect after the
+receiver's reset; of the slot events held through a core reset only the latest
+arrives, as the first boundary. Every crossing path carries ``set_max_delay
 -ignore_clock_latency`` of 0.94 ns and ``set_false_path -hold``. A boundary comes
 on the fourth ``core_clk`` edge after the tod request rises, 2.82 to 4.71 ns after
 it with one edge of synchronizer resolution.
