@@ -409,3 +409,13 @@ are estimates.
      -
      -
      -
+   * - CI
+     - 5084fec RTL; clean clone of 43a73f3, empty HOME
+     - .ci/run at 12 threads on an idle machine: pass in 20.0 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -99,7 +99,7 @@ signed-off run of RTL 41415ba (`runs/route_5.rst`).
 | DRC | no class beyond a stock block's | pass | met | R12 |
 | scan shift through every chain | pass | 18 chains, 15,810 flops | met | R12 |
 | control outputs known after reset (four-state) | none unknown | none unknown | met | R12 |
-| CI time | aim 20 minutes, limit 180 | 17.5 minutes on a clean clone of 93aa3c6 with an empty HOME at 12 threads on an idle machine (16.9 on 0124e61 beside R13's synthesis and placement, 21.1 on 2c73fa2 beside R12's repair stages) | met | CI |
+| CI time | aim 20 minutes, limit 180 | 20.0 minutes on a clean clone of 43a73f3 with an empty HOME at 12 threads on an idle machine (17.5 on 93aa3c6, idle; 16.9 on 0124e61 beside R13's synthesis and placement, 21.1 on 2c73fa2 beside R12's repair stages) | met | CI |
 
 ## Open items
 
